@@ -1,0 +1,45 @@
+include = "signoff/nador_l1d.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/nador_l1d.v"
+def = "build/final/nador_l1d.def"
+gds = "build/final/nador_l1d.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nador_l1d.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nador_l1d.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the sixteen chains are stitched by location after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
