@@ -1,0 +1,71 @@
+#!/bin/sh
+# Equivalence of a layout netlist with the RTL
+set -eu
+
+netlist=$1
+file_list=$2
+hints=$3
+work=$(realpath -m "$4")
+libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# Gather the libraries
+lib_args=""
+lib_yaml=""
+for lib in \
+    $libs/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz $libs/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $libs/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz $libs/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+    $libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $libs/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz $libs/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $libs/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz $libs/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+    $libs/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+    $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $libs/fakeram_256x64.lib $libs/fakeram7_64x256.lib $libs/fakeregfile_64x64.lib
+do
+    lib_args="$lib_args --lib $lib"
+    lib_yaml="$lib_yaml${lib_yaml:+, }'$lib'"
+done
+
+# Write the reference without the scan outputs
+# The checker refuses inputs in its own folder and paths through links, so
+# the inputs go one folder below the real work folder.
+rm -rf "$work"
+mkdir -p "$work/in"
+echo "equivalence: writing the reference of the RTL"
+gatesyn ref --top nador_l1d $lib_args --remove-port scan_out --findings "$work/in/findings.txt" \
+    -o "$work/in/ref.v" $(cat "$file_list") > "$work/ref.log" 2>&1
+
+# Copy the netlist with scan_out turned into a wire
+echo "equivalence: copying $netlist without scan_out"
+python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+head, sep, body = text.partition(");")
+head = re.sub(r",\s*scan_out\b", "", head)
+body = re.sub(r"\boutput\s+(\[15:0\]\s*)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
+open(sys.argv[2], "w").write(head + sep + body)
+PY
+cp -r "$hints" "$work/in/stages"
+
+# Run the proof in functional mode
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: 'nador_l1d'
+verilog_design2_top: 'nador_l1d'
+liberty_files: [$lib_yaml]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+ignored_cells: ['TAPCELL_ASAP7_75t_L']
+hints: ['in/stages']
+threads: 8
+budget_wall_s: 1200
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+YAML
+echo "equivalence: proving in $work"
+cd "$work"
+eqcheck --config job.yaml

@@ -1,0 +1,60 @@
+# Nador-L1D synthesis
+
+lassign $argv out_dir file_list
+set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set_thread_count 8
+
+# Read the slow corner, LVT first
+foreach vt {LVT SLVT} {
+    read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# The RTL instantiates the RVT clock gate, so its library is read too.
+read_liberty $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# Read the macros last
+foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64} {
+    read_liberty $libs/$macro.lib
+}
+
+# Bar cells
+# DFFHQx4 has no scan twin, and scan flops, latches and asynchronous
+# flops are kept out so that every register can be swapped to SDFH.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
+              DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+unset_dont_use ICGx1_ASAP7_75t_R
+
+# Keep registers and their polarity
+set_reset_inputs rst_n
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Gate register groups of eight or more
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+
+# Read the design
+set sources {}
+set handle [open $file_list]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne ""} { lappend sources [string trim $line] }
+}
+close $handle
+read_rtl -top nador_l1d {*}$sources
+link_design nador_l1d
+
+# Read constraints
+set ::env(NADOR_SDC_MODE) func
+read_sdc -read_dir /opt/signoff constraints/nador_l1d.sdc
+
+# Build the netlist
+synthesize -stages $out_dir/stages
+report_results
+report_cell_usage -flat
+report_checks -path_count 20 -format end
+report_checks -path_count 5
+write_netlist $out_dir/nador_l1d.v
