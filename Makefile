@@ -1,0 +1,93 @@
+# Nador-L1D build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+SIGNOFF_CONFIG = signoff/nador_l1d.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_COMMON = flow/views.tcl constraints/nador_l1d.sdc
+
+.PHONY: all synth floorplan global place picture ci-flow equivalence early check-floorplan model bench clean tool-versions
+
+all: place
+
+# Synthesis
+# The behavioural models of the RAMs stay out, so the RAMs remain macros.
+synth: build/synth/nador_l1d.v
+
+build/synth/files.f: design.json
+	mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/macros/")))' > $@
+
+build/synth/nador_l1d.v: build/synth/files.f $(RTL_FILES) tools/synth.tcl constraints/nador_l1d.sdc
+	rm -rf build/synth/stages
+	$(SYNTHESIZE) build/synth build/synth/files.f 2>&1 | tee build/synth/synth.log
+	$(CHECK_STAGE_LOG) build/synth/synth.log
+
+# Floorplan, macros, pins, taps, scan flops and power grid
+floorplan: build/floorplan/nador_l1d.odb
+
+build/floorplan/nador_l1d.odb: build/synth/nador_l1d.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+		flow/scan_swap.tcl flow/power.tcl flow/checks.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee build/floorplan/floorplan.log
+	$(CHECK_STAGE_LOG) build/floorplan/floorplan.log
+
+# Global placement and scan stitching
+global: build/global/nador_l1d.odb
+
+build/global/nador_l1d.odb: build/floorplan/nador_l1d.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/global_place.tcl 2>&1 | tee build/global/global_place.log
+	$(CHECK_STAGE_LOG) build/global/global_place.log
+
+# Repair, detailed placement and timing at the slow corner
+place: build/place/nador_l1d.odb
+
+build/place/nador_l1d.odb: build/global/nador_l1d.odb $(FLOW_COMMON) flow/detail_place.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee build/place/detail_place.log
+	$(CHECK_STAGE_LOG) build/place/detail_place.log
+
+# Placed layout picture
+picture: build/place/nador_l1d.png
+
+build/place/nador_l1d.png: build/place/nador_l1d.odb flow/picture.tcl
+	PICTURE_DEF=build/place/nador_l1d.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > build/place/picture.log 2>&1
+
+# Equivalence of the placed netlist with the RTL
+equivalence: build/equivalence/passed
+
+build/equivalence/passed: build/place/nador_l1d.odb build/synth/files.f
+	$(PROVE_EQUIVALENCE) build/place/nador_l1d.v build/synth/files.f build/synth/stages build/equivalence/run
+	touch $@
+
+# Constraints and taps before routing
+early: build/place/nador_l1d.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/place/nador_l1d.def --out build/signoff/early
+
+# Floorplan and scan targets
+check-floorplan: build/place/nador_l1d.odb
+	FLOORPLAN_DEF=build/place/nador_l1d.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/place/check_floorplan.log
+
+# Flow slice for CI
+# Detailed placement is included because the halo and tap checks need legal
+# cell positions; it takes well under a minute.
+ci-flow: place equivalence early check-floorplan
+
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+tool-versions:
+	$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(EQUIVALENCE_VERSION); $(SIMULATOR_VERSION)
+
+clean:
+	rm -rf build/synth build/floorplan build/global build/place build/equivalence build/signoff
