@@ -1,0 +1,60 @@
+{
+  "top": "nador_l1d",
+  "files": [
+    "rtl/macros/fakeram_256x64.sv",
+    "rtl/macros/fakeram7_64x256.sv",
+    "rtl/macros/fakeregfile_64x64.sv",
+    "rtl/nador_clock_gate.sv",
+    "rtl/nador_bank_ram.sv",
+    "rtl/nador_tag_ram.sv",
+    "rtl/nador_evict_ram.sv",
+    "rtl/nador_bank_row.sv",
+    "rtl/nador_tag_lookup.sv",
+    "rtl/nador_request_port.sv",
+    "rtl/nador_response.sv",
+    "rtl/nador_plru.sv",
+    "rtl/nador_fill.sv",
+    "rtl/nador_evict.sv",
+    "rtl/nador_miss_table.sv",
+    "rtl/nador_tag_writer.sv",
+    "rtl/nador_config.sv",
+    "rtl/nador_issue.sv",
+    "rtl/nador_l1d.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/nador_l1d.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,598 @@
+// Miss table
+module nador_miss_table #(
+  parameter int MISS_ENTRIES = 16
+) (
+  input  logic                        clock,
+  input  logic                        reset,
+  input  logic                        scan_en,
+  input  logic                        rst_n,
+  input  logic                        link_up,
+  input  logic [4:0]                  miss_limit,
+
+  // Search in IS
+  input  logic [2*33-1:0]             is_addr,
+  output logic [1:0]                  is_owned,
+  output logic [5:0]                  is_way,
+  output logic [1:0]                  is_arrived,
+  output logic [1:0]                  is_held_conflict,
+
+  // Miss handling in SE
+  input  logic [1:0]                  se_miss,
+  input  logic [1:0]                  se_store,
+  input  logic [2*33-1:0]             se_addr,
+  input  logic [11:0]                 se_id,
+  input  logic [1:0]                  se_error,
+  input  logic [1:0]                  se_held,
+  input  logic [9:0]                  se_held_entry,
+  input  logic [5:0]                  se_held_slot,
+  input  logic [1:0]                  se_release,
+  input  logic [1:0]                  se_store_release,
+  input  logic [9:0]                  se_store_release_entry,
+  output logic [1:0]                  se_hold,
+  output logic [1:0]                  se_wait,
+  output logic [9:0]                  se_wait_entry,
+  output logic [1:0]                  se_retry,
+
+  // Held-load replays, one register per port
+  output logic [1:0]                  replay_valid,
+  output logic [9:0]                  replay_entry,
+  output logic [5:0]                  replay_slot,
+  output logic [2*33-1:0]             replay_addr,
+  output logic [11:0]                 replay_id,
+  output logic [1:0]                  replay_error,
+  output logic [1:0]                  replay_owned,
+  output logic [5:0]                  replay_way,
+  input  logic [1:0]                  replay_take,
+
+  // Tag writer
+  output logic                        alloc_valid,
+  output logic [4:0]                  alloc_entry,
+  output logic [29:0]                 alloc_line,
+  input  logic                        alloc_take,
+  input  logic                        alloc_result,
+  input  logic [4:0]                  alloc_result_entry,
+  input  logic                        alloc_refused,
+  input  logic                        alloc_retry,
+  input  logic [2:0]                  alloc_way,
+  input  logic                        alloc_victim_dirty,
+  input  logic [29:0]                 alloc_victim_line,
+  output logic                        complete_valid,
+  output logic [4:0]                  complete_entry,
+  output logic [5:0]                  complete_set,
+  output logic [2:0]                  complete_way,
+  input  logic                        complete_take,
+  input  logic                        complete_result,
+  input  logic [4:0]                  complete_result_entry,
+
+  // Eviction
+  output logic                        victim_valid,
+  output logic [4:0]                  victim_entry,
+  output logic [5:0]                  victim_set,
+  output logic [2:0]                  victim_way,
+  output logic [29:0]                 victim_line,
+  input  logic                        victim_take,
+  input  logic                        victim_read_done,
+  input  logic [4:0]                  victim_read_entry,
+  input  logic                        writeback_done,
+  input  logic [4:0]                  writeback_entry,
+
+  // Fill beats
+  input  logic [4:0]                  beat_entry,
+  output logic [5:0]                  beat_set,
+  output logic [2:0]                  beat_way,
+  input  logic                        beat_grant,
+  input  logic [1:0]                  beat_chunk,
+
+  // L2 miss requests
+  output logic                        l2_req_valid,
+  input  logic                        l2_req_ready,
+  output logic [29:0]                 l2_req_addr,
+  output logic [4:0]                  l2_req_id,
+
+  // State for the other units
+  output logic [MISS_ENTRIES*4-1:0]   chunk_arrived,
+  output logic [MISS_ENTRIES-1:0]     way_owned,
+  output logic [MISS_ENTRIES*6-1:0]   owned_set,
+  output logic [MISS_ENTRIES*3-1:0]   owned_way,
+  output logic                        drained
+);
+
+  localparam int N = MISS_ENTRIES;
+
+  localparam logic [2:0] FREE     = 3'd0;
+  localparam logic [2:0] ALLOCATE = 3'd1;
+  localparam logic [2:0] EVICT    = 3'd2;
+  localparam logic [2:0] REQUEST  = 3'd3;
+  localparam logic [2:0] FILL     = 3'd4;
+  localparam logic [2:0] COMPLETE = 3'd5;
+  localparam logic [2:0] DONE     = 3'd6;
+
+  logic        table_clock;
+
+  logic [2:0]  state        [N];
+  logic        taken        [N];
+  logic [29:0] line         [N];
+  logic        owns         [N];
+  logic [2:0]  way          [N];
+  logic [29:0] old_line     [N];
+  logic        wb_pending   [N];
+  logic [3:0]  arrived      [N];
+  logic [1:0]  waiting      [N];
+
+  logic [7:0]  held_valid   [N];
+  logic [7:0]  held_ready   [N];
+  logic [7:0]  held_issued  [N];
+  logic [7:0]  held_port    [N];
+  logic [5:0]  held_id      [N][8];
+  logic [2:0]  held_dword   [N][8];
+  logic [7:0]  held_error   [N];
+
+  logic        request_taken_valid;
+  logic [4:0]  request_entry;
+
+  logic [N-1:0] entry_busy;
+  logic [N-1:0] entry_free;
+  logic         any_busy;
+  logic         any_held;
+
+  // Gate the table while no entry is in use
+  always_comb begin
+    any_busy = 1'b0;
+    any_held = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      entry_busy[e] = (state[e] != FREE);
+      entry_free[e] = (state[e] == FREE);
+      any_busy      = any_busy | entry_busy[e];
+      any_held      = any_held | (|held_valid[e]);
+    end
+  end
+
+  nador_clock_gate u_table_gate (
+    .clock       (clock),
+    .enable      (reset | any_busy | (|se_miss) | (|replay_valid) | l2_req_valid),
+    .scan_en     (scan_en),
+    .gated_clock (table_clock)
+  );
+
+  assign drained = !any_busy;
+
+  // Export arrival, way ownership and sets
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      chunk_arrived[4*e +: 4] = arrived[e];
+      way_owned[e]            = entry_busy[e] & owns[e];
+      owned_set[6*e +: 6]     = line[e][5:0];
+      owned_way[3*e +: 3]     = way[e];
+    end
+  end
+
+  // Search by line address in IS, for the chunk state at the bank read edge
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [35:3] address;
+      address             = is_addr[33*p +: 33];
+      is_owned[p]         = 1'b0;
+      is_way[3*p +: 3]    = '0;
+      is_arrived[p]       = 1'b0;
+      is_held_conflict[p] = 1'b0;
+      for (int e = 0; e < N; e++) begin
+        if (entry_busy[e] && line[e] == address[35:6] && !(state[e] == DONE && !owns[e])) begin
+          is_owned[p]         = owns[e];
+          is_way[3*p +: 3]    = way[e];
+          is_arrived[p]       = arrived[e][address[5:4]];
+        end
+        if (entry_busy[e] && line[e] == address[35:6]) begin
+          for (int s = 0; s < 8; s++) begin
+            if (held_valid[e][s] && held_dword[e][s] == address[5:3]) begin
+              is_held_conflict[p] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Search again in SE and decide each miss
+  logic [N-1:0] se_match      [2];
+  logic         se_match_any  [2];
+  logic         se_done_match [2];
+  logic         se_victim     [2];
+  logic [4:0]   se_entry      [2];
+  logic [2:0]   se_slot       [2];
+  logic         se_slot_free  [2];
+  logic [4:0]   free_entry;
+  logic         free_found;
+  logic [5:0]   used_count;
+  logic         se_act        [2];
+  logic         se_allocate   [2];
+  logic         se_hold_slot  [2];
+  logic         se_rearm      [2];
+
+  always_comb begin
+    free_found = 1'b0;
+    free_entry = '0;
+    used_count = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (entry_free[e]) begin
+        free_found = 1'b1;
+        free_entry = 5'(e);
+      end
+    end
+    for (int e = 0; e < N; e++) begin
+      used_count = used_count + (entry_busy[e] ? 6'd1 : 6'd0);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [35:3] address;
+      address           = se_addr[33*p +: 33];
+      se_match_any[p]   = 1'b0;
+      se_done_match[p]  = 1'b0;
+      se_victim[p]      = 1'b0;
+      se_entry[p]       = '0;
+      se_slot[p]        = '0;
+      se_slot_free[p]   = 1'b0;
+      for (int e = 0; e < N; e++) begin
+        se_match[p][e] = entry_busy[e] && state[e] != DONE && line[e] == address[35:6];
+        if (se_match[p][e]) begin
+          se_match_any[p] = 1'b1;
+          se_entry[p]     = 5'(e);
+          for (int s = 7; s >= 0; s--) begin
+            if (!held_valid[e][s]) begin
+              se_slot_free[p] = 1'b1;
+              se_slot[p]      = 3'(s);
+            end
+          end
+        end
+        if (entry_busy[e] && state[e] == DONE && owns[e] && line[e] == address[35:6]) begin
+          se_done_match[p] = 1'b1;
+        end
+        if (entry_busy[e] && wb_pending[e] && old_line[e] == address[35:6]) begin
+          se_victim[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Port 0 first; a port 1 miss in a cycle where port 0 acts retries
+  logic can_allocate [2];
+  logic port0_acts;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      can_allocate[p] = free_found && used_count < 6'(miss_limit) && !se_done_match[p] && !se_victim[p];
+    end
+    port0_acts = se_miss[0] && (se_match_any[0] || can_allocate[0]);
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic blocked;
+      blocked        = (p == 1) && port0_acts;
+      se_act[p]      = 1'b0;
+      se_allocate[p] = 1'b0;
+      se_hold_slot[p] = 1'b0;
+      se_rearm[p]    = 1'b0;
+      se_hold[p]     = 1'b0;
+      se_wait[p]     = 1'b0;
+      se_retry[p]    = 1'b0;
+      se_wait_entry[5*p +: 5] = se_match_any[p] ? se_entry[p] : free_entry;
+      if (se_miss[p]) begin
+        if (blocked) begin
+          se_rearm[p] = se_held[p];
+          se_retry[p] = !se_held[p];
+          se_hold[p]  = se_held[p];
+        end else if (se_match_any[p]) begin
+          se_act[p] = 1'b1;
+          if (!se_store[p] && se_slot_free[p]) begin
+            se_hold_slot[p] = 1'b1;
+            se_hold[p]      = 1'b1;
+          end else if (se_held[p]) begin
+            se_rearm[p] = 1'b1;
+            se_hold[p]  = 1'b1;
+          end else begin
+            se_wait[p] = 1'b1;
+          end
+        end else if (can_allocate[p]) begin
+          se_act[p]       = 1'b1;
+          se_allocate[p]  = 1'b1;
+          se_hold_slot[p] = !se_store[p];
+          se_hold[p]      = !se_store[p];
+          se_wait[p]      = se_store[p];
+        end else begin
+          se_rearm[p] = se_held[p];
+          se_retry[p] = !se_held[p];
+          se_hold[p]  = se_held[p];
+        end
+      end
+    end
+  end
+
+  // Choose the next miss request
+  logic [4:0] request_next;
+  logic       request_found;
+
+  always_comb begin
+    request_found = 1'b0;
+    request_next  = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (state[e] == REQUEST && !taken[e]) begin
+        request_found = 1'b1;
+        request_next  = 5'(e);
+      end
+    end
+  end
+
+  logic request_load;
+  logic request_accept;
+  assign request_accept = l2_req_valid & l2_req_ready;
+  assign request_load   = request_found && link_up && (!request_taken_valid || request_accept);
+
+  always_ff @(posedge table_clock) begin
+    if (reset) begin
+      request_taken_valid <= 1'b0;
+    end else if (request_load) begin
+      request_taken_valid <= 1'b1;
+    end else if (request_accept || !link_up) begin
+      request_taken_valid <= 1'b0;
+    end
+    if (request_load) begin
+      request_entry <= request_next;
+      l2_req_addr   <= line[request_next[$clog2(N)-1:0]];
+      l2_req_id     <= request_next;
+    end
+  end
+
+  // Hold the request until L2 takes it, low from the reset edge on
+  always_ff @(posedge table_clock) begin
+    l2_req_valid <= rst_n & link_up & (request_load | (l2_req_valid & !l2_req_ready));
+  end
+
+  // Offer allocations, fill-state writes and victims
+  always_comb begin
+    alloc_valid    = 1'b0;
+    alloc_entry    = '0;
+    complete_valid = 1'b0;
+    complete_entry = '0;
+    victim_valid   = 1'b0;
+    victim_entry   = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (state[e] == ALLOCATE && !taken[e]) begin
+        alloc_valid = 1'b1;
+        alloc_entry = 5'(e);
+      end
+      if (state[e] == COMPLETE && !taken[e]) begin
+        complete_valid = 1'b1;
+        complete_entry = 5'(e);
+      end
+      if (state[e] == EVICT && !taken[e]) begin
+        victim_valid = 1'b1;
+        victim_entry = 5'(e);
+      end
+    end
+    alloc_line   = line[alloc_entry];
+    complete_set = line[complete_entry][5:0];
+    complete_way = way[complete_entry];
+    victim_set   = line[victim_entry][5:0];
+    victim_way   = way[victim_entry];
+    victim_line  = old_line[victim_entry];
+    beat_set     = line[beat_entry][5:0];
+    beat_way     = way[beat_entry];
+  end
+
+  // Choose a ready held load for each port's replay register
+  logic       replay_found [2];
+  logic [4:0] replay_pick_entry [2];
+  logic [2:0] replay_pick_slot  [2];
+  logic       replay_load  [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      replay_found[p]      = 1'b0;
+      replay_pick_entry[p] = '0;
+      replay_pick_slot[p]  = '0;
+      for (int e = N - 1; e >= 0; e--) begin
+        for (int s = 7; s >= 0; s--) begin
+          if (held_valid[e][s] && held_ready[e][s] && !held_issued[e][s] && held_port[e][s] == 1'(p)) begin
+            replay_found[p]      = 1'b1;
+            replay_pick_entry[p] = 5'(e);
+            replay_pick_slot[p]  = 3'(s);
+          end
+        end
+      end
+      replay_load[p] = replay_found[p] && (!replay_valid[p] || replay_take[p]);
+    end
+  end
+
+  always_ff @(posedge table_clock) begin
+    for (int p = 0; p < 2; p++) begin
+      if (reset) begin
+        replay_valid[p] <= 1'b0;
+      end else if (replay_load[p]) begin
+        replay_valid[p] <= 1'b1;
+      end else if (replay_take[p]) begin
+        replay_valid[p] <= 1'b0;
+      end
+      if (replay_load[p]) begin
+        replay_entry[5*p +: 5]  <= replay_pick_entry[p];
+        replay_slot[3*p +: 3]   <= replay_pick_slot[p];
+        replay_addr[33*p +: 33] <= {line[replay_pick_entry[p]], held_dword[replay_pick_entry[p]][replay_pick_slot[p]]};
+        replay_id[6*p +: 6]     <= held_id[replay_pick_entry[p]][replay_pick_slot[p]];
+        replay_error[p]         <= held_error[replay_pick_entry[p]][replay_pick_slot[p]];
+        replay_owned[p]         <= owns[replay_pick_entry[p]];
+        replay_way[3*p +: 3]    <= way[replay_pick_entry[p]];
+      end
+    end
+  end
+
+  // Update the entries
+  always_ff @(posedge table_clock) begin
+    for (int e = 0; e < N; e++) begin
+      logic [3:0] arrived_next;
+      logic [1:0] waiting_next;
+      arrived_next = arrived[e];
+      if (beat_grant && beat_entry == 5'(e)) begin
+        arrived_next[beat_chunk] = 1'b1;
+      end
+
+      // Count stores that wait for this entry
+      waiting_next = waiting[e];
+      for (int p = 0; p < 2; p++) begin
+        if (se_store_release[p] && se_store_release_entry[5*p +: 5] == 5'(e)) begin
+          waiting_next = waiting_next - 1'b1;
+        end
+        if (se_wait[p] && se_store[p] && se_wait_entry[5*p +: 5] == 5'(e)) begin
+          waiting_next = waiting_next + 1'b1;
+        end
+      end
+
+      if (reset) begin
+        state[e]      <= FREE;
+        taken[e]      <= 1'b0;
+        owns[e]       <= 1'b0;
+        wb_pending[e] <= 1'b0;
+        arrived[e]    <= '0;
+        waiting[e]    <= '0;
+      end else if ((se_allocate[0] && free_entry == 5'(e)) || (se_allocate[1] && free_entry == 5'(e))) begin
+        state[e]      <= ALLOCATE;
+        taken[e]      <= 1'b0;
+        line[e]       <= se_allocate[0] ? se_addr[33*0+3 +: 30] : se_addr[33*1+3 +: 30];
+        owns[e]       <= 1'b0;
+        wb_pending[e] <= 1'b0;
+        arrived[e]    <= '0;
+        waiting[e]    <= waiting_next;
+      end else begin
+        arrived[e] <= arrived_next;
+        waiting[e] <= waiting_next;
+        if (writeback_done && writeback_entry == 5'(e)) begin
+          wb_pending[e] <= 1'b0;
+        end
+        case (state[e])
+          ALLOCATE: begin
+            if (alloc_take && alloc_entry == 5'(e)) begin
+              taken[e] <= 1'b1;
+            end
+            if (alloc_result && alloc_result_entry == 5'(e)) begin
+              taken[e] <= 1'b0;
+              if (alloc_refused) begin
+                state[e]   <= DONE;
+                arrived[e] <= 4'hf;
+              end else if (!alloc_retry) begin
+                state[e]      <= alloc_victim_dirty ? EVICT : REQUEST;
+                owns[e]       <= 1'b1;
+                way[e]        <= alloc_way;
+                old_line[e]   <= alloc_victim_line;
+                wb_pending[e] <= alloc_victim_dirty;
+              end
+            end
+          end
+          EVICT: begin
+            if (victim_take && victim_entry == 5'(e)) begin
+              taken[e] <= 1'b1;
+            end
+            if (victim_read_done && victim_read_entry == 5'(e)) begin
+              taken[e] <= 1'b0;
+              state[e] <= REQUEST;
+            end
+          end
+          REQUEST: begin
+            if (request_load && request_next == 5'(e)) begin
+              taken[e] <= 1'b1;
+            end
+            if (request_accept && request_entry == 5'(e)) begin
+              taken[e] <= 1'b0;
+              state[e] <= FILL;
+            end
+          end
+          FILL: begin
+            if (arrived_next == 4'hf) begin
+              state[e] <= COMPLETE;
+            end
+          end
+          COMPLETE: begin
+            if (complete_take && complete_entry == 5'(e)) begin
+              taken[e] <= 1'b1;
+            end
+            if (complete_result && complete_result_entry == 5'(e)) begin
+              taken[e] <= 1'b0;
+              state[e] <= DONE;
+            end
+          end
+          DONE: begin
+            if (held_valid[e] == '0 && waiting[e] == '0 && !wb_pending[e]) begin
+              state[e] <= FREE;
+              owns[e]  <= 1'b0;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Update the held loads
+  always_ff @(posedge table_clock) begin
+    for (int e = 0; e < N; e++) begin
+      for (int s = 0; s < 8; s++) begin
+        logic hold_here;
+        logic hold_port;
+        logic release_here;
+        logic rearm_here;
+        logic arrives;
+        hold_here    = 1'b0;
+        hold_port    = 1'b0;
+        release_here = 1'b0;
+        rearm_here   = 1'b0;
+        for (int p = 0; p < 2; p++) begin
+          if (se_hold_slot[p] && (se_allocate[p] ? free_entry : se_entry[p]) == 5'(e) &&
+              (se_allocate[p] ? 3'd0 : se_slot[p]) == 3'(s)) begin
+            hold_here = 1'b1;
+            hold_port = 1'(p);
+          end
+          if (se_held[p] && se_held_entry[5*p +: 5] == 5'(e) && se_held_slot[3*p +: 3] == 3'(s)) begin
+            if (se_release[p] || se_hold_slot[p]) begin
+              release_here = 1'b1;
+            end
+            if (se_rearm[p]) begin
+              rearm_here = 1'b1;
+            end
+          end
+        end
+        arrives = beat_grant && beat_entry == 5'(e) && beat_chunk == held_dword[e][s][2:1];
+
+        if (reset) begin
+          held_valid[e][s] <= 1'b0;
+        end else if (hold_here) begin
+          logic [35:3] address;
+          logic        chunk_in;
+          address                = se_addr[33*hold_port +: 33];
+          chunk_in               = (state[e] != FREE && arrived[e][address[5:4]]) ||
+                                   (beat_grant && beat_entry == 5'(e) && beat_chunk == address[5:4]);
+          held_valid[e][s]       <= 1'b1;
+          held_ready[e][s]       <= chunk_in && !(se_allocate[hold_port]);
+          held_issued[e][s]      <= 1'b0;
+          held_port[e][s]        <= hold_port;
+          held_id[e][s]          <= se_id[6*hold_port +: 6];
+          held_dword[e][s]       <= address[5:3];
+          held_error[e][s]       <= se_error[hold_port];
+        end else if (release_here) begin
+          held_valid[e][s] <= 1'b0;
+        end else begin
+          if (rearm_here) begin
+            held_issued[e][s] <= 1'b0;
+            held_ready[e][s]  <= 1'b1;
+          end else if (replay_load[held_port[e][s]] && replay_pick_entry[held_port[e][s]] == 5'(e) &&
+                       replay_pick_slot[held_port[e][s]] == 3'(s)) begin
+            held_issued[e][s] <= 1'b1;
+          end
+          if (arrives || (alloc_result && alloc_refused && alloc_result_entry == 5'(e))) begin
+            held_ready[e][s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,432 @@
+// Tag writer
+module nador_tag_writer #(
+  parameter int MISS_ENTRIES = 16
+) (
+  input  logic                      clock,
+  input  logic                      reset,
+  input  logic                      scan_en,
+  output logic                      init_done,
+
+  output logic                      read_valid,
+  output logic [5:0]                read_set,
+  input  logic [255:0]              read_row,
+  output logic                      write_valid,
+  output logic [5:0]                write_set,
+  output logic [255:0]              write_row,
+
+  input  logic                      alloc_valid,
+  input  logic [4:0]                alloc_entry,
+  input  logic [29:0]               alloc_line,
+  output logic                      alloc_take,
+  output logic                      alloc_result,
+  output logic [4:0]                alloc_result_entry,
+  output logic                      alloc_refused,
+  output logic                      alloc_retry,
+  output logic [2:0]                alloc_way,
+  output logic                      alloc_victim_dirty,
+  output logic [29:0]               alloc_victim_line,
+
+  input  logic                      complete_valid,
+  input  logic [4:0]                complete_entry,
+  input  logic [5:0]                complete_set,
+  input  logic [2:0]                complete_way,
+  output logic                      complete_take,
+  output logic                      complete_result,
+  output logic [4:0]                complete_result_entry,
+
+  input  logic [1:0]                dirty_valid,
+  input  logic [11:0]               dirty_set,
+  input  logic [5:0]                dirty_way,
+  output logic                      dirty_space,
+
+  input  logic                      parity_valid,
+  input  logic [5:0]                parity_set,
+
+  input  logic                      config_valid,
+  input  logic [1:0]                config_op,
+  input  logic [5:0]                config_set,
+  input  logic [2:0]                config_way,
+  output logic                      config_take,
+  output logic                      config_result,
+  output logic                      config_old_valid,
+  output logic                      config_old_dirty,
+  output logic                      config_old_good,
+  output logic [23:0]               config_old_tag,
+
+  input  logic [7:0]                way_disable,
+  input  logic [1:0]                store_se_valid,
+  input  logic [11:0]               store_se_set,
+  input  logic [15:0]               store_se_way,
+  input  logic [1:0]                store_rs_valid,
+  input  logic [11:0]               store_rs_set,
+  input  logic [15:0]               store_rs_way,
+  input  logic [MISS_ENTRIES-1:0]   way_owned,
+  input  logic [MISS_ENTRIES*6-1:0] owned_set,
+  input  logic [MISS_ENTRIES*3-1:0] owned_way,
+
+  output logic [5:0]                plru_set,
+  output logic [7:0]                plru_allowed,
+  input  logic [2:0]                plru_victim,
+  output logic                      plru_touch,
+  output logic [5:0]                plru_touch_set,
+  output logic [2:0]                plru_touch_way,
+
+  output logic                      idle
+);
+
+  localparam logic [2:0] OP_DIRTY    = 3'd0;
+  localparam logic [2:0] OP_COMPLETE = 3'd1;
+  localparam logic [2:0] OP_PARITY   = 3'd2;
+  localparam logic [2:0] OP_ALLOCATE = 3'd3;
+  localparam logic [2:0] OP_CONFIG   = 3'd4;
+
+  localparam int TAG_VALID   = 24;
+  localparam int TAG_DIRTY   = 25;
+  localparam int TAG_PENDING = 30;
+  localparam int TAG_PARITY  = 31;
+
+  logic        writer_clock;
+
+  // Initialization
+  logic [6:0]  init_count;
+
+  // Dirty queue
+  logic [3:0]  dirty_queue_valid;
+  logic [5:0]  dirty_queue_set [4];
+  logic [2:0]  dirty_queue_way [4];
+  logic [1:0]  dirty_head;
+  logic [1:0]  dirty_tail;
+  logic [2:0]  dirty_count;
+
+  // Parity repair request
+  logic        parity_pending;
+  logic [5:0]  parity_pending_set;
+
+  // Pipeline
+  logic        start;
+  logic [2:0]  start_op;
+  logic [5:0]  start_set;
+  logic [2:0]  start_way;
+  logic [4:0]  start_entry;
+  logic [23:0] start_tag;
+  logic [1:0]  start_config;
+
+  logic        w1_valid;
+  logic [2:0]  w1_op;
+  logic [5:0]  w1_set;
+  logic [2:0]  w1_way;
+  logic [4:0]  w1_entry;
+  logic [23:0] w1_tag;
+  logic [1:0]  w1_config;
+
+  logic        w2_valid;
+  logic [2:0]  w2_op;
+  logic [5:0]  w2_set;
+  logic [2:0]  w2_way;
+  logic [4:0]  w2_entry;
+  logic [23:0] w2_tag;
+  logic [1:0]  w2_config;
+  logic [255:0] w2_row;
+
+  logic        w3_valid;
+  logic [5:0]  w3_set;
+  logic [255:0] w3_row;
+
+  logic        busy;
+
+  assign busy = !init_done | w1_valid | w2_valid | w3_valid | (dirty_count != '0) | parity_pending;
+  assign idle = !busy;
+
+  nador_clock_gate u_writer_gate (
+    .clock       (clock),
+    .enable      (reset | busy | alloc_valid | complete_valid | config_valid | (|dirty_valid) | parity_valid),
+    .scan_en     (scan_en),
+    .gated_clock (writer_clock)
+  );
+
+  // Write zero rows after reset
+  always_ff @(posedge writer_clock) begin
+    if (reset) begin
+      init_count <= '0;
+      init_done  <= 1'b0;
+    end else if (!init_done) begin
+      init_count <= init_count + 1'b1;
+      if (init_count == 7'd63) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // Queue dirty bits from store hits
+  logic dirty_pop;
+  logic [1:0] dirty_push_count;
+
+  always_ff @(posedge writer_clock) begin
+    logic [1:0] slot;
+    if (reset) begin
+      dirty_queue_valid <= '0;
+      dirty_head        <= '0;
+      dirty_tail        <= '0;
+      dirty_count       <= '0;
+    end else begin
+      slot = dirty_tail;
+      for (int p = 0; p < 2; p++) begin
+        if (dirty_valid[p]) begin
+          dirty_queue_valid[slot] <= 1'b1;
+          dirty_queue_set[slot]   <= dirty_set[6*p +: 6];
+          dirty_queue_way[slot]   <= dirty_way[3*p +: 3];
+          slot = slot + 1'b1;
+        end
+      end
+      dirty_tail <= slot;
+      if (dirty_pop) begin
+        dirty_queue_valid[dirty_head] <= 1'b0;
+        dirty_head                    <= dirty_head + 1'b1;
+      end
+      dirty_count <= dirty_count + 3'(dirty_push_count) - (dirty_pop ? 3'd1 : 3'd0);
+    end
+  end
+
+  assign dirty_push_count = 2'(dirty_valid[0]) + 2'(dirty_valid[1]);
+  assign dirty_space      = (dirty_count <= 3'd2);
+
+  // Hold one parity repair, later requests are dropped
+  always_ff @(posedge writer_clock) begin
+    if (reset) begin
+      parity_pending <= 1'b0;
+    end else if (start && start_op == OP_PARITY) begin
+      parity_pending <= 1'b0;
+    end else if (parity_valid && !parity_pending) begin
+      parity_pending     <= 1'b1;
+      parity_pending_set <= parity_set;
+    end
+  end
+
+  // Start one operation per cycle, never at an edge where W3 writes
+  always_comb begin
+    start        = 1'b0;
+    start_op     = OP_ALLOCATE;
+    start_set    = alloc_line[5:0];
+    start_way    = '0;
+    start_entry  = alloc_entry;
+    start_tag    = alloc_line[29:6];
+    start_config = config_op;
+    if (init_done && !w3_valid) begin
+      if (config_valid) begin
+        start     = 1'b1;
+        start_op  = OP_CONFIG;
+        start_set = config_set;
+        start_way = config_way;
+      end else if (dirty_count != '0) begin
+        start     = 1'b1;
+        start_op  = OP_DIRTY;
+        start_set = dirty_queue_set[dirty_head];
+        start_way = dirty_queue_way[dirty_head];
+      end else if (complete_valid) begin
+        start       = 1'b1;
+        start_op    = OP_COMPLETE;
+        start_set   = complete_set;
+        start_way   = complete_way;
+        start_entry = complete_entry;
+      end else if (parity_pending) begin
+        start     = 1'b1;
+        start_op  = OP_PARITY;
+        start_set = parity_pending_set;
+      end else if (alloc_valid) begin
+        start     = 1'b1;
+        start_op  = OP_ALLOCATE;
+      end
+    end
+  end
+
+  assign read_valid    = start;
+  assign read_set      = start_set;
+  assign dirty_pop     = start && start_op == OP_DIRTY;
+  assign config_take   = start && start_op == OP_CONFIG;
+  assign complete_take = start && start_op == OP_COMPLETE;
+  assign alloc_take    = start && start_op == OP_ALLOCATE;
+
+  // W1: the row arrives from tag copy 1
+  always_ff @(posedge writer_clock) begin
+    if (reset) begin
+      w1_valid <= 1'b0;
+      w2_valid <= 1'b0;
+    end else begin
+      w1_valid <= start;
+      w2_valid <= w1_valid;
+    end
+    if (start) begin
+      w1_op     <= start_op;
+      w1_set    <= start_set;
+      w1_way    <= start_way;
+      w1_entry  <= start_entry;
+      w1_tag    <= start_tag;
+      w1_config <= start_config;
+    end
+    if (w1_valid) begin
+      w2_op     <= w1_op;
+      w2_set    <= w1_set;
+      w2_way    <= w1_way;
+      w2_entry  <= w1_entry;
+      w2_tag    <= w1_tag;
+      w2_config <= w1_config;
+      w2_row    <= (w3_valid && w3_set == w1_set) ? w3_row : read_row;
+    end
+  end
+
+  // W2: modify the freshest row
+  logic [255:0] row;
+  logic [255:0] new_row;
+  logic [7:0]   way_good;
+  logic [7:0]   way_valid;
+  logic [7:0]   way_usable;
+  logic [7:0]   excluded;
+  logic [7:0]   allowed;
+  logic [7:0]   empty_allowed;
+  logic [7:0]   holds_tag;
+  logic [2:0]   victim;
+  logic         refuse;
+  logic         no_way;
+  logic         write_back;
+  logic [31:0]  victim_entry;
+
+  assign row = (w3_valid && w3_set == w2_set) ? w3_row : w2_row;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      way_good[w]   = ~^row[32*w +: 32];
+      way_valid[w]  = row[32*w + TAG_VALID];
+      way_usable[w] = way_valid[w] & way_good[w];
+      holds_tag[w]  = way_usable[w] && row[32*w +: 24] == w2_tag;
+    end
+  end
+
+  // Collect the ways that victim choice must not take
+  always_comb begin
+    excluded = way_disable;
+    for (int w = 0; w < 8; w++) begin
+      if (row[32*w + TAG_PENDING] && way_good[w]) begin
+        excluded[w] = 1'b1;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (store_se_valid[p] && store_se_set[6*p +: 6] == w2_set) begin
+        excluded = excluded | store_se_way[8*p +: 8];
+      end
+      if (store_rs_valid[p] && store_rs_set[6*p +: 6] == w2_set) begin
+        excluded = excluded | store_rs_way[8*p +: 8];
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (dirty_queue_valid[q] && dirty_queue_set[q] == w2_set) begin
+        excluded[dirty_queue_way[q]] = 1'b1;
+      end
+    end
+    if (w1_valid && w1_op == OP_DIRTY && w1_set == w2_set) begin
+      excluded[w1_way] = 1'b1;
+    end
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (way_owned[e] && owned_set[6*e +: 6] == w2_set) begin
+        excluded[owned_way[3*e +: 3]] = 1'b1;
+      end
+    end
+    allowed       = ~excluded;
+    empty_allowed = allowed & ~way_usable;
+  end
+
+  assign plru_set     = w2_set;
+  assign plru_allowed = (empty_allowed != '0) ? empty_allowed : allowed;
+  assign victim       = plru_victim;
+  assign refuse       = |holds_tag;
+  assign no_way       = (allowed == '0);
+  assign victim_entry = row[32*victim +: 32];
+  assign write_back   = way_usable[victim] && victim_entry[TAG_DIRTY];
+
+  // Rewrite the ways that the operation changes, with fresh parity
+  always_comb begin
+    new_row = row;
+    case (w2_op)
+      OP_DIRTY: begin
+        if (way_good[w2_way]) begin
+          new_row[32*w2_way + TAG_DIRTY] = 1'b1;
+        end
+      end
+      OP_COMPLETE: begin
+        new_row[32*w2_way + 26 +: 4]     = 4'hf;
+        new_row[32*w2_way + TAG_PENDING] = 1'b0;
+      end
+      OP_PARITY: begin
+        for (int w = 0; w < 8; w++) begin
+          if (!way_good[w]) begin
+            new_row[32*w + TAG_VALID] = 1'b0;
+          end
+        end
+      end
+      OP_ALLOCATE: begin
+        new_row[32*victim +: 31] = {1'b1, 4'h0, 1'b0, 1'b1, w2_tag};
+      end
+      default: begin
+        if (w2_config == 2'd3) begin
+          new_row[32*w2_way + TAG_PARITY] = ~row[32*w2_way + TAG_PARITY];
+        end else if (way_good[w2_way]) begin
+          new_row[32*w2_way + TAG_DIRTY] = 1'b0;
+          if (w2_config != 2'd0) begin
+            new_row[32*w2_way + TAG_VALID] = 1'b0;
+          end
+        end
+      end
+    endcase
+    for (int w = 0; w < 8; w++) begin
+      logic changed;
+      changed = (w2_op == OP_PARITY) ? !way_good[w] :
+                (w2_op == OP_ALLOCATE) ? (3'(w) == victim) :
+                (w2_op == OP_CONFIG) ? (3'(w) == w2_way && w2_config != 2'd3 && way_good[w]) :
+                (w2_op == OP_DIRTY) ? (3'(w) == w2_way && way_good[w]) :
+                (3'(w) == w2_way);
+      if (changed) begin
+        new_row[32*w + TAG_PARITY] = ^new_row[32*w +: 31];
+      end
+    end
+  end
+
+  // Report the results at the end of W2
+  assign alloc_result          = w2_valid && w2_op == OP_ALLOCATE;
+  assign alloc_result_entry    = w2_entry;
+  assign alloc_refused         = refuse;
+  assign alloc_retry           = !refuse && no_way;
+  assign alloc_way             = victim;
+  assign alloc_victim_dirty    = write_back;
+  assign alloc_victim_line     = {victim_entry[23:0], w2_set};
+  assign complete_result       = w2_valid && w2_op == OP_COMPLETE;
+  assign complete_result_entry = w2_entry;
+  assign config_result         = w2_valid && w2_op == OP_CONFIG;
+  assign config_old_valid      = way_valid[w2_way];
+  assign config_old_dirty      = row[32*w2_way + TAG_DIRTY];
+  assign config_old_good       = way_good[w2_way];
+  assign config_old_tag        = row[32*w2_way +: 24];
+
+  assign plru_touch     = alloc_result && !refuse && !no_way;
+  assign plru_touch_set = w2_set;
+  assign plru_touch_way = victim;
+
+  // W3: write both tag copies, zero rows while initializing
+  always_ff @(posedge writer_clock) begin
+    if (reset) begin
+      w3_valid <= 1'b0;
+    end else begin
+      w3_valid <= (!init_done) | (w2_valid && !(w2_op == OP_ALLOCATE && (refuse || no_way)));
+    end
+    if (!init_done) begin
+      w3_set <= init_count[5:0];
+      w3_row <= '0;
+    end else if (w2_valid) begin
+      w3_set <= w2_set;
+      w3_row <= new_row;
+    end
+  end
+
+  assign write_valid = w3_valid;
+  assign write_set   = w3_set;
+  assign write_row   = w3_row;
+
+endmodule
