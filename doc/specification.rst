@@ -1,0 +1,485 @@
+Nador-L1D specification
+=======================
+
+Nador-L1D is the 32 KB, 8-way, write-back and write-allocate level-one data
+cache of one core. It takes loads and stores on two request ports, keeps 16
+miss entries open towards L2, and answers every load hit in exactly four cycles
+on either port and from any of its sixteen data banks. It runs on one 900 MHz
+clock (``clk``) with a synchronous reset (``rst_n``) and is implemented flat in
+ASAP7 around 19 macros. What is seen at the ports is stated in the Nador-L1D
+interface document, which this specification does not repeat. This document
+describes the pipeline and the units behind the ports, and it is the reference
+for the RTL under ``rtl/``.
+
+Organization
+------------
+
+Lines are 64 bytes, so the cache has 64 sets of eight ways. A physical address
+is split as follows.
+
+==========  =======  ===============================================
+Field       Bits     Use
+==========  =======  ===============================================
+tag         [35:12]  24-bit tag
+set         [11:6]   tag row address, upper bank address
+chunk       [5:4]    128-bit fill chunk, lower bank address
+half        [3]      even (0) or odd (1) doubleword half
+byte        [2:0]    ignored, the byte enables select the bytes
+==========  =======  ===============================================
+
+Data bank (half *h*, way *w*) holds the doublewords of way *w* whose address
+bit 3 is *h*, at bank address {set, chunk}. A 128-bit chunk is therefore one
+doubleword in each half, and the even doubleword is bits [63:0] of a fill or
+write-back beat.
+
+A tag row holds the eight ways of one set, way *w* in bits [32w+31:32w].
+
+=========  =====  ===========================================================
+Field      Bits   Meaning
+=========  =====  ===========================================================
+tag        23:0   address bits [35:12] of the line
+valid      24     the way holds a line
+dirty      25     the line differs from L2
+filled     29:26  chunks written by the fill (all ones once the fill state is written)
+pending    30     the way is allocated and its fill state is not yet written
+parity     31     even parity: the XOR of all 32 bits is 0
+=========  =====  ===========================================================
+
+A way is complete when ``pending`` is clear and all four ``filled`` bits are
+set. A way with a parity error counts as invalid everywhere: it never hits, is
+never taken as a copy of a line, and is a preferred victim without a
+write-back.
+
+Memories
+--------
+
+All macros are behind wrappers, and the hierarchy below is kept so that the
+flow finds them by master name and path.
+
+===============  ==================  =====  ===============  ===========================================
+Group            Macro               Count  Wrapper          Instances
+===============  ==================  =====  ===============  ===========================================
+Data banks       fakeram_256x64      16     nador_bank_ram   ``u_row_even/u_bank_w<k>/u_ram``,
+                                                             ``u_row_odd/u_bank_w<k>/u_ram``
+Tag copies       fakeram7_64x256     2      nador_tag_ram    ``u_tag_lookup<n>/u_tag_ram/u_ram``
+Eviction buffer  fakeregfile_64x64   1      nador_evict_ram  ``u_evict/u_buffer/u_ram``
+===============  ==================  =====  ===============  ===========================================
+
+Tag copy *n* is read only by port *n* and by the tag writer (copy 1), and both
+copies are always written together with the same row. The RAM views are
+typical only, so the timing figures that rest on them are estimates. The
+behavioural models in ``rtl/macros/`` register read data at the clock edge when
+``ce_in`` is high and ``we_in`` low, write when both are high, and otherwise
+hold the read output.
+
+Units
+-----
+
+=====================  ========================  ==============================================================
+Module                 Instances                 Function
+=====================  ========================  ==============================================================
+nador_l1d              top                       reset registers, unit clock gates, wiring
+nador_request_port     ``u_port0``, ``u_port1``  request queue, sequence numbers, ready, replay by rewind
+nador_issue            ``u_issue``               slot allocation, ordering checks, request crossbar, RD/SE/RS
+                                                 stage registers, hit and replay decisions
+nador_tag_lookup       ``u_tag_lookup0``, ``1``  tag copy, forwarding from the tag writer, way compare, parity
+nador_tag_writer       ``u_tag_writer``          every tag row write: initialization, allocation and victim
+                                                 choice, fill state, dirty bits, parity repair, configuration
+nador_bank_row         ``u_row_even``, ``odd``   eight banks, their output registers and the way select
+nador_miss_table       ``u_miss_table``          miss entries, held loads, L2 miss requests, replay selection
+nador_fill             ``u_fill``                fill buffer, credits, fill beats
+nador_evict            ``u_evict``               victim reads, line register, eviction buffer, write-back channel
+nador_plru             ``u_plru``                64 x 7-bit tree pseudo-LRU
+nador_config           ``u_config``              configuration packets and set/way operations
+nador_response         ``u_response0``, ``1``    half-to-port crossbar and the response register
+nador_clock_gate       unit gates                wrapper of ICGx1_ASAP7_75t_R, test enable on ``scan_en``
+=====================  ========================  ==============================================================
+
+Pipeline
+--------
+
+Both ports run the same in-order pipeline. The accepting edge is edge 0, and
+the request queue entry is the port register. A load that hits is registered
+in the response register at edge 4, whatever its bank.
+
+=====  ======  ==================================================================================
+Stage  Edges   Work
+=====  ======  ==================================================================================
+IS     0 to 1  choose a held-load replay or the queue entry at the issue pointer, check ordering
+               and slots, search the miss table, drive tag copy *n* and the eight banks of the
+               half
+RD     1 to 2  tag row out, replaced by the writer's row when that row is written at edge 2,
+               compare eight ways, check parity, register the hit vector beside the tag copy.
+               Each bank output is registered beside its bank
+SE     2 to 3  the hit vector selects one bank output along the row, and the doubleword is
+               registered at the row's west end. Hit, hold, allocate, wait and replay decisions
+               are made, and a hit retires the request from its queue
+RS     3 to 4  half-to-port crossbar and response register. A store merges its enabled bytes
+               into the old doubleword and writes its bank at edge 4
+=====  ======  ==================================================================================
+
+Slots
+~~~~~
+
+Each half has one bank slot per edge, used by exactly one of the following, in
+this priority.
+
+=================  ===================================  =========================================
+User               Banks                                Condition
+=================  ===================================  =========================================
+Store write (RS)   bank (*h*, *w*)                      always, it was issued three cycles before
+Fill beat          way *w* of both halves               no store write in either half
+Victim read        way *w* of both halves               no store write and no fill beat
+Lookup (IS)        all eight banks of half *h*          no fill beat or victim read waiting, no
+                                                        store write in half *h*, tag copy free
+=================  ===================================  =========================================
+
+A waiting fill beat or victim read stops all issue, so it gets its slot once the
+stores in flight have written, at most three cycles later. When both ports
+want the same half, port 0 issues, except in the cycle after port 1 lost the
+half to port 0, in which port 1 goes first. The tag writer owns the tag slots
+that it uses: its read takes copy 1 (port 1 does not issue), and its write
+takes both copies (neither port issues).
+
+Ordering
+~~~~~~~~
+
+Every accepted request gets an 8-bit sequence number in acceptance order, port
+0 before port 1 at the same edge. Requests are compared only where they touch
+the same doubleword and at least one of them is a store (a conflict). A
+request in IS waits while any of these holds:
+
+* A conflicting request is in RD or SE of either port.
+* A conflicting request with an older sequence number waits unissued in the
+  other port's queue.
+* It is a store, and a load to its doubleword is held in a miss entry. The
+  held slot stays until the load's replay leaves SE, so a replay in flight
+  counts too.
+* It is on port 1, and port 0 holds an older configuration packet.
+
+A store in RS needs no check, because its bank write takes the half at the
+edge where the waiting request would read. A request never waits for a younger
+one, so waits cannot form a loop. Requests that conflict are thereby performed
+in acceptance order, and requests that do not conflict may pass each other.
+
+To keep sequence numbers comparable, neither port accepts while any queued
+request is 64 or more acceptances old.
+
+Requests, held loads and replays
+--------------------------------
+
+Request queue
+~~~~~~~~~~~~~
+
+Each port has a queue of four entries. An entry holds the decoded class (load,
+store, configuration, or rejected), address, data, byte enables, ID, sequence
+number, a sticky error flag and a wait condition. It is issued from the issue
+pointer and leaves the queue (retires) only when it completes in SE. Ready is a
+register output that is high while the queue will have room at the next edge.
+
+When a queued request cannot complete in SE, the port rewinds: the issue
+pointer returns to that request, the port's younger requests in IS and RD are
+cancelled, and all of them issue again in order. No request is lost and the
+port keeps its order, and a rewound request may carry a wait condition
+(entry *e*, chunk *c*) so that it stays unissued until that chunk has arrived.
+
+Rejected requests (an unknown code, a configuration code on port 1, a way
+disable mask of all ones, a miss entry limit of 0 or above MISS_ENTRIES) use no
+bank, pass the pipeline and are answered in RS with ``err``.
+
+Hits
+~~~~
+
+A way hits when it is valid, its parity is good, its tag matches, and its data
+has arrived. Data has arrived when the way is complete, except for the way of a
+miss entry found by the IS search (below), for which the entry's chunk-arrived
+bit as of the lookup's bank read edge decides. This applies even when the row
+that RD takes from the writer completes the fill: a beat that lands after the
+bank read counts as not arrived, and the request misses and joins its entry.
+
+A load hit is answered in RS. A store hit writes in RS and marks its line
+dirty. A store hit is confirmed in SE only if the row that the writer stores
+at the end of SE still holds its line in the hit way; otherwise the store
+rewinds, because the way may have been reassigned after its lookup.
+
+Misses
+~~~~~~
+
+The miss table is searched by line address in IS, for the chunk state above,
+and again in SE against the current table. In SE a miss does one of the
+following.
+
+#. The line has an entry: a load takes a free held slot of that entry, and a
+   store rewinds to wait for its chunk in that entry. A load with no free slot
+   rewinds to wait for its chunk too.
+#. The line is the victim of an entry whose write-back L2 has not yet accepted:
+   the request rewinds without a wait condition.
+#. Otherwise the request allocates a free entry if the number of entries in
+   use is below the miss entry limit, and then is held (load) or waits
+   (store) as in 1. With no entry, it rewinds without a wait condition.
+
+Port 0 goes first in SE. If port 0 acts on the miss table in a cycle, a port 1
+miss in the same cycle rewinds and retries, so a line missed on both ports
+gets one entry.
+
+Held loads
+~~~~~~~~~~
+
+A miss entry holds up to eight loads, each with its port, ID, doubleword and
+error flag. A held load becomes ready when its chunk arrives, or at once when
+it is held after its chunk has arrived. Each port has a replay register,
+loaded from the ready held loads of that port, and a replay takes priority
+over the queue in IS. A replay that hits frees its slot. A replay that misses
+joins or allocates an entry like a new miss, or stays ready in its slot when
+neither is possible.
+
+Stores that wait
+~~~~~~~~~~~~~~~~
+
+A store that misses waits at the head of its port's queue, and the port issues
+nothing else until the store has replayed, because replays keep queue order.
+The entry counts its waiting stores, and the count drops when the store
+leaves SE again. The store's wait ends when its chunk has arrived, and the
+ordering check keeps it back while an older load to its doubleword is held.
+
+Miss entries
+~~~~~~~~~~~~
+
+===========  ==================================================================
+State        Meaning
+===========  ==================================================================
+free         unused
+allocate     waiting for the tag writer to choose a way and write the row
+evict        the victim is dirty and waits to be read out of its banks
+request      the miss request waits for ``l2_req_ready``
+fill         waiting for beats, one chunk-arrived bit per chunk
+complete     all four chunks arrived, waiting for the writer's fill-state write
+done         row written, waiting for held loads and stores to replay
+===========  ==================================================================
+
+An entry records its line address, the way and set it owns, the victim's line
+address and a write-back flag. It is freed when it is done, has no held load
+and no waiting store, and L2 has accepted its victim's last write-back beat.
+Until then it keeps its way out of victim choice, so a finished fill is never
+taken away from the requests that wait for it.
+
+If the writer finds the line already in the row (valid, good parity, same
+tag), it refuses the allocation: the entry goes to done with every chunk
+marked arrived and owns no way, and its requests replay and hit.
+
+Fills
+-----
+
+The fill buffer holds eight beats, and the cache holds one credit for each.
+After initialization it returns eight credits on ``l2_fill_credit``, then one
+for every beat that leaves the buffer. The oldest beat writes the two banks of
+its entry's way at {set, chunk} when it gets the slot, and its chunk-arrived
+bit is set at the same edge. Held loads of that chunk become ready. After the
+fourth beat the entry asks the writer for the fill-state write, which sets
+``filled`` and clears ``pending`` once for the whole line. Beats do not wait
+for the tag writer, so lines land in four consecutive cycles, also back to
+back.
+
+Tag writer
+----------
+
+The tag writer is the only writer of tag rows. It runs a four-stage pipeline
+and starts at most one operation per cycle.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+W0     choose an operation, read its set from tag copy 1
+W1     register the row, or the row written at this edge if it is the same set
+W2     take the row written at the end of this cycle if it is the same set,
+       then modify the row, choose a victim and report results
+W3     write both tag copies from the row register, which also feeds the
+       lookups' forwarding and the store check in SE
+=====  ========================================================================
+
+A new operation does not start in a cycle in which W3 writes. Operations are
+chosen in this order: initialization, configuration, dirty bit, fill state,
+parity repair, allocation.
+
+======================  ======================================================================
+Operation               Row change
+======================  ======================================================================
+dirty                   set ``dirty`` of the way that a store hit
+fill state              set ``filled`` and clear ``pending`` of the entry's way
+parity repair           invalidate the ways of the set whose parity is still wrong
+allocation              choose a victim, write tag, ``valid`` and ``pending``, clear the rest
+configuration           clear ``dirty``, ``valid`` or both, or invert ``parity``
+======================  ======================================================================
+
+Every written way gets its parity recomputed. Ways that an operation does not
+change are written back unchanged, so an injected parity error stands until a
+lookup finds it.
+
+Victim choice
+~~~~~~~~~~~~~
+
+The victim is taken from the row as of the end of W2 and never from these ways:
+
+* ways disabled by configuration,
+* ways owned by a miss entry that is not free,
+* ways hit by a store in SE or RS of either port, in the same set,
+* ways with a dirty bit waiting in the dirty queue or in W1, until the dirty
+  bit is in the row,
+* ways with ``pending`` set.
+
+Among the ways left, an invalid way or one with a parity error is taken first,
+and the pseudo-LRU tree decides between the rest. With no way left, the
+allocation returns to the allocate state and is tried again later. A victim
+that is valid, dirty and has good parity is written back, and its line address
+is kept in the entry.
+
+The dirty queue holds four entries. A store hit on a clean line that finds the
+queue full rewinds.
+
+Eviction and write-back
+-----------------------
+
+The eviction unit takes one victim at a time and reads it from its two banks,
+one chunk per cycle, into a line register. The entry then goes to the request
+state, because the victim has left the banks. From the line register the line
+goes straight to the write-back channel when the channel is free, or else into
+the eviction buffer, which holds eight lines of eight doublewords. Lines in
+the buffer go out ahead of the line register. Each line leaves as four beats,
+chunks 0 to 3, and when L2 takes the last one the owning entry clears its
+write-back flag. A miss to a line that waits for write-back rewinds until
+then, so L2 always receives the write-back before the new miss request.
+
+Configuration packets
+---------------------
+
+A configuration packet is accepted on port 0 only. It blocks new requests and
+waits at the issue pointer of port 0 until the cache is drained: port 1 holds
+no older request, both pipelines are empty, no load is held, every miss entry
+is free, the fill buffer is empty, and the eviction unit and the tag writer are
+idle. It then runs in the configuration unit and is answered on port 0 when it
+completes. Port 1 requests that are younger wait for it.
+
+==========================  ====================================================================
+Packet                      Action
+==========================  ====================================================================
+way disable                 set the way disable mask, used by victim choice only
+miss entry limit            set the limit, used by new allocations only
+clean                       clear ``dirty``, and write the line back if it was valid and dirty
+invalidate                  clear ``valid`` and ``dirty``
+clean and invalidate        both, with the write-back
+inject parity error         invert ``parity`` of the way in both copies
+==========================  ====================================================================
+
+A clean completes when L2 has accepted the last beat of its write-back. A way
+with a parity error is left unchanged by clean.
+
+Parity
+------
+
+RD checks the parity of all eight ways. If any way of the row is wrong, the
+request's response has ``err`` set, even if it is answered only after a replay,
+and SE asks the writer for a parity repair of that set (the request is dropped
+if one is already waiting; the next lookup asks again). The bad way counts as
+invalid, so the request completes as if that way had missed.
+
+Reset and initialization
+------------------------
+
+``rst_n`` is registered once at the south edge, and a second register stage
+drives the synchronous resets of the units. Every ready, valid and credit
+output comes from a register whose input is cleared by ``rst_n`` directly, so
+these outputs are low from the first edge that samples ``rst_n`` low. They stay
+low until the link is up, which is set once both reset stages are high and the
+tag writer has written all 64 rows of both copies with zeros. This takes 68
+cycles after the end of reset, and ``core_reqN_ready`` rises one cycle later.
+The eight fill credits are returned in the eight cycles after that. The data
+banks and the eviction buffer are not cleared. Every unit clock gate is
+enabled while the unit is in reset.
+
+Clocks, modes and clock gating
+------------------------------
+
+=====  ==========  ==========  ==================================
+Mode   ``clk``     scan_en     Use
+=====  ==========  ==========  ==================================
+func   1.111 ns    0           functional and at-speed capture
+shift  10 ns       1           scan shift
+=====  ==========  ==========  ==================================
+
+All resets are synchronous, because ASAP7 has no scan flop with an
+asynchronous reset. The scan ports are in the RTL, ``scan_out`` is tied low,
+and sixteen chains are stitched after placement.
+
+Clock gating has two levels. The unit gates are instances of
+nador_clock_gate, each enabled only while its unit has work or is in reset.
+
+=====================  ==================================================================
+Unit gate              Clocks
+=====================  ==================================================================
+port 0, port 1         request queue, tag copy and its hit registers, stage registers,
+                       response register
+even row, odd row      eight banks (RAM clock pins), bank output and select registers
+miss table             entries, held slots, replay registers, L2 request register
+PLRU                   pseudo-LRU bits
+tag writer             writer pipeline and dirty queue
+fill                   fill buffer and credits
+eviction               line register, eviction buffer (RAM clock pins), write-back channel
+=====================  ==================================================================
+
+Below the unit gates, synthesis infers a leaf gate for every register group of
+eight or more flops that share an enable. The RTL writes those registers with
+plain enables.
+
+Sizes and margins
+-----------------
+
+The flop count is derived from the units above at MISS_ENTRIES = 16.
+
+=====================================  =======
+Group                                  Flops
+=====================================  =======
+request queues (2 x 4 x 134)           1,072
+stage registers and responses          1,000
+bank output and select registers       1,152
+miss table (16 entries, 8 held each)   2,800
+fill buffer                            1,100
+eviction line and write-back register    680
+tag writer rows and dirty queue          600
+pseudo-LRU                               448
+total                                  8,850
+=====================================  =======
+
+With about 2.5 logic cells per flop for the queues' muxes, the miss table's
+searches, the way compare and the victim choice, the estimate is 31,000 cells
+before scan and repair. Scan, the clock tree and timing repair add about a
+third, which gives about 41,000 cells, inside the planned 48,000 and the
+specification's limit of 96,000. The count of a synthesis run replaces this
+estimate in the project's run records.
+
+The stage budgets at the slow corner, with a 1,111 ps period, are below. Both
+include the 33 ps uncertainty and a 5% derate.
+
+=====================================================  ======
+RD item                                                ps
+=====================================================  ======
+tag RAM clock to output, derated                       240
+wire to the forwarding multiplexer                     30
+forwarding multiplexer                                 25
+tag compare and hit (about 7 gate levels)              210
+register setup, uncertainty, derate                    90
+total                                                  595
+=====================================================  ======
+
+=====================================================  ======
+SE item (farthest bank pair)                           ps
+=====================================================  ======
+hit register clock to output                           50
+hit vector along the row to the farthest pair          120
+AND with the bank registers, OR chain of four pairs    210
+doubleword to the row's west end                       120
+register setup, uncertainty, derate                    90
+total                                                  590
+=====================================================  ======
+
+The fifth cycle of the specification's latency limit stays in reserve and is
+not used.
