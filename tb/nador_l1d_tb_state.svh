@@ -26,6 +26,9 @@
   longint    last_response_cycle[2];
   int        last_latency[2];
   longint    err_count[2];
+  longint    first_accept_cycle[2];
+  expected_t answered[2];
+  bit        answered_valid[2];
 
   // Reset tracking
   bit     reset_acted;
@@ -56,6 +59,7 @@
       last_response_cycle[p] = 0;
       last_latency[p] = 0;
       err_count[p] = 0;
+      first_accept_cycle[p] = 0;
       ready_seen[p] = 0;
       ready_cycle[p] = 0;
       for (int id = 0; id < 64; id++)
@@ -211,6 +215,8 @@
     end
     entry = expected[p][id];
     expected[p][id].valid = 0;
+    answered[p] = entry;
+    answered_valid[p] = 1;
     outstanding[p]--;
     response_count[p]++;
     last_response_cycle[p] = cycle;
@@ -233,6 +239,27 @@
       l2.miss_limit = int'(entry.request.wdata[4:0]);
   endfunction
 
+  // Configuration packets are answered in acceptance order with all other requests
+  function automatic void check_order(int p);
+    expected_t entry;
+    if (!answered_valid[p])
+      return;
+    entry = answered[p];
+    if (entry.is_config && entry.err)
+      return;
+    for (int q = 0; q < 2; q++)
+      for (int id = 0; id < 64; id++) begin
+        if (!expected[q][id].valid || expected[q][id].sequence_number > entry.sequence_number)
+          continue;
+        if (entry.is_config)
+          bench_error($sformatf("port %0d: configuration op %b answered before an earlier request (port %0d ID %0d op %b)",
+                                p, entry.request.op, q, id, expected[q][id].request.op));
+        else if (expected[q][id].is_config && !expected[q][id].err)
+          bench_error($sformatf("port %0d: op %b addr %h answered before an earlier configuration op %b completed",
+                                p, entry.request.op, entry.request.addr, expected[q][id].request.op));
+      end
+  endfunction
+
   // Acceptances, port 0 first
   function automatic void check_accept(int p);
     expected_t entry;
@@ -252,17 +279,22 @@
     outstanding[p]++;
     accepted_count[p]++;
     last_accept_cycle[p] = cycle;
+    if (first_accept_cycle[p] == 0)
+      first_accept_cycle[p] = cycle;
   endfunction
 
-  function automatic void drop_everything();
+  // Requests queued during reset stay, to be offered in the first ready cycle
+  function automatic void drop_everything(bit first_edge);
     for (int p = 0; p < 2; p++) begin
       for (int id = 0; id < 64; id++)
         expected[p][id].valid = 0;
       outstanding[p] = 0;
-      queue_clear(p);
+      if (first_edge)
+        queue_clear(p);
       offer_pending[p] = 0;
       accepted_now[p] = 0;
       ready_seen[p] = 0;
+      first_accept_cycle[p] = 0;
     end
   endfunction
 
@@ -294,9 +326,9 @@
         check_quiet("during reset", 1);
       if (!in_reset)
         reset_count++;
+      drop_everything(!in_reset);
       reset_acted = 1;
       in_reset = 1;
-      drop_everything();
     end else if (reset_acted) begin
       if (in_reset) begin
         in_reset = 0;
@@ -315,8 +347,12 @@
         for (int p = 0; p < 2; p++)
           if (!ready_seen[p] && cycle - reset_end_cycle == 82)
             bench_error($sformatf("port %0d ready not high 80 cycles after reset ended", p));
+        answered_valid[0] = 0;
+        answered_valid[1] = 0;
         for (int p = 0; p < 2; p++)
           check_response(p);
+        for (int p = 0; p < 2; p++)
+          check_order(p);
         for (int p = 0; p < 2; p++)
           check_accept(p);
       end

@@ -286,6 +286,893 @@
     $display("FIGURE idle_end_ns %0d", int'($floor(idle_end)));
   endtask
 
+  // Directed helpers
+  int fresh_tag_count;
+
+  function automatic int fresh_tag();
+    fresh_tag_count++;
+    return 24'h800000 + fresh_tag_count * 3;
+  endfunction
+
+  task automatic wait_both_ready();
+    int waited;
+    waited = 0;
+    while (!(req_ready[0] === 1'b1 && req_ready[1] === 1'b1)) begin
+      step();
+      waited++;
+      if (waited > 5000) begin
+        bench_error("both ports never ready together");
+        return;
+      end
+    end
+  endtask
+
+  // Offer one request on each port at the same edge and check that both were taken there
+  task automatic pair(request_t first, request_t second, string what);
+    longint accepted_before[2];
+    wait_both_ready();
+    accepted_before[0] = accepted_count[0];
+    accepted_before[1] = accepted_count[1];
+    push(0, first.op, first.addr, first.wdata, first.be, 0);
+    push(1, second.op, second.addr, second.wdata, second.be, 0);
+    while (accepted_count[0] == accepted_before[0] || accepted_count[1] == accepted_before[1])
+      step();
+    if (last_accept_cycle[0] != last_accept_cycle[1])
+      bench_error($sformatf("%s: the two requests were taken at edges %0d and %0d, not together", what,
+                            last_accept_cycle[0], last_accept_cycle[1]));
+  endtask
+
+  function automatic request_t make_request(logic [3:0] op, logic [35:0] addr, logic [7:0] be = 8'hFF);
+    request_t request;
+    request.op = op;
+    request.addr = addr;
+    request.wdata = random.word();
+    request.be = be;
+    request.gap = 0;
+    return request;
+  endfunction
+
+  task automatic expect_requests(logic [29:0] line, int count, string what);
+    if (l2.request_count_of(line) != count)
+      bench_error($sformatf("%s: line %h was requested %0d times, expected %0d", what, line,
+                            l2.request_count_of(line), count));
+  endtask
+
+  task automatic wait_line_requested(logic [29:0] line, string what);
+    int waited;
+    waited = 0;
+    while (!l2.line_pending(line)) begin
+      step();
+      waited++;
+      if (waited > 2000) begin
+        bench_error($sformatf("%s: line %h never requested", what, line));
+        return;
+      end
+    end
+  endtask
+
+  task automatic release_fills();
+    l2.hold_fills = 0;
+    l2.hold_line_valid = 0;
+  endtask
+
+  // Eight resident lines of one set
+  task automatic fill_set(int set, bit dirty, ref logic [35:0] lines[$]);
+    lines.delete();
+    for (int w = 0; w < 8; w++)
+      lines.push_back(address_of(fresh_tag(), set, 0));
+    make_resident(lines, dirty, $sformatf("set %0d", set));
+  endtask
+
+  // Clean every way of a set, so that a later invalidate loses no store
+  task automatic clean_set(int set);
+    for (int w = 0; w < 8; w++)
+      configure(OP_CLEAN, address_of(fresh_tag(), set, 0), 64'(w));
+    wait_idle("clean set");
+  endtask
+
+  task automatic load_all(logic [35:0] lines[$]);
+    foreach (lines[i])
+      for (int d = 0; d < 8; d++)
+        load(d % 2, lines[i] | 36'(8 * d));
+    wait_idle("load all");
+  endtask
+
+  // Same-line misses on both ports, same and adjacent cycles
+  task automatic case_same_line_misses();
+    logic [35:0] line;
+    request_t first;
+    request_t second;
+    $display("case: same-line misses on both ports");
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 4; offset++)
+        for (int order = 0; order < 2; order++) begin
+          line = address_of(fresh_tag(), random.below(64), 0);
+          l2.hold_fills = 1;
+          wait_both_ready();
+          first = make_request(kind == 2 ? OP_STORE : OP_LOAD, line | 36'(16 * random.below(4)));
+          second = make_request(kind == 0 ? OP_LOAD : OP_STORE, line | 36'(16 * random.below(4) + 8));
+          if (offset == 0) begin
+            pair(first, second, "same-line misses");
+          end else if (offset == 3) begin
+            // Both on one port in adjacent cycles
+            push(order, first.op, first.addr, first.wdata, first.be, 0);
+            push(order, second.op, second.addr | 36'(8 * order), second.wdata, second.be, 0);
+          end else begin
+            push(order, first.op, first.addr | 36'(8 * order), first.wdata, first.be, 0);
+            push(1 - order, second.op, second.addr & ~36'(8 * order), second.wdata, second.be, offset);
+          end
+          wait_cycles(30);
+          expect_requests(line_of(line), 1, "same-line misses");
+          release_fills();
+          wait_idle("same-line misses");
+          store(0, line | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)));
+          wait_idle();
+          load_all('{line});
+          expect_requests(line_of(line), 1, "same-line misses, after the fill");
+        end
+  endtask
+
+  // Loads and stores timed against the beat of their chunk
+  task automatic case_critical_chunk();
+    logic [35:0] line;
+    int order[4];
+    int gaps[4];
+    int position;
+    int start_at;
+    int load_at;
+    int chunk;
+    int p;
+    int beat_edge;
+    $display("case: requests timed against the beat of their chunk");
+    for (int pattern = 0; pattern < 4; pattern++)
+      for (int distance = -2; distance <= 3; distance++) begin
+        line = address_of(fresh_tag(), random.below(64), 0);
+        p = random.below(2);
+        l2.hold_fills = 1;
+        load(1 - p, line | 36'(8 * (1 - p)));
+        wait_line_requested(line_of(line), "critical chunk");
+        wait_cycles(2);
+        for (int c = 0; c < 4; c++)
+          order[c] = c;
+        for (int c = 3; c > 0; c--) begin
+          int other;
+          int swap;
+          other = random.below(c + 1);
+          swap = order[c];
+          order[c] = order[other];
+          order[other] = swap;
+        end
+        gaps = '{0, 0, 0, 0};
+        case (pattern)
+          0: position = 0;
+          1: position = 3;
+          2: begin
+            position = 3;
+            gaps[3] = 3;
+          end
+          default: begin
+            position = 1;
+            gaps[3] = 2;
+          end
+        endcase
+        chunk = order[position];
+        beat_edge = position;
+        for (int i = 1; i <= position; i++)
+          beat_edge += gaps[i];
+
+        // The fill starts at cycle start_at, its beat lands at start_at + 1 + beat_edge
+        start_at = int'(cycle) + 3 + (distance > beat_edge ? distance - beat_edge : 0);
+        load_at = start_at + beat_edge - distance;
+        while (int'(cycle) < start_at || int'(cycle) < load_at) begin
+          step();
+          if (int'(cycle) == load_at)
+            push(p, pattern == 3 ? OP_STORE : OP_LOAD, line | 36'(16 * chunk + 8 * p), random.word(), 8'hFF, 0);
+          if (int'(cycle) == start_at) begin
+            if (l2.credits < 4)
+              bench_error("critical chunk: fewer than four credits at L2");
+            if (!l2.start_scripted_fill(line_of(line), order, gaps))
+              bench_error("critical chunk: scripted fill did not start");
+          end
+        end
+        wait_cycles(12);
+        if (last_accept_cycle[p] != longint'(load_at + 1))
+          bench_error($sformatf("critical chunk: request taken at edge %0d, planned %0d", last_accept_cycle[p], load_at + 1));
+        release_fills();
+        wait_idle("critical chunk");
+        load_all('{line});
+      end
+  endtask
+
+  // Stores to every line of a full set while a miss picks its victim
+  task automatic case_store_to_victim();
+    logic [35:0] lines[$];
+    logic [35:0] newcomer;
+    int set;
+    $display("case: stores to the victim during a miss to its set");
+    l2.latency_min = 4;
+    l2.latency_max = 8;
+    for (int start = -4; start <= 4; start++) begin
+      set = random.below(64);
+      fill_set(set, 0, lines);
+      newcomer = address_of(fresh_tag(), set, 0);
+      wait_both_ready();
+      if (start >= 0) begin
+        load(0, newcomer);
+        foreach (lines[i])
+          store(1, lines[i] | 36'(8 + 16 * random.below(4)), random.word(), 8'(random.below(256)), i == 0 ? start : 0);
+      end else begin
+        foreach (lines[i])
+          store(1, lines[i] | 36'(8 + 16 * random.below(4)), random.word(), 8'(random.below(256)), 0);
+        load(0, newcomer, -start);
+      end
+      wait_idle("store to victim");
+      lines.push_back(newcomer);
+      load_all(lines);
+    end
+    l2_fast();
+  endtask
+
+  // Stores to the lines of a set while its ways are cleaned and invalidated
+  task automatic case_store_during_set_way(logic [3:0] op);
+    logic [35:0] lines[$];
+    int set;
+    $display("case: stores and loads racing set/way op %b", op);
+    for (int round = 0; round < 4; round++) begin
+      set = random.below(64);
+      fill_set(set, 0, lines);
+      clean_set(set);
+      wait_both_ready();
+      for (int w = 0; w < 8; w++) begin
+        configure(op, address_of(fresh_tag(), set, 0), 64'(w), 0, round == 0 ? 0 : random.below(2));
+        if (op == OP_INVALIDATE)
+          load(1, lines[random.below(8)] | 36'(8 + 16 * random.below(4)), round);
+        else
+          store(1, lines[random.below(8)] | 36'(8 + 16 * random.below(4)), random.word(), 8'(random.below(256)), round);
+      end
+      wait_idle("set/way race");
+      load_all(lines);
+    end
+  endtask
+
+  // A held load, then a store to its doubleword on the other port
+  task automatic case_held_load_then_store();
+    logic [35:0] line;
+    logic [35:0] target;
+    $display("case: held load followed by a store to its doubleword");
+    for (int distance = 1; distance <= 4; distance++)
+      for (int p = 0; p < 2; p++) begin
+        line = address_of(fresh_tag(), random.below(64), 0);
+        target = line | 36'(8 * random.below(8));
+        l2.hold_fills = 1;
+        wait_both_ready();
+        load(p, target);
+        store(1 - p, target, random.word(), 8'(random.below(256)), distance);
+        load(p, target, 1);
+        load(1 - p, target);
+        wait_cycles(20);
+        release_fills();
+        wait_idle("held load then store");
+      end
+  endtask
+
+  // Write-back ready held low with a full eviction buffer, then a miss to a victim
+  task automatic case_write_back_blocked();
+    logic [35:0] first_set[$];
+    logic [35:0] second_set[$];
+    int set;
+    $display("case: write-back held low, full eviction buffer, miss to a victim line");
+    set = random.below(62);
+    fill_set(set, 1, first_set);
+    fill_set(set + 1, 1, second_set);
+    l2.wb_hold = 1;
+    for (int i = 0; i < 8; i++)
+      load(i % 2, address_of(fresh_tag(), set, i % 2));
+    for (int i = 0; i < 8; i++)
+      load(i % 2, address_of(fresh_tag(), set + 1, i % 2));
+    wait_cycles(100);
+    foreach (first_set[i])
+      load(i % 2, first_set[i] | 36'(8 * (i % 2)));
+    load(0, second_set[0]);
+    wait_cycles(200);
+    foreach (first_set[i])
+      expect_requests(line_of(first_set[i]), 1, "victim line requested while its write-back was blocked");
+    l2.wb_hold = 0;
+    wait_idle("write-back blocked");
+    load_all(first_set);
+    load_all(second_set);
+  endtask
+
+  // One enabled way, and nine lines of one set in flight
+  task automatic case_one_way_and_nine_lines();
+    logic [35:0] lines[$];
+    int set;
+    $display("case: one enabled way");
+    configure(OP_WAY_DISABLE, 0, 64'hFE);
+    set = random.below(64);
+    lines = '{address_of(fresh_tag(), set, 0), address_of(fresh_tag(), set, 0)};
+    l2.latency_min = 2;
+    l2.latency_max = 12;
+    for (int round = 0; round < 6; round++) begin
+      store(0, lines[0] | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)));
+      store(1, lines[1] | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)));
+      load(0, lines[1] | 36'(8 * random.below(8)));
+      load(1, lines[0] | 36'(8 * random.below(8)));
+    end
+    wait_idle("one enabled way");
+    load_all(lines);
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+
+    $display("case: nine lines of one set in flight");
+    for (int round = 0; round < 3; round++) begin
+      set = random.below(64);
+      lines.delete();
+      for (int i = 0; i < 9; i++)
+        lines.push_back(address_of(fresh_tag(), set, 0));
+      l2.latency_min = 20;
+      l2.latency_max = 40;
+      foreach (lines[i]) begin
+        load(i % 2, lines[i] | 36'(8 * (i % 2)));
+        if (round > 0)
+          store(1 - i % 2, lines[i] | 36'(16 + 8 * (1 - i % 2)), random.word(), 8'hFF);
+      end
+      wait_idle("nine lines");
+      l2_fast();
+      load_all(lines);
+    end
+    l2_fast();
+  endtask
+
+  // A store behind seven held loads, and a load of its doubleword behind it
+  task automatic case_store_behind_held_loads();
+    logic [35:0] line;
+    logic [35:0] target;
+    $display("case: store behind held loads");
+    for (int held = 7; held <= 9; held++) begin
+      line = address_of(fresh_tag(), random.below(64), 0);
+      target = line | 36'(8 * random.below(8));
+      l2.hold_fills = 1;
+      for (int i = 0; i < held; i++)
+        load(i % 2, i == 0 ? target : line | 36'(8 * random.below(8)));
+      store(held % 2, target, random.word(), 8'(random.below(256)));
+      load(1 - held % 2, target);
+      wait_cycles(40);
+      release_fills();
+      wait_idle("store behind held loads");
+    end
+  endtask
+
+  // Store misses back to back while every miss entry is busy
+  task automatic case_store_misses_entries_busy();
+    logic [35:0] stores[$];
+    $display("case: back-to-back store misses with every entry busy");
+    l2.latency_min = 30;
+    l2.latency_max = 60;
+    for (int i = 0; i < MISS_ENTRIES; i++)
+      load(i % 2, address_of(fresh_tag(), random.below(64), i % 2));
+    for (int i = 0; i < 8; i++) begin
+      stores.push_back(address_of(fresh_tag(), random.below(64), 0));
+      store(i % 2, stores[i] | 36'(8 * (i % 2)), random.word(), 8'(random.below(256)));
+    end
+    wait_idle("store misses");
+    l2_fast();
+    load_all(stores);
+  endtask
+
+  // Set/way operations on a way whose miss is still outstanding
+  task automatic case_set_way_on_active_miss();
+    logic [35:0] line;
+    int set;
+    logic [3:0] ops[3];
+    ops = '{OP_CLEAN, OP_INVALIDATE, OP_CLEAN_INVALIDATE};
+    $display("case: set/way operations on a way with an active miss");
+    foreach (ops[k]) begin
+      set = random.below(64);
+      line = address_of(fresh_tag(), set, 0);
+      clean_set(set);
+      l2.hold_fills = 1;
+      load(0, line);
+      wait_line_requested(line_of(line), "set/way on active miss");
+      for (int w = 0; w < 8; w++)
+        configure(ops[k], address_of(fresh_tag(), set, 0), 64'(w));
+      load(1, line | 36'(8));
+      wait_cycles(30);
+      release_fills();
+      wait_idle("set/way on active miss");
+      load_all('{line});
+    end
+  endtask
+
+  // Loads and stores to one doubleword on both ports
+  task automatic case_one_doubleword_both_ports();
+    logic [35:0] target;
+    $display("case: loads and stores to one doubleword on both ports");
+    for (int round = 0; round < 12; round++) begin
+      target = address_of(round % 3 == 0 ? fresh_tag() : 24'h7000 + round % 2, random.below(4), random.below(8));
+      if (round % 4 == 1)
+        l2.hold_fills = 1;
+      wait_both_ready();
+      for (int i = 0; i < 6; i++)
+        for (int p = 0; p < 2; p++)
+          if (random.percent(50))
+            store(p, target, random.word(), 8'(random.below(256)), random.percent(25) ? 1 : 0);
+          else
+            load(p, target, random.percent(25) ? 1 : 0);
+      wait_cycles(10);
+      release_fills();
+      wait_idle("one doubleword");
+    end
+  endtask
+
+  // Two stores hitting clean lines in different sets, then a miss that evicts one
+  task automatic case_two_stores_then_eviction();
+    logic [35:0] first_set[$];
+    logic [35:0] second_set[$];
+    logic [35:0] newcomer;
+    int set;
+    $display("case: two store hits in different sets, then an eviction");
+    set = random.below(62);
+    fill_set(set, 0, first_set);
+    fill_set(set + 1, 0, second_set);
+    for (int i = 0; i < 8; i++) begin
+      newcomer = address_of(fresh_tag(), set, 0);
+      pair(make_request(OP_STORE, first_set[i] | 36'(16 * random.below(4)), 8'(random.below(256))),
+           make_request(OP_STORE, second_set[i] | 36'(16 * random.below(4) + 8), 8'(random.below(256))),
+           "two stores");
+      load(random.below(2), newcomer, i % 3);
+      wait_idle("two stores then eviction");
+      first_set.push_back(newcomer);
+    end
+    load_all(first_set);
+    load_all(second_set);
+  endtask
+
+  task automatic test_hazards();
+    l2_fast();
+    case_same_line_misses();
+    case_critical_chunk();
+    case_store_to_victim();
+    case_store_during_set_way(OP_CLEAN_INVALIDATE);
+    case_store_during_set_way(OP_CLEAN);
+    case_store_during_set_way(OP_INVALIDATE);
+    case_held_load_then_store();
+    case_write_back_blocked();
+    case_one_way_and_nine_lines();
+    case_store_behind_held_loads();
+    case_store_misses_entries_busy();
+    case_set_way_on_active_miss();
+    case_one_doubleword_both_ports();
+    case_two_stores_then_eviction();
+  endtask
+
+  // Rows of the table of meeting cases
+  task automatic test_tables();
+    logic [35:0] line;
+    logic [35:0] target;
+    logic [35:0] other;
+    l2_fast();
+
+    $display("table: both ports on one doubleword at the same edge");
+    for (int round = 0; round < 18; round++) begin
+      line = address_of(round % 3 == 0 ? fresh_tag() : 24'h6000 + round % 2, random.below(64), 0);
+      target = line | 36'(8 * random.below(8));
+      if (round % 3 == 2)
+        l2.hold_fills = 1;
+      case (round % 6)
+        0, 1:
+          pair(make_request(OP_STORE, target, 8'(random.below(256))), make_request(OP_LOAD, target), "store on port 0");
+        2, 3:
+          pair(make_request(OP_LOAD, target), make_request(OP_STORE, target, 8'(random.below(256))), "store on port 1");
+        default:
+          pair(make_request(OP_STORE, target, 8'(random.below(256))), make_request(OP_STORE, target, 8'(random.below(256))),
+               "stores on both ports");
+      endcase
+      wait_cycles(8);
+      release_fills();
+      wait_idle("same edge");
+      load(random.below(2), target);
+      wait_idle();
+    end
+
+    $display("table: store, then a load of its doubleword one or more cycles later");
+    for (int distance = 1; distance <= 5; distance++)
+      for (int p = 0; p < 4; p++) begin
+        target = address_of(p < 2 ? fresh_tag() : 24'h6000, random.below(64), random.below(8));
+        store(p % 2, target, random.word(), 8'(random.below(256)));
+        load(p / 2, target, p / 2 == p % 2 ? distance - 1 : distance);
+        wait_idle("store then load");
+      end
+
+    case_held_load_then_store();
+    case_same_line_misses();
+
+    $display("table: several requests held on one pending line");
+    for (int round = 0; round < 6; round++) begin
+      line = address_of(fresh_tag(), random.below(64), 0);
+      l2.hold_fills = 1;
+      for (int i = 0; i < 12; i++)
+        if (random.percent(30))
+          store(i % 2, line | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)), random.below(2));
+        else
+          load(i % 2, line | 36'(8 * random.below(8)), random.below(2));
+      wait_cycles(30);
+      release_fills();
+      wait_idle("held on one line");
+    end
+
+    $display("table: requests while a fill arrives, any beat order and gaps");
+    l2.gap_pct = 50;
+    l2.gap_max = 3;
+    for (int round = 0; round < 30; round++) begin
+      line = address_of(fresh_tag(), random.below(64), 0);
+      load(0, line);
+      for (int i = 0; i < 10; i++)
+        if (random.percent(30))
+          store(i % 2, line | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)), random.below(3));
+        else
+          load(i % 2, line | 36'(8 * random.below(8)), random.below(3));
+      l2.latency_min = random.range(1, 6);
+      l2.latency_max = l2.latency_min;
+      wait_idle("fill arriving");
+    end
+    case_critical_chunk();
+    l2_fast();
+
+    $display("table: miss to a line whose dirty copy waits for write-back");
+    case_write_back_blocked();
+
+    $display("table: both ports in the same half at the same edge");
+    for (int round = 0; round < 16; round++) begin
+      target = address_of(24'h6100 + round % 4, round % 8, 2 * random.below(4) + round % 2);
+      other = address_of(24'h6200 + round % 4, (round + 3) % 8, 2 * random.below(4) + round % 2);
+      if (round >= 8)
+        pair(make_request(OP_STORE, target, 8'(random.below(256))), make_request(OP_LOAD, other), "same half");
+      else
+        pair(make_request(OP_LOAD, target), make_request(OP_LOAD, other), "same half");
+      wait_idle("same half");
+    end
+
+    $display("table: configuration packets with traffic on both ports");
+    make_pool(3, 10);
+    store_pct = 50;
+    config_pct = 15;
+    idle_pct = 10;
+    far_pct = 0;
+    random_traffic(2500);
+    configure(OP_WAY_DISABLE, 0, 0);
+    configure(OP_MISS_LIMIT, 0, 64'(MISS_ENTRIES));
+  endtask
+
+  // Configuration run
+  task automatic test_config();
+    logic [35:0] lines[$];
+    logic [35:0] pair_lines[$];
+    logic [35:0] line;
+    int set;
+    int requests_before;
+    int wb_before;
+    longint responses_before;
+    l2_fast();
+
+    $display("config: rejected packets");
+    set = random.below(64);
+    line = address_of(fresh_tag(), set, 0);
+    store(0, line, random.word(), 8'hFF);
+    wait_idle("rejections");
+    configure(OP_WAY_DISABLE, line, 64'hFF);
+    configure(OP_MISS_LIMIT, line, 64'd0);
+    configure(OP_MISS_LIMIT, line, 64'(MISS_ENTRIES + 1));
+    configure(OP_MISS_LIMIT, line, 64'd31);
+    for (int code = 2; code < 8; code++)
+      configure(4'(code), line, random.word());
+    configure(4'hE, line, random.word());
+    configure(4'hF, line, random.word());
+    for (int code = 8; code < 14; code++)
+      for (int w = 0; w < 8; w++)
+        configure(4'(code), line, code == 8 ? 64'h00 : code == 9 ? 64'd4 : 64'(w), 1);
+    wait_idle("rejections");
+    requests_before = l2.request_count;
+    wb_before = l2.wb_line_count;
+    load_all('{line});
+    if (l2.request_count != requests_before || l2.wb_line_count != wb_before)
+      bench_error("config: a rejected packet changed the cache");
+
+    $display("config: lines in disabled ways still hit");
+    set = random.below(64);
+    fill_set(set, 0, lines);
+    configure(OP_WAY_DISABLE, 0, 64'hFE);
+    wait_idle();
+    requests_before = l2.request_count;
+    load_all(lines);
+    if (l2.request_count != requests_before)
+      bench_error("config: a line in a disabled way missed");
+
+    $display("config: only way 0 allocates");
+    line = address_of(fresh_tag(), set, 0);
+    load(0, line);
+    wait_idle();
+    requests_before = l2.request_count;
+    load_all(lines);
+    if (l2.request_count - requests_before != 1)
+      bench_error($sformatf("config: %0d of the set's old lines missed after one allocation into way 0, expected 1",
+                            l2.request_count - requests_before));
+    requests_before = l2.request_count;
+    load(1, line | 36'(8));
+    wait_idle();
+    if (l2.request_count - requests_before != 1)
+      bench_error("config: the line evicted from way 0 still hit");
+
+    $display("config: an all-ones mask is rejected and the old mask stays");
+    configure(OP_WAY_DISABLE, 0, 64'hFF);
+    set = random.below(64);
+    pair_lines = '{address_of(fresh_tag(), set, 0), address_of(fresh_tag(), set, 0)};
+    requests_before = l2.request_count;
+    for (int round = 0; round < 3; round++) begin
+      load(0, pair_lines[0]);
+      wait_idle();
+      load(1, pair_lines[1] | 36'(8));
+      wait_idle();
+    end
+    if (l2.request_count - requests_before != 6)
+      bench_error($sformatf("config: two lines of a set with one way took %0d misses in three rounds, expected 6",
+                            l2.request_count - requests_before));
+
+    $display("config: dirty lines in disabled ways are written back");
+    set = random.below(64);
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+    fill_set(set, 1, lines);
+    configure(OP_WAY_DISABLE, 0, 64'h81);
+    wb_before = l2.wb_line_count;
+    clean_set(set);
+    if (l2.wb_line_count - wb_before != 8)
+      bench_error($sformatf("config: cleaning eight dirty lines wrote back %0d", l2.wb_line_count - wb_before));
+    wb_before = l2.wb_line_count;
+    clean_set(set);
+    if (l2.wb_line_count != wb_before)
+      bench_error("config: cleaning clean lines wrote back");
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+
+    $display("config: miss entry limit");
+    l2.latency_min = 30;
+    l2.latency_max = 30;
+    for (int limit = 1; limit <= MISS_ENTRIES; limit += 5) begin
+      configure(OP_MISS_LIMIT, 0, 64'(limit));
+      configure(OP_MISS_LIMIT, 0, 64'(0));
+      wait_idle();
+      l2.outstanding_max = 0;
+      for (int i = 0; i < 20; i++)
+        load(i % 2, address_of(fresh_tag(), random.below(64), i % 2));
+      wait_idle("miss limit");
+      $display("config: limit %0d, at most %0d misses outstanding", limit, l2.outstanding_max);
+      if (l2.outstanding_max < 1)
+        bench_error("config: no miss outstanding");
+    end
+    configure(OP_MISS_LIMIT, 0, 64'(MISS_ENTRIES));
+    l2_fast();
+
+    $display("config: clean answers after its write-back");
+    set = random.below(64);
+    clean_set(set);
+    line = address_of(fresh_tag(), set, 0);
+    store(1, line | 36'(8), random.word(), 8'(random.below(256)));
+    wait_idle();
+    l2.wb_hold = 1;
+    wb_before = l2.wb_line_count;
+    for (int w = 0; w < 8; w++)
+      configure(OP_CLEAN, address_of(fresh_tag(), set, 0), 64'(w));
+    for (int t = 0; t < 150; t++) begin
+      responses_before = response_count[0];
+      step();
+      if (t == 100)
+        l2.wb_hold = 0;
+      if (response_count[0] != responses_before && (l2.wb_active || l2_wb_valid))
+        bench_error("config: a clean was answered while a write-back was still open");
+    end
+    wait_idle("clean");
+    if (l2.wb_line_count - wb_before != 1)
+      bench_error($sformatf("config: clean of one dirty line wrote back %0d lines", l2.wb_line_count - wb_before));
+    for (int d = 0; d < 8; d++)
+      if (l2.memory.read(longint'(line[35:3]) + d) !== reference.memory.read(longint'(line[35:3]) + d))
+        bench_error("config: L2 does not hold the cleaned line");
+
+    $display("config: invalidate drops a dirty line");
+    set = random.below(64);
+    clean_set(set);
+    line = address_of(fresh_tag(), set, 0);
+    store(0, line | 36'(8 * random.below(8)), random.word(), 8'hFF);
+    wait_idle();
+    wb_before = l2.wb_line_count;
+    for (int w = 0; w < 8; w++)
+      configure(OP_INVALIDATE, address_of(fresh_tag(), set, 0), 64'(w));
+    wait_idle();
+    reference.lose_line(longint'(line_of(line)), l2.memory);
+    if (l2.wb_line_count != wb_before)
+      bench_error("config: invalidate wrote back");
+    load_all('{line});
+
+    $display("config: clean and invalidate");
+    set = random.below(64);
+    line = address_of(fresh_tag(), set, 0);
+    store(0, line | 36'(8 * random.below(8)), random.word(), 8'hFF);
+    wait_idle();
+    wb_before = l2.wb_line_count;
+    for (int w = 0; w < 8; w++)
+      configure(OP_CLEAN_INVALIDATE, address_of(fresh_tag(), set, 0), 64'(w));
+    wait_idle();
+    if (l2.wb_line_count - wb_before != 1)
+      bench_error("config: clean and invalidate of one dirty line did not write it back once");
+    requests_before = l2.request_count;
+    load_all('{line});
+    if (l2.request_count - requests_before != 1)
+      bench_error("config: the line hit after clean and invalidate");
+
+    $display("config: packets racing traffic on both ports");
+    l2_random(30);
+    make_pool(3, 11);
+    store_pct = 50;
+    config_pct = 25;
+    idle_pct = 10;
+    far_pct = 0;
+    churn_pct = 5;
+    random_traffic(3000);
+    churn_pct = 0;
+    configure(OP_WAY_DISABLE, 0, 0);
+    configure(OP_MISS_LIMIT, 0, 64'(MISS_ENTRIES));
+  endtask
+
+  // Parity run: clean, inject, then look up
+  task automatic test_parity();
+    logic [35:0] lines[$];
+    logic [35:0] line;
+    int set;
+    longint errors_before;
+    l2_fast();
+
+    $display("parity: each way of a set with resident lines");
+    set = random.below(64);
+    fill_set(set, 1, lines);
+    for (int w = 0; w < 8; w++) begin
+      clean_set(set);
+      configure(OP_INJECT_PARITY, address_of(fresh_tag(), set, 0), 64'(w));
+      wait_idle();
+      errors_before = err_count[0] + err_count[1];
+      load(w % 2, lines[random.below(8)] | 36'(8 * random.below(8)));
+      wait_idle();
+      if (err_count[0] + err_count[1] == errors_before)
+        bench_error("parity: the lookup after the injection had no err");
+      load_all(lines);
+      store(0, lines[w] | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)));
+      wait_idle();
+    end
+
+    $display("parity: a store is the first lookup");
+    clean_set(set);
+    configure(OP_INJECT_PARITY, address_of(fresh_tag(), set, 0), 64'(random.below(8)));
+    store(1, lines[random.below(8)] | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)));
+    wait_idle();
+    load_all(lines);
+
+    $display("parity: an empty set");
+    set = random.below(64);
+    clean_set(set);
+    for (int w = 0; w < 8; w++)
+      configure(OP_INVALIDATE, address_of(fresh_tag(), set, 0), 64'(w));
+    configure(OP_INJECT_PARITY, address_of(fresh_tag(), set, 0), 64'(random.below(8)));
+    line = address_of(fresh_tag(), set, 0);
+    load(0, line);
+    wait_idle();
+    load_all('{line});
+
+    $display("parity: both ports look up the set at the same edge");
+    set = random.below(64);
+    fill_set(set, 0, lines);
+    for (int round = 0; round < 4; round++) begin
+      clean_set(set);
+      configure(OP_INJECT_PARITY, address_of(fresh_tag(), set, 0), 64'(random.below(8)));
+      wait_idle();
+      pair(make_request(OP_LOAD, lines[random.below(8)] | 36'(16 * random.below(4))),
+           make_request(round % 2 ? OP_STORE : OP_LOAD, lines[random.below(8)] | 36'(16 * random.below(4) + 8)), "parity");
+      wait_idle();
+      load_all(lines);
+    end
+
+    $display("parity: every way of a set whose one dirty line is lost");
+    set = random.below(64);
+    clean_set(set);
+    line = address_of(fresh_tag(), set, 0);
+    store(0, line | 36'(8 * random.below(8)), random.word(), 8'hFF);
+    wait_idle();
+    for (int w = 0; w < 8; w++)
+      configure(OP_INJECT_PARITY, address_of(fresh_tag(), set, 0), 64'(w));
+    wait_idle();
+    reference.lose_line(longint'(line_of(line)), l2.memory);
+    load(1, line | 36'(8));
+    wait_idle();
+    load_all('{line});
+
+    $display("parity: injections among random traffic on other sets");
+    l2_random(20);
+    make_pool(4, 10);
+    store_pct = 40;
+    config_pct = 0;
+    idle_pct = 20;
+    far_pct = 0;
+    for (int round = 0; round < 6; round++) begin
+      set = (pool_sets[0] + 17 + round) % 64;
+      clean_set(set);
+      fill_set(set, 0, lines);
+      configure(OP_INJECT_PARITY, address_of(fresh_tag(), set, 0), 64'(random.below(8)));
+      random_traffic(150);
+      load(0, lines[random.below(8)]);
+      random_traffic(150);
+      wait_idle();
+      load_all(lines);
+    end
+  endtask
+
+  // Reset run: reset in mid-traffic, then requests offered from the first ready cycle
+  task automatic test_reset();
+    int length;
+    logic [35:0] first[2];
+    l2_random(30);
+    make_pool(4, 12);
+    store_pct = 50;
+    config_pct = 2;
+    idle_pct = 10;
+    far_pct = 2;
+    for (int round = 0; round < 8; round++) begin
+      random_traffic(random.range(200, 900));
+      if (round % 4 == 3)
+        l2.wb_hold = 1;
+      random_traffic(random.range(0, 40));
+      length = round == 0 ? 1 : random.range(1, 6);
+      $display("reset: round %0d, reset of %0d cycles at cycle %0d with %0d and %0d requests outstanding", round, length,
+               cycle, outstanding[0], outstanding[1]);
+      rst_n = 0;
+      step();
+      l2.wb_hold = 0;
+      for (int p = 0; p < 2; p++) begin
+        first[p] = pool_address();
+        if (p == round % 2)
+          store(p, first[p], random.word(), 8'(random.below(256)));
+        else
+          load(p, first[p]);
+        load(p, first[p]);
+      end
+      wait_cycles(length - 1);
+      rst_n = 1;
+      step();
+      wait_ready(0);
+      wait_ready(1);
+      wait_cycles(2);
+      for (int p = 0; p < 2; p++)
+        if (first_accept_cycle[p] != ready_cycle[p])
+          bench_error($sformatf("reset: port %0d took its first request at edge %0d, ready rose at %0d", p,
+                                first_accept_cycle[p], ready_cycle[p]));
+      $display("reset: ready after %0d and %0d cycles", ready_cycle[0] - reset_end_cycle, ready_cycle[1] - reset_end_cycle);
+    end
+    random_traffic(500);
+  endtask
+
+  // Dirty run: a stream of dirty victims under write-back backpressure
+  task automatic test_dirty();
+    l2_random(20);
+    make_pool(3, 30);
+    store_pct = 75;
+    config_pct = 1;
+    idle_pct = 5;
+    far_pct = 0;
+    for (int round = 0; round < 6; round++) begin
+      l2.wb_ready_pct = round % 2 ? 15 : 80;
+      random_traffic(700);
+      l2.wb_hold = 1;
+      random_traffic(random.range(50, 300));
+      l2.wb_hold = 0;
+    end
+    configure(OP_WAY_DISABLE, 0, 0);
+    configure(OP_MISS_LIMIT, 0, 64'(MISS_ENTRIES));
+  endtask
+
   // Run selection
   initial begin
     // Start after the other blocks have set up at time zero
@@ -303,6 +1190,12 @@
     case (test_name)
       "workload": test_workload();
       "random":   test_random();
+      "hazards":  test_hazards();
+      "tables":   test_tables();
+      "config":   test_config();
+      "parity":   test_parity();
+      "reset":    test_reset();
+      "dirty":    test_dirty();
       default: begin
         bench_error($sformatf("unknown run %s", test_name));
       end
