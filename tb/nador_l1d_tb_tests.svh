@@ -356,8 +356,12 @@
     l2.hold_line_valid = 0;
   endtask
 
-  // Eight resident lines of one set
+  // Eight resident lines of one set, emptied first because the tree pseudo-LRU
+  // can keep evicting the group's own lines while an old line stays
   task automatic fill_set(int set, bit dirty, ref logic [35:0] lines[$]);
+    for (int w = 0; w < 8; w++)
+      configure(OP_CLEAN_INVALIDATE, address_of(fresh_tag(), set, 0), 64'(w));
+    wait_idle("empty set");
     lines.delete();
     for (int w = 0; w < 8; w++)
       lines.push_back(address_of(fresh_tag(), set, 0));
@@ -1154,8 +1158,84 @@
     random_traffic(500);
   endtask
 
+  // Compare L2's copy of a line with the reference
+  task automatic expect_l2_line(logic [35:0] line, string what);
+    longint unsigned base;
+    base = longint'(line[35:6]) * 8;
+    for (int d = 0; d < 8; d++)
+      if (l2.memory.read(base + d) !== reference.memory.read(base + d))
+        bench_error($sformatf("%s: L2 holds %h at %h, the reference %h", what, l2.memory.read(base + d),
+                              (base + d) << 3, reference.memory.read(base + d)));
+  endtask
+
+  // One enabled way: a dirty line is evicted while write-back is held, then missed again
+  task automatic case_miss_to_line_in_write_back();
+    logic [35:0] victim;
+    logic [35:0] newcomer;
+    int requests_before;
+    int set;
+    $display("case: miss to a line whose write-back is held");
+    configure(OP_WAY_DISABLE, 0, 64'hFE);
+    for (int delay = 2; delay <= 10; delay += 2) begin
+      set = random.below(64);
+      victim = address_of(fresh_tag(), set, 0);
+      newcomer = address_of(fresh_tag(), set, 0);
+      load(0, victim);
+      wait_idle();
+      store(0, victim | 36'(8 * random.below(8)), random.word(), 8'hFF);
+      wait_idle();
+      l2.wb_hold = 1;
+      load(1, newcomer | 36'(8));
+      wait_cycles(delay);
+      load(0, victim | 36'(8 * random.below(8)));
+      requests_before = l2.request_count_of(line_of(victim));
+      for (int t = 0; t < 60; t++) begin
+        step();
+        if (t == 20)
+          l2.wb_hold = 0;
+        if (l2.request_count_of(line_of(victim)) != requests_before && l2.wb_count_of(line_of(victim)) == 0)
+          bench_error("miss request for a line before L2 took its write-back");
+      end
+      wait_idle("miss to a line in write-back");
+      expect_l2_line(victim, "write-back of the victim");
+    end
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+  endtask
+
+  // A dirty victim leaves the banks while the new line's beats arrive back to back
+  task automatic case_fill_over_dirty_victim();
+    logic [35:0] victim;
+    logic [35:0] newcomer;
+    int set;
+    $display("case: fill without gaps over a dirty victim, write-back held");
+    l2_fast();
+    configure(OP_WAY_DISABLE, 0, 64'hFE);
+    for (int round = 0; round < 4; round++) begin
+      set = random.below(64);
+      victim = address_of(fresh_tag(), set, 0);
+      newcomer = address_of(fresh_tag(), set, 0);
+      load(round % 2, victim);
+      wait_idle();
+      for (int d = 0; d < 8; d++)
+        store(d % 2, victim | 36'(8 * d), random.word(), 8'hFF);
+      wait_idle();
+      l2.wb_hold = 1;
+      load(round % 2, newcomer | 36'(8 * (round % 2)));
+      wait_cycles(30);
+      l2.wb_hold = 0;
+      wait_idle("fill over dirty victim");
+      wait_l2_quiet(10);
+      expect_l2_line(victim, "write-back of the dirty victim");
+      load_all('{newcomer});
+    end
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+  endtask
+
   // Dirty run: a stream of dirty victims under write-back backpressure
   task automatic test_dirty();
+    l2_fast();
+    case_miss_to_line_in_write_back();
+    case_fill_over_dirty_victim();
     l2_random(20);
     make_pool(3, 30);
     store_pct = 75;
