@@ -34,7 +34,30 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "nador_l1d_tb",
+    "files": [
+      "tb/nador_l1d_tb_pkg.sv",
+      "tb/nador_l1d_l2_model.sv",
+      "tb/nador_l1d_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hazards",
+      "+test=config",
+      "+test=parity",
+      "+test=tables",
+      "+test=reset",
+      "+test=dirty"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [

@@ -289,6 +289,9 @@
   // Directed helpers
   int fresh_tag_count;
 
+  initial
+    fresh_tag_count = 0;
+
   function automatic int fresh_tag();
     fresh_tag_count++;
     return 24'h800000 + fresh_tag_count * 3;
