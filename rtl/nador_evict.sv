@@ -4,6 +4,7 @@ module nador_evict (
   input  logic         reset,
   input  logic         scan_en,
   input  logic         rst_n,
+  input  logic         link_up,
 
   input  logic         victim_valid,
   input  logic [4:0]   victim_entry,
@@ -298,7 +299,7 @@ module nador_evict (
     if (reset) begin
       l2_wb_valid <= 1'b0;
     end else begin
-      l2_wb_valid <= rst_n & (wb_load | (l2_wb_valid & !l2_wb_ready));
+      l2_wb_valid <= rst_n & link_up & (wb_load | (l2_wb_valid & !l2_wb_ready));
     end
   end
 

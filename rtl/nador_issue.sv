@@ -367,7 +367,7 @@ module nador_issue #(
                         evict_idle && writer_idle;
   assign config_op    = candidate_op[3:0];
   assign config_data  = candidate_data[63:0];
-  assign config_set   = candidate_addr[11:6];
+  assign config_set   = candidate_addr[8:3];
 
   assign config_response    = config_done;
   assign config_response_id = candidate_id[5:0];

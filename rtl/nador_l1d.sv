@@ -777,6 +777,7 @@ module nador_l1d #(
     .reset             (reset_unit[RESET_EVICT]),
     .scan_en           (scan_en),
     .rst_n             (rst_n),
+    .link_up           (link_up),
     .victim_valid      (victim_valid),
     .victim_entry      (victim_entry),
     .victim_set        (victim_set),

@@ -16,13 +16,6 @@ module nador_plru (
   logic       plru_clock;
   logic [6:0] tree [64];
   logic [6:0] bits;
-  logic [3:0] lower_allowed;
-  logic [3:0] upper_allowed;
-  logic       upper;
-  logic       pair_high;
-  logic [1:0] pair_allowed;
-  logic [1:0] quad_allowed;
-  logic       odd;
 
   // Gate the tree while nothing is touched
   nador_clock_gate u_plru_gate (
@@ -54,36 +47,31 @@ module nador_plru (
     end
   end
 
-  // Walk the tree, turning away from subtrees with no allowed way
-  assign bits          = tree[query_set];
-  assign lower_allowed = query_allowed[3:0];
-  assign upper_allowed = query_allowed[7:4];
+  // Rank each way by the tree bits that point at it, the root bit first
+  // When the pointed way is excluded, a plain masked walk can turn into a
+  // half that holds only fresh lines. Taking the allowed way that most tree
+  // levels point at keeps fresh lines resident; with no exclusion it is the
+  // tree's own victim.
+  assign bits = tree[query_set];
 
   always_comb begin
-    upper = bits[0];
-    if (upper && upper_allowed == '0) begin
-      upper = 1'b0;
-    end else if (!upper && lower_allowed == '0) begin
-      upper = 1'b1;
+    logic [4:0] best_key;
+    best_key   = '0;
+    victim_way = '0;
+    for (int w = 0; w < 8; w++) begin
+      logic [2:0] way;
+      logic [2:0] age;
+      logic [4:0] key;
+      way    = 3'(w);
+      age[2] = bits[0] == way[2];
+      age[1] = bits[1 + way[2]] == way[1];
+      age[0] = bits[3 + way[2:1]] == way[0];
+      key    = {2'(age[2]) + 2'(age[1]) + 2'(age[0]), age};
+      if (query_allowed[w] && key >= best_key) begin
+        best_key   = key;
+        victim_way = way;
+      end
     end
-
-    quad_allowed  = upper ? {|upper_allowed[3:2], |upper_allowed[1:0]} : {|lower_allowed[3:2], |lower_allowed[1:0]};
-    pair_high         = upper ? bits[2] : bits[1];
-    if (pair_high && !quad_allowed[1]) begin
-      pair_high = 1'b0;
-    end else if (!pair_high && !quad_allowed[0]) begin
-      pair_high = 1'b1;
-    end
-
-    pair_allowed = query_allowed[{upper, pair_high, 1'b0} +: 2];
-    odd          = bits[3 + {upper, pair_high}];
-    if (odd && !pair_allowed[1]) begin
-      odd = 1'b0;
-    end else if (!odd && !pair_allowed[0]) begin
-      odd = 1'b1;
-    end
-
-    victim_way        = {upper, pair_high, odd};
   end
 
 endmodule

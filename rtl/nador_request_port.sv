@@ -125,13 +125,7 @@ module nador_request_port #(
       if (retire) begin
         head <= head + 1'b1;
       end
-      if (rewind) begin
-        issue <= head;
-      end else if (retire && issue == head) begin
-        issue <= issue + 1'b1;
-      end else if (issue_take && candidate_kind != KIND_CONFIG) begin
-        issue <= issue + 1'b1;
-      end
+      issue <= issue_next;
     end
   end
 
@@ -168,15 +162,38 @@ module nador_request_port #(
   end
 
   // Offer the entry at the issue pointer
-  assign unissued           = count - (POINTER_BITS+1)'(issue - head);
+  logic [POINTER_BITS-1:0] issued;
+  assign issued             = issue - head;
+  assign unissued           = count - {1'b0, issued};
   assign candidate_valid    = (unissued != '0) && !entry_wait[issue];
-  assign candidate_kind     = entry_kind[issue];
-  assign candidate_op       = entry_op[issue];
-  assign candidate_addr     = entry_addr[issue];
-  assign candidate_id       = entry_id[issue];
-  assign candidate_sequence = entry_sequence[issue];
   assign candidate_error    = entry_error[issue];
-  assign candidate_data     = entry_data[issue];
+
+  // Register a copy of the entry that the issue pointer will point at, so
+  // that IS starts from flops and not from the queue's read multiplexer.
+  logic [POINTER_BITS-1:0] issue_next;
+  logic                    bypass;
+
+  always_comb begin
+    issue_next = issue;
+    if (rewind) begin
+      issue_next = head;
+    end else if (retire && issue == head) begin
+      issue_next = issue + 1'b1;
+    end else if (issue_take && candidate_kind != KIND_CONFIG) begin
+      issue_next = issue + 1'b1;
+    end
+  end
+
+  assign bypass = accept && issue_next == tail;
+
+  always_ff @(posedge port_clock) begin
+    candidate_kind     <= bypass ? decoded_kind : entry_kind[issue_next];
+    candidate_op       <= bypass ? core_op : entry_op[issue_next];
+    candidate_addr     <= bypass ? core_addr[35:3] : entry_addr[issue_next];
+    candidate_id       <= bypass ? core_id : entry_id[issue_next];
+    candidate_sequence <= bypass ? sequence_next : entry_sequence[issue_next];
+    candidate_data     <= bypass ? core_wdata : entry_data[issue_next];
+  end
   assign candidate_waited   = entry_waited[issue];
   assign candidate_waited_entry = entry_wait_entry[issue];
   assign head_data          = entry_data[head];

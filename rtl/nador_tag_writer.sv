@@ -139,7 +139,8 @@ module nador_tag_writer #(
 
   nador_clock_gate u_writer_gate (
     .clock       (clock),
-    .enable      (reset | busy | alloc_valid | complete_valid | config_valid | (|dirty_valid) | parity_valid),
+    .enable      (reset | busy | alloc_valid | complete_valid | config_valid | (|dirty_valid) | parity_valid |
+                  alloc_result | complete_result | config_result | plru_touch),
     .scan_en     (scan_en),
     .gated_clock (writer_clock)
   );
@@ -389,25 +390,40 @@ module nador_tag_writer #(
     end
   end
 
-  // Report the results at the end of W2
-  assign alloc_result          = w2_valid && w2_op == OP_ALLOCATE;
-  assign alloc_result_entry    = w2_entry;
-  assign alloc_refused         = refuse;
-  assign alloc_retry           = !refuse && no_way;
-  assign alloc_way             = victim;
-  assign alloc_victim_dirty    = write_back;
-  assign alloc_victim_line     = {victim_entry[23:0], w2_set};
-  assign complete_result       = w2_valid && w2_op == OP_COMPLETE;
-  assign complete_result_entry = w2_entry;
-  assign config_result         = w2_valid && w2_op == OP_CONFIG;
-  assign config_old_valid      = way_valid[w2_way];
-  assign config_old_dirty      = row[32*w2_way + TAG_DIRTY];
-  assign config_old_good       = way_good[w2_way];
-  assign config_old_tag        = row[32*w2_way +: 24];
+  // Report the results from registers, at the edge where W3 writes the row
+  always_ff @(posedge writer_clock) begin
+    if (reset) begin
+      alloc_result    <= 1'b0;
+      complete_result <= 1'b0;
+      config_result   <= 1'b0;
+    end else begin
+      alloc_result    <= w2_valid && w2_op == OP_ALLOCATE;
+      complete_result <= w2_valid && w2_op == OP_COMPLETE;
+      config_result   <= w2_valid && w2_op == OP_CONFIG;
+    end
+    alloc_result_entry    <= w2_entry;
+    alloc_refused         <= refuse;
+    alloc_retry           <= !refuse && no_way;
+    alloc_way             <= victim;
+    alloc_victim_dirty    <= write_back;
+    alloc_victim_line     <= {victim_entry[23:0], w2_set};
+    complete_result_entry <= w2_entry;
+    config_old_valid      <= way_valid[w2_way];
+    config_old_dirty      <= row[32*w2_way + TAG_DIRTY];
+    config_old_good       <= way_good[w2_way];
+    config_old_tag        <= row[32*w2_way +: 24];
+  end
 
-  assign plru_touch     = alloc_result && !refuse && !no_way;
-  assign plru_touch_set = w2_set;
-  assign plru_touch_way = victim;
+  // Touch the new line's way one cycle later, from a register
+  always_ff @(posedge writer_clock) begin
+    if (reset) begin
+      plru_touch <= 1'b0;
+    end else begin
+      plru_touch <= w2_valid && w2_op == OP_ALLOCATE && !refuse && !no_way;
+    end
+    plru_touch_set <= w2_set;
+    plru_touch_way <= victim;
+  end
 
   // W3: write both tag copies, zero rows while initializing
   always_ff @(posedge writer_clock) begin
