@@ -55,8 +55,9 @@ verilog_design1_top: 'nador_l1d'
 verilog_design2_top: 'nador_l1d'
 liberty_files: [$lib_yaml]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
+clock_gates: as_enables
 clock: ['clk']
 constants: {scan_en: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_L']

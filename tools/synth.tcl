@@ -53,6 +53,7 @@ read_sdc -read_dir /opt/signoff constraints/nador_l1d.sdc
 
 # Build the netlist
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results
 report_cell_usage -flat
 report_checks -path_count 20 -format end
