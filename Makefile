@@ -25,7 +25,7 @@ build/synth/files.f: design.json
 	python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/macros/")))' > $@
 
 build/synth/nador_l1d.v: build/synth/files.f $(RTL_FILES) tools/synth.tcl constraints/nador_l1d.sdc
-	rm -rf build/synth/stages
+	rm -rf build/synth/stages build/synth/hints
 	$(SYNTHESIZE) build/synth build/synth/files.f 2>&1 | tee build/synth/synth.log
 	$(CHECK_STAGE_LOG) build/synth/synth.log
 
@@ -64,7 +64,7 @@ build/place/nador_l1d.png: build/place/nador_l1d.odb flow/picture.tcl
 equivalence: build/equivalence/passed
 
 build/equivalence/passed: build/place/nador_l1d.odb build/synth/files.f
-	$(PROVE_EQUIVALENCE) build/place/nador_l1d.v build/synth/files.f build/synth/stages build/equivalence/run
+	$(PROVE_EQUIVALENCE) build/place/nador_l1d.v build/synth/files.f build/synth/hints build/equivalence/run
 	touch $@
 
 # Constraints and taps before routing

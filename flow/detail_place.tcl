@@ -27,7 +27,7 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 file mkdir build/place
 report_checks -path_delay max -group_path_count 20 -format end > build/place/timing_end.rpt
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > build/place/timing_paths.rpt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {fanout capacitance slew} > build/place/timing_paths.rpt
 report_checks -path_delay min -group_path_count 5 > build/place/timing_hold.rpt
 report_wns > build/place/summary.rpt
 report_tns >> build/place/summary.rpt
