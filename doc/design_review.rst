@@ -1,0 +1,200 @@
+Nador-L1D design review
+=======================
+
+Before any design work, the architecture plan (Nador-L1D architecture) was
+reviewed against the requirements (Nador-L1D hand-off sheet, section Design
+review) by reviewers who had no part in the plan and were given only those two
+documents. Each fault below was shown with a concrete failing case, and the
+plan was fixed before the specification was written. A second review of the
+fixed plan worked the pipeline's hazards through again and found six more
+cases, rows 14 to 19, which the specification adopts. No requirement was
+eased.
+
+Every row names the test or run that covers it. The bench runs are those of
+the project testbench (``+test=name``), the models are described in the
+Nador-L1D protocol models document, and the idle-power script, the floorplan
+check script and the trial placement run are the project's own. A row names
+where the check is made, not its current result, which the run records give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 8 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Port 0 and port 1 miss on two doublewords of one line in the same
+       cycle, or one port misses on it in two adjacent cycles. Both misses
+       pass the IS search of the miss table before either has allocated, so
+       the line gets two entries, two ways and two miss requests. A later
+       store then updates only one of the copies.
+     - serious
+     - The miss table is searched again in SE against the current table, a
+       port 1 miss rewinds when port 0 used the table in the same cycle, and
+       the tag writer refuses to allocate a line that its row already holds.
+     - The model (pipeline, two entries), ``+test=hazards``
+   * - 2
+     - A load reads the banks one edge before the beat of its chunk lands.
+       The beat's tag row update reaches the load through RD forwarding, so
+       the load hits and returns the victim's old doubleword.
+     - serious
+     - Beats write only the banks. A fill-pending way takes its chunk state
+       from its miss entry as of the lookup's bank read edge, and a load held
+       after its chunk has arrived replays at once.
+     - The model (pipeline), ``+test=hazards``
+   * - 3
+     - A store hits a clean line in the way that a concurrent miss in the same
+       set takes as its victim, or that a set/way invalidate clears. The store
+       writes the bank after the way has changed owner, the fill overwrites
+       it, and the data is lost without a write-back.
+     - serious
+     - Victim choice and set/way operations skip ways hit by a store in SE or
+       RS. A store confirms its way in SE against the row written at the end
+       of SE, and rewinds if the way was reassigned.
+     - The model (pipeline), ``+test=hazards``
+   * - 4
+     - A load held in a miss entry and a younger store to the same doubleword
+       that joins the entry become ready together. If the store replays
+       first, the load returns data younger than itself.
+     - serious
+     - Replays keep acceptance order, and a store waits in IS while an older
+       load to its doubleword is held (row 15).
+     - The model (pipeline), ``+test=hazards``
+   * - 5
+     - Each line costs a tag read and four beat writes on both tag copies, so
+       back-to-back lines land in five or six cycles instead of four, below
+       the required 14.4 GB/s.
+     - serious
+     - Beats write only the banks. The fill state is written once per line by
+       the tag writer, and lines land in four consecutive cycles.
+     - ``+test=workload`` (fill cycles per line)
+   * - 6
+     - While L2 holds write-back ready low and the eviction buffer is full,
+       the way of dirty line A is reassigned, so A exists only in the banks. A
+       miss to A then fetches L2's stale copy.
+     - serious
+     - Each entry keeps its victim's line address until L2 has taken the last
+       write-back beat, a miss to that line waits until then, and the miss
+       request leaves only after the victim has left the banks.
+     - The model (L2 channels), ``+test=dirty``, ``+test=hazards``
+   * - 7
+     - With one enabled way, the finished fill of line A is given to line B
+       before A's waiting store replays, and B's fill is then given back to A,
+       so neither store completes. Nine lines of one set in flight starve
+       their held loads in the same way.
+     - serious
+     - A way stays out of victim choice while a miss entry owns it, which
+       includes a finished fill until its held loads and waiting stores have
+       replayed.
+     - The model (pipeline, progress), ``+test=hazards``
+   * - 8
+     - ``ready`` is high at the edge where reset is first sampled, so a request
+       completes there and never gets a response. Registers behind a gated
+       clock keep their power-up value, so ``l2_req_valid`` can be unknown
+       after reset.
+     - serious
+     - The first edge that samples reset low is a reset edge for the cache,
+       the core and L2, and transfers at it are dropped on both sides. Ready,
+       valid and credit outputs stay low until the tag rows are initialized,
+       and every clock gate is enabled during reset.
+     - ``+test=reset``
+   * - 9
+     - When every victim is dirty, copying a victim into the 64-bit eviction
+       buffer takes eight cycles and each write-back beat needs two reads, so
+       dirty misses stream at about half the fill rate.
+     - serious
+     - A dirty victim goes from its banks straight to the write-back channel,
+       one chunk per cycle, when the channel is free.
+     - ``+test=workload`` (fill cycles with dirty victims), ``+test=dirty``
+   * - 10
+     - With leaf clock gates only, the clock tree and about 300 gates still
+       toggle without traffic, and idle power comes to 17 to 20% of full load
+       against a limit of 15% (estimate).
+     - serious
+     - Two levels of gating: one unit gate per port pipeline, bank row, miss
+       table, pseudo-LRU, tag writer, fill and eviction, and leaf gates only
+       for groups of eight or more flops.
+     - The idle-power script
+   * - 11
+     - The RD budget left out register setup and on-chip variation. With them
+       RD is about 570 ps, SE about 700 ps at the farthest bank pair and IS
+       about 640 ps.
+     - minor
+     - The budgets were recomputed in the specification. The fifth cycle of
+       the latency limit stays in reserve.
+     - The trial placement run
+   * - 12
+     - The RAMs need 50 ps of hold. If their clocks arrive with the flops that
+       drive them, about 40 ps of padding per input is needed at the fast
+       corner, about 9,000 buffers.
+     - minor
+     - The RAM clock pins are clocked about 50 ps ahead of the flops that
+       drive their inputs.
+     - The trial placement run (hold slack at the RAM inputs)
+   * - 13
+     - A row of one tag copy, eight banks and four channels needs about
+       221 um against a planned width of 225 um, which fails at an aspect of
+       1.3 if the cells come out small. The south pins meet the odd row.
+     - minor
+     - The outline's width is checked against the row at RTL freeze, and the
+       south pins enter through the pair channels or on M7.
+     - The floorplan check script
+   * - 14
+     - A lookup's RD takes a forwarded row whose write completes a fill, but
+       its bank read came before the last beat. With the row deciding the
+       hit, the load returns the victim's data.
+     - minor
+     - The chunk state of the entry's way is taken as of the bank read edge
+       even when the forwarded row completes the fill, so a later beat counts
+       as not arrived and the request misses. With the specification's tag
+       writer the fill-state write comes at least three cycles after the last
+       beat, so this rule is a second guard.
+     - The model (pipeline variant), ``+test=hazards``
+   * - 15
+     - A held load on port 1 becomes ready, but the tag writer's read and
+       write keep port 1 from issuing for some cycles. A younger store to the
+       same doubleword on port 0 hits the arrived chunk and writes first, so
+       the load returns the store's data.
+     - serious
+     - In IS a store waits while any older load to its doubleword is held in
+       a miss entry or waits for its replay.
+     - The model (pipeline variant), ``+test=hazards``
+   * - 16
+     - Two store misses to one line on consecutive edges of one port both
+       need the port's single replay register.
+     - serious
+     - Each port has an in-order request queue that keeps every request until
+       it completes in SE. A request that cannot complete rewinds the port,
+       which cancels and reissues the younger requests behind it.
+     - The model (pipeline variant), ``+test=hazards``
+   * - 17
+     - A configuration packet that stops all issue never lets an earlier held
+       load replay, and deadlocks. One that starts as soon as earlier
+       requests have answered can clean and invalidate a way whose fill is
+       still arriving, and writes back a half-filled line.
+     - serious
+     - A packet blocks new requests only, and starts after every earlier
+       request, replay, fill and miss entry has drained.
+     - The model (pipeline variants), ``+test=config``, ``+test=hazards``
+   * - 18
+     - Port 0 loads a doubleword while port 1 stores to it at the same edge,
+       and port 0 loads it again at the next edge. The store waits behind the
+       first load, the second load wins the half and reads the old data.
+     - serious
+     - Every accepted request carries a sequence number. A request waits only
+       for older conflicting requests, including those still unissued in the
+       other port's queue.
+     - The model (pipeline variant), ``+test=hazards``, ``+test=tables``
+   * - 19
+     - A store hits a clean line while an allocation is in the tag writer.
+       When the allocation chooses its victim, the store has left RS but its
+       dirty bit is still in W1, so the way is taken as clean and the store is
+       lost.
+     - serious
+     - A way is kept out of victim choice from a store's hit until its dirty
+       bit is in the tag row: while the store is in SE or RS, and while its
+       dirty operation waits in the dirty queue or is in W1.
+     - The model (pipeline variant), ``+test=dirty``, ``+test=hazards``
