@@ -22,8 +22,8 @@ source $platform/setRC.tcl
 set site_width 0.054
 set row_height 0.270
 set die_width 225.0
-set die_height 180.0
-set core_rows 656
+set die_height 195.12
+set core_rows 712
 set core_sites 4128
 set margin_x [expr {($die_width - $core_sites * $site_width) / 2}]
 set margin_y [expr {($die_height - $core_rows * $row_height) / 2}]
