@@ -1,0 +1,126 @@
+Nador-L1D floorplan
+===================
+
+The floorplan follows the data flow of a load. A request enters at the west
+edge, reads its tag copy at the west end of a bank row and the eight banks of
+its half along that row, and the selected doubleword comes back west along the
+row to the response register at the west edge. Misses, fills and write-backs
+run east through the center band to the L2 channels on the east edge.
+
+Outline
+-------
+
+The plan's first outline was 225 x 180 um. Placed, the first netlist filled
+58.4% of that core, so the outline was frozen again at 225 x 195.12 um
+(aspect 1.15), which gives the 53% utilization target, counted as standard
+cells, taps and RAMs over the core (run 2026-12-20-outline). The core is a
+whole number of rows and sites, 4128 sites of 0.054 um and 712 rows of
+0.270 um, which gives 222.912 x 192.240 um. Its height is a multiple of
+2.16 um, and its lower edge lies on the 0.048 um M4 track grid to which the
+RAMs are snapped, so that the RAMs can stand flush with the top and bottom
+core edges. You must freeze the outline again at RTL freeze if the placed
+utilization moves away from 53%.
+
+A bank row fixes the least core width:
+
+===========================================  =========
+Item                                         Width (um)
+===========================================  =========
+Inset of the tag copy from the west edge     14.00
+Tag copy (fakeram7_64x256)                   33.25
+Eight banks (fakeram_256x64, 16.72 each)     133.76
+Four pair channels (10 each)                 40.00
+Row                                          221.01
+===========================================  =========
+
+The core must therefore stay at least 221.01 um wide. The core width
+leaves 1.90 um, which goes to the tag inset (15.90 um). The row
+therefore sets the width, and you change the utilization through the height.
+With the aspect ratio held to 1.3 at most, a 225 um wide die cannot be lower
+than 173 um.
+
+RAM placement
+-------------
+
+The flow finds the RAMs by master and hierarchy (``u_row_even``,
+``u_row_odd``, ``u_tag_lookup0``, ``u_tag_lookup1``, ``u_evict``), so the
+RTL must keep that hierarchy. All RAM pins lie on the west edge of the macro
+on M4 when it is placed N.
+
+=================  ========================================  ===========  =========================
+RAM                Place                                     Orientation  Pins face
+=================  ========================================  ===========  =========================
+Even banks w0-w7   north edge, flush, four mirrored pairs    FN, N        the pair channel
+Odd banks w0-w7    south edge, flush, four mirrored pairs    FN, N        the pair channel
+Tag copy 0         north-west, inset 15.90 um                N            the port logic (west)
+Tag copy 1         south-west, inset 15.90 um                N            the port logic (west)
+Eviction buffer    east end of the center band, 14 um in     N            the fill and write-back logic
+=================  ========================================  ===========  =========================
+
+The banks of a pair face each other across a 10 um channel that holds their
+output registers and the pair's AND-OR way select. The backs of neighbouring
+pairs abut, and the east bank of each row is flush with the east core edge.
+Each channel carries a partial placement blockage of 60% because about 280 RAM
+pins meet there. Rows are cut 1.5 um from every RAM. A RAM either touches a
+core edge or stands at least 14 um from it, so no row strip without taps is
+left between a RAM and the edge.
+
+Pins
+----
+
+Pins are on M4 and M6 on the west and east edges, and on M5 and M7 on the
+south edge. The core ports take the west edge in the load/store unit's order,
+from north to south. Each group gets a band of the edge as long as its share
+of the 384 core pins, 2 um in from the corners, and the pins of a group may
+lie anywhere in its band:
+
+=================  =====  ==================================
+Group              Pins   Ports
+=================  =====  ==================================
+Port 0 request     120    core_req0_valid, ready, addr, op, wdata, be, id
+Port 0 response    72     core_rsp0_valid, data, id, err
+Port 1 response    72     core_rsp1_valid, data, id, err
+Port 1 request     120    core_req1_valid, ready, addr, op, wdata, be, id
+=================  =====  ==================================
+
+The 336 L2 pins take the east edge between the two bank rows, so that no
+pin lies beside a RAM that is flush with the east edge. Clock, reset and scan pins enter on the south edge through the
+odd row's pair channels, so that their wires need not cross a RAM:
+
+=======  ==============================================
+Channel  Pins
+=======  ==============================================
+0        scan_in[7:0], scan_out[7:0]
+1        clk, rst_n, scan_en
+2        scan_in[15:8]
+3        scan_out[15:8]
+=======  ==============================================
+
+Power grid
+----------
+
+The standard-cell rails are on M1 and M2. M5 straps, 0.12 um wide, run north
+to south in VDD/VSS pairs every 5.4 um over the whole core, the RAMs included,
+and pick up the RAMs' horizontal M4 supply pins through V4. Above them, an
+M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch carries the current, and
+the M9 straps are the block's supply pins. The vias from M5 up to M9 use a
+cut pitch of 0.114 um because the default via arrays break the kit's cut
+spacing above M6. Signals use M2 to M7. M8 and M9 get a resistance of 8.4
+and 8.9 ohm per um in the flow, since the platform gives them none.
+
+Clocking of the RAMs
+--------------------
+
+The RAM clock pins are taken off the clock tree while it is built and are
+hung on the register tree afterwards, about 50 ps ahead of the flops that
+drive the RAM inputs, so that the RAMs' 50 ps hold time needs little padding.
+Until clock tree synthesis, clocks are ideal.
+
+Scan
+----
+
+After the floorplan every flop is swapped for the SDFH of its size. SDFH has
+only a QN output, so every chain inverts at each flop. The test enable of
+every clock gate is tied to ``scan_en``. After global placement the flops are
+ordered in a serpentine over 10 um bands and cut into sixteen chains of equal
+length, from ``scan_in[k]`` to ``scan_out[k]``.
