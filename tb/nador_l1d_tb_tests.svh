@@ -608,6 +608,25 @@
     end
     wait_idle("one enabled way");
     load_all(lines);
+
+    // Repeat with another enabled way, more lines and random L2 timing
+    configure(OP_WAY_DISABLE, 0, 64'hBF);
+    l2_random(16);
+    for (int round = 0; round < 4; round++) begin
+      set = random.below(64);
+      lines.delete();
+      for (int i = 0; i < 3; i++)
+        lines.push_back(address_of(fresh_tag(), set, 0));
+      for (int i = 0; i < 24; i++)
+        if (random.percent(40))
+          store(i % 2, lines[random.below(3)] | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)),
+                random.below(2));
+        else
+          load(i % 2, lines[random.below(3)] | 36'(8 * random.below(8)), random.below(2));
+      wait_idle("one enabled way, three lines");
+      load_all(lines);
+    end
+    l2_fast();
     configure(OP_WAY_DISABLE, 0, 64'h00);
 
     $display("case: nine lines of one set in flight");
@@ -734,6 +753,25 @@
     load_all(second_set);
   endtask
 
+  // A store waits on one port while the other port streams hits past it
+  task automatic case_stream_past_waiting_store();
+    logic [35:0] lines[$];
+    logic [35:0] line;
+    $display("case: hits stream past a waiting store");
+    fill_set(random.below(64), 0, lines);
+    for (int round = 0; round < 2; round++) begin
+      line = address_of(fresh_tag(), random.below(64), 0);
+      l2.hold_fills = 1;
+      store(round, line | 36'(8 * round), random.word(), 8'(random.below(256)));
+      for (int i = 0; i < 150; i++)
+        load(1 - round, lines[i % 8] | 36'(16 * (i % 4) + 8 * (1 - round)));
+      wait_cycles(200);
+      release_fills();
+      wait_idle("stream past a waiting store");
+      load_all('{line});
+    end
+  endtask
+
   task automatic test_hazards();
     l2_fast();
     case_same_line_misses();
@@ -750,6 +788,7 @@
     case_set_way_on_active_miss();
     case_one_doubleword_both_ports();
     case_two_stores_then_eviction();
+    case_stream_past_waiting_store();
   endtask
 
   // Rows of the table of meeting cases
@@ -1058,6 +1097,23 @@
     store(1, lines[random.below(8)] | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)));
     wait_idle();
     load_all(lines);
+
+    $display("parity: clean and invalidate of the injected way before any lookup");
+    for (int round = 0; round < 2; round++) begin
+      set = random.below(64);
+      fill_set(set, 0, lines);
+      for (int w = 0; w < 8; w++) begin
+        configure(OP_INJECT_PARITY, address_of(fresh_tag(), set, 0), 64'(w));
+        configure(OP_CLEAN, address_of(fresh_tag(), set, 0), 64'(w));
+        if (round == 1)
+          configure(OP_INVALIDATE, address_of(fresh_tag(), set, 0), 64'(w));
+        configure(OP_CLEAN_INVALIDATE, address_of(fresh_tag(), set, 0), 64'((w + 1) % 8));
+        wait_idle();
+        load(w % 2, lines[w] | 36'(8 * (w % 2)));
+        wait_idle();
+      end
+      load_all(lines);
+    end
 
     $display("parity: an empty set");
     set = random.below(64);
