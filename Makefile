@@ -53,12 +53,14 @@ build/place/nador_l1d.odb: build/global/nador_l1d.odb $(FLOW_COMMON) flow/detail
 	mkdir -p $(@D)
 	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee build/place/detail_place.log
 	$(CHECK_STAGE_LOG) build/place/detail_place.log
+	python3 scripts/path_summary.py build/place/timing_paths.rpt > build/place/paths.txt
 
 # Placed layout picture
 picture: build/place/nador_l1d.png
 
 build/place/nador_l1d.png: build/place/nador_l1d.odb flow/picture.tcl
 	PICTURE_DEF=build/place/nador_l1d.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > build/place/picture.log 2>&1
+	convert $@ -colors 16 PNG8:$@
 
 # Equivalence of the placed netlist with the RTL
 equivalence: build/equivalence/passed
