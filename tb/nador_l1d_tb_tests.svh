@@ -421,16 +421,57 @@
   endtask
 
   // Loads and stores timed against the beat of their chunk
+  function automatic void shuffle_chunks(ref int order[4]);
+    for (int c = 0; c < 4; c++)
+      order[c] = c;
+    for (int c = 3; c > 0; c--) begin
+      int other;
+      int swap;
+      other = random.below(c + 1);
+      swap = order[c];
+      order[c] = order[other];
+      order[other] = swap;
+    end
+  endfunction
+
+  // Start the held fill of a line with the given chunk order and gaps (idle cycles
+  // before each beat), and offer one request so that it is taken `distance` cycles
+  // before the beat at `position` lands (a negative distance is after it)
+  task automatic timed_request(logic [35:0] line, int order[4], int gaps[4], int position, int distance, int p,
+                               logic [3:0] op, logic [35:0] addr, string what);
+    int start_at;
+    int request_at;
+    int beat_edge;
+    beat_edge = position;
+    for (int i = 1; i <= position; i++)
+      beat_edge += gaps[i];
+
+    // The fill starts at start_at and the beat lands at edge start_at + 1 + beat_edge
+    start_at = int'(cycle) + 3 + (distance > beat_edge ? distance - beat_edge : 0);
+    request_at = start_at + beat_edge - distance;
+    while (int'(cycle) < start_at || int'(cycle) < request_at) begin
+      step();
+      if (int'(cycle) == request_at)
+        push(p, op, addr, random.word(), 8'(random.below(256)) | 8'h01, 0);
+      if (int'(cycle) == start_at) begin
+        if (l2.credits < 4)
+          bench_error($sformatf("%s: fewer than four credits at L2", what));
+        if (!l2.start_scripted_fill(line_of(line), order, gaps))
+          bench_error($sformatf("%s: scripted fill did not start", what));
+      end
+    end
+    wait_cycles(12);
+    if (last_accept_cycle[p] != longint'(request_at + 1))
+      bench_error($sformatf("%s: request taken at edge %0d, planned %0d", what, last_accept_cycle[p], request_at + 1));
+  endtask
+
+  // Loads and stores timed against the beat of their chunk
   task automatic case_critical_chunk();
     logic [35:0] line;
     int order[4];
     int gaps[4];
     int position;
-    int start_at;
-    int load_at;
-    int chunk;
     int p;
-    int beat_edge;
     $display("case: requests timed against the beat of their chunk");
     for (int pattern = 0; pattern < 4; pattern++)
       for (int distance = -2; distance <= 3; distance++) begin
@@ -440,16 +481,7 @@
         load(1 - p, line | 36'(8 * (1 - p)));
         wait_line_requested(line_of(line), "critical chunk");
         wait_cycles(2);
-        for (int c = 0; c < 4; c++)
-          order[c] = c;
-        for (int c = 3; c > 0; c--) begin
-          int other;
-          int swap;
-          other = random.below(c + 1);
-          swap = order[c];
-          order[c] = order[other];
-          order[other] = swap;
-        end
+        shuffle_chunks(order);
         gaps = '{0, 0, 0, 0};
         case (pattern)
           0: position = 0;
@@ -463,33 +495,108 @@
             gaps[3] = 2;
           end
         endcase
-        chunk = order[position];
-        beat_edge = position;
-        for (int i = 1; i <= position; i++)
-          beat_edge += gaps[i];
-
-        // The fill starts at cycle start_at, its beat lands at start_at + 1 + beat_edge
-        start_at = int'(cycle) + 3 + (distance > beat_edge ? distance - beat_edge : 0);
-        load_at = start_at + beat_edge - distance;
-        while (int'(cycle) < start_at || int'(cycle) < load_at) begin
-          step();
-          if (int'(cycle) == load_at)
-            push(p, pattern == 3 ? OP_STORE : OP_LOAD, line | 36'(16 * chunk + 8 * p), random.word(), 8'hFF, 0);
-          if (int'(cycle) == start_at) begin
-            if (l2.credits < 4)
-              bench_error("critical chunk: fewer than four credits at L2");
-            if (!l2.start_scripted_fill(line_of(line), order, gaps))
-              bench_error("critical chunk: scripted fill did not start");
-          end
-        end
-        wait_cycles(12);
-        if (last_accept_cycle[p] != longint'(load_at + 1))
-          bench_error($sformatf("critical chunk: request taken at edge %0d, planned %0d", last_accept_cycle[p], load_at + 1));
+        timed_request(line, order, gaps, position, distance, p, pattern == 3 ? OP_STORE : OP_LOAD,
+                      line | 36'(16 * order[position] + 8 * p), "critical chunk");
         release_fills();
         wait_idle("critical chunk");
         load_all('{line});
       end
   endtask
+
+  // One enabled way holding a dirty line; the new line's chunk 0 comes last and is loaded around its beat
+  task automatic case_critical_chunk_over_dirty_victim();
+    logic [35:0] victim;
+    logic [35:0] newcomer;
+    int order[4];
+    int gaps[4];
+    int set;
+    $display("case: load of the last chunk around its beat, dirty victim in the only way");
+    configure(OP_WAY_DISABLE, 0, 64'hFE);
+    for (int distance = -2; distance <= 4; distance++) begin
+      set = random.below(64);
+      clean_set(set);
+      victim = address_of(fresh_tag(), set, 0);
+      newcomer = address_of(fresh_tag(), set, 0);
+      load(0, victim);
+      wait_idle();
+      for (int d = 0; d < 8; d++)
+        store(d % 2, victim | 36'(8 * d), random.word(), 8'hFF);
+      wait_idle();
+      l2.hold_fills = 1;
+      load(1, newcomer | 36'(8));
+      wait_line_requested(line_of(newcomer), "dirty victim, last chunk");
+      wait_cycles(2);
+      order = '{1, 2, 3, 0};
+      gaps = '{0, 0, 0, 0};
+      timed_request(newcomer, order, gaps, 3, distance, 0, OP_LOAD, newcomer, "dirty victim, last chunk");
+      release_fills();
+      wait_idle("dirty victim, last chunk");
+      load_all('{newcomer});
+    end
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+  endtask
+
+  // A store to a held load's doubleword, taken 0 to 4 cycles after the line's last beat
+  task automatic case_store_after_last_beat();
+    logic [35:0] line;
+    int order[4];
+    int gaps[4];
+    $display("case: store to a held load's doubleword just after the last beat");
+    configure(OP_WAY_DISABLE, 0, 64'hFC);
+    for (int after = 0; after <= 4; after++) begin
+      line = address_of(fresh_tag(), random.below(64), 0);
+      l2.hold_fills = 1;
+      load(1, line | 36'(8));
+      wait_line_requested(line_of(line), "store after the last beat");
+      wait_cycles(2);
+      shuffle_chunks(order);
+      gaps = '{0, 0, 0, 0};
+      timed_request(line, order, gaps, 3, -after, 0, OP_STORE, line | 36'(8), "store after the last beat");
+      load(1, line | 36'(8));
+      release_fills();
+      wait_idle("store after the last beat");
+    end
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+  endtask
+
+  // Two store misses to one line on consecutive edges of one port
+  task automatic case_two_store_misses_one_port();
+    logic [35:0] line;
+    $display("case: two store misses to one line on one port");
+    for (int round = 0; round < 4; round++) begin
+      line = address_of(fresh_tag(), random.below(64), 0);
+      wait_both_ready();
+      store(round % 2, line | 36'(16 * random.below(4)), random.word(), 8'(random.below(256)));
+      store(round % 2, line | 36'(16 * random.below(4) + 8), random.word(), 8'(random.below(256)));
+      wait_idle("two store misses");
+      expect_requests(line_of(line), 1, "two store misses");
+      load_all('{line});
+    end
+  endtask
+
+  // A load and a store to one doubleword at the same edge, and a load on the next edge
+  task automatic case_load_store_load();
+    logic [35:0] target;
+    $display("case: load and store at one edge, load on the next");
+    for (int round = 0; round < 8; round++) begin
+      target = address_of(24'h6300 + round % 2, random.below(64), random.below(8));
+      load(0, target);
+      wait_idle();
+      wait_both_ready();
+      if (round % 2 == 0) begin
+        load(0, target);
+        load(0, target);
+        store(1, target, random.word(), 8'(random.below(256)));
+      end else begin
+        store(1, target, random.word(), 8'(random.below(256)));
+        step();
+        load(0, target);
+        load(0, target);
+      end
+      wait_idle("load, store, load");
+    end
+  endtask
+
 
   // Stores to every line of a full set while a miss picks its victim
   task automatic case_store_to_victim();
@@ -789,6 +896,10 @@
     case_one_doubleword_both_ports();
     case_two_stores_then_eviction();
     case_stream_past_waiting_store();
+    case_critical_chunk_over_dirty_victim();
+    case_store_after_last_beat();
+    case_two_store_misses_one_port();
+    case_load_store_load();
   endtask
 
   // Rows of the table of meeting cases
@@ -1052,6 +1163,44 @@
     if (l2.request_count - requests_before != 1)
       bench_error("config: the line hit after clean and invalidate");
 
+    $display("config: clean and invalidate right behind a held load");
+    for (int delay = 5; delay <= 20; delay += 5) begin
+      line = address_of(fresh_tag(), random.below(64), 0);
+      l2.latency_min = delay;
+      l2.latency_max = delay;
+      load(0, line);
+      configure(OP_CLEAN_INVALIDATE, line, 64'(random.below(8)));
+      wait_idle("clean and invalidate behind a held load");
+    end
+    l2_fast();
+
+    $display("config: clean and invalidate of a way whose fill has delivered only the stored chunk");
+    configure(OP_WAY_DISABLE, 0, 64'hFC);
+    for (int round = 0; round < 3; round++) begin
+      int order[4];
+      int gaps[4];
+      set = random.below(64);
+      line = address_of(fresh_tag(), set, 0);
+      l2.hold_fills = 1;
+      load(1, line | 36'(8));
+      wait_line_requested(line_of(line), "partly filled way");
+      wait_cycles(2);
+      order = '{0, 1 + round, round == 1 ? 3 : 2, round == 1 ? 1 : round == 2 ? 1 : 3};
+      gaps = '{0, 20, 0, 0};
+      if (!l2.start_scripted_fill(line_of(line), order, gaps))
+        bench_error("partly filled way: scripted fill did not start");
+      wait_cycles(2);
+      store(0, line | 36'(8), random.word(), 8'(random.below(256)));
+      configure(OP_CLEAN_INVALIDATE, line, 64'd0);
+      configure(OP_CLEAN_INVALIDATE, line, 64'd1);
+      release_fills();
+      wait_idle("partly filled way");
+      wait_l2_quiet(10);
+      expect_l2_line(line, "clean and invalidate of a partly filled way");
+      load_all('{line});
+    end
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+
     $display("config: packets racing traffic on both ports");
     l2_random(30);
     make_pool(3, 11);
@@ -1290,9 +1439,53 @@
     configure(OP_WAY_DISABLE, 0, 64'h00);
   endtask
 
+  // A store hits a clean line of a two-way set while a miss picks its victim
+  task automatic case_store_while_victim_chosen();
+    logic [35:0] first;
+    logic [35:0] second;
+    logic [35:0] newcomer;
+    int set;
+    int requests_before;
+    $display("case: store to a clean line while a miss picks the victim, two ways");
+    configure(OP_WAY_DISABLE, 0, 64'hFC);
+    for (int delay = 0; delay <= 3; delay++)
+      for (int round = 0; round < 2; round++) begin
+        set = random.below(64);
+        clean_set(set);
+        first = address_of(fresh_tag(), set, 0);
+        second = address_of(fresh_tag(), set, 0);
+        newcomer = address_of(fresh_tag(), set, 0);
+        load(0, first);
+        load(1, second | 36'(8));
+        wait_idle();
+        requests_before = l2.request_count;
+        load_all('{first, second});
+        if (l2.request_count != requests_before)
+          bench_error("store while the victim is chosen: the two lines are not both resident");
+        wait_both_ready();
+        load(0, newcomer);
+        store(1, (round == 0 ? first : second) | 36'(8), random.word(), 8'(random.below(256)) | 8'h01, delay);
+        wait_idle("store while the victim is chosen");
+        load_all('{first, second, newcomer});
+
+        // The new line was never written, so its eviction must not write it back
+        load(0, address_of(fresh_tag(), set, 0));
+        wait_idle();
+        load(1, address_of(fresh_tag(), set, 1));
+        wait_idle();
+        load(0, address_of(fresh_tag(), set, 0));
+        wait_idle();
+        wait_l2_quiet(10);
+        if (l2.wb_count_of(line_of(newcomer)) != 0)
+          bench_error("store while the victim is chosen: the new line was written back though never stored to");
+      end
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+  endtask
+
   // Dirty run: a stream of dirty victims under write-back backpressure
   task automatic test_dirty();
     l2_fast();
+    case_store_while_victim_chosen();
     case_miss_to_line_in_write_back();
     case_fill_over_dirty_victim();
     l2_random(20);
