@@ -298,10 +298,15 @@ module nador_issue #(
   end
 
   // Choose a held-load replay, else the queue
+  // The owner of each half and the RAM addresses depend only on what the
+  // ports want, not on the ordering checks, to keep those checks off the
+  // RAM address pins. A lookup that its checks then hold back still reads
+  // the RAMs, and nothing takes that result.
   logic [1:0]  choose_replay;
-  logic [1:0]  want;
+  logic [1:0]  target;
   logic [1:0]  want_half;
-  logic [1:0]  needs_half;
+  logic [1:0]  reject_go;
+  logic [1:0]  owner;
   logic [1:0]  go;
   logic [1:0]  go_queue;
   logic [35:3] issue_address [2];
@@ -309,27 +314,30 @@ module nador_issue #(
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic tag_free;
+      logic load_or_store;
       choose_replay[p] = replay_valid[p];
       issue_address[p] = choose_replay[p] ? replay_addr[33*p +: 33] : candidate_addr[33*p +: 33];
       want_half[p]     = issue_address[p][3];
-      needs_half[p]    = choose_replay[p] || candidate_kind[2*p +: 2] != KIND_REJECT;
       tag_free         = !writer_write && !(p == 1 && writer_read);
-      want[p]          = link_up && !lookups_blocked &&
-                         (choose_replay[p] ||
-                          (candidate_valid[p] && !candidate_blocked[p] && candidate_kind[2*p +: 2] != KIND_CONFIG)) &&
-                         (!needs_half[p] || (tag_free && !store_writes[want_half[p]]));
+      load_or_store    = candidate_kind[2*p +: 2] == KIND_LOAD || candidate_kind[2*p +: 2] == KIND_STORE;
+      target[p]        = link_up && !lookups_blocked && tag_free && !store_writes[want_half[p]] &&
+                         (choose_replay[p] || (candidate_valid[p] && load_or_store));
+      reject_go[p]     = link_up && !lookups_blocked && !choose_replay[p] && candidate_valid[p] &&
+                         candidate_kind[2*p +: 2] == KIND_REJECT;
     end
-    go = want;
-    if (want[0] && want[1] && needs_half[0] && needs_half[1] && want_half[0] == want_half[1]) begin
-      if (port1_first) begin
-        go[0] = 1'b0;
-      end else begin
-        go[1] = 1'b0;
-      end
+    for (int h = 0; h < 2; h++) begin
+      logic first;
+      logic second;
+      first    = target[0] && want_half[0] == 1'(h);
+      second   = target[1] && want_half[1] == 1'(h);
+      owner[h] = second && (!first || port1_first);
     end
     for (int p = 0; p < 2; p++) begin
-      go_queue[p]    = go[p] && !choose_replay[p];
-      replay_take[p] = go[p] && choose_replay[p];
+      lookup_read[p]       = target[p] && owner[want_half[p]] == 1'(p);
+      lookup_set[6*p +: 6] = issue_address[p][11:6];
+      go[p]                = (lookup_read[p] && (choose_replay[p] || !candidate_blocked[p])) || reject_go[p];
+      go_queue[p]          = go[p] && !choose_replay[p];
+      replay_take[p]       = go[p] && choose_replay[p];
     end
     issue_take = go_queue;
   end
@@ -337,9 +345,9 @@ module nador_issue #(
   always_ff @(posedge clock) begin
     if (reset) begin
       port1_first <= 1'b0;
-    end else if (want[1] && !go[1]) begin
+    end else if (target[1] && !lookup_read[1]) begin
       port1_first <= 1'b1;
-    end else if (go[1]) begin
+    end else if (lookup_read[1]) begin
       port1_first <= 1'b0;
     end
   end
@@ -371,14 +379,6 @@ module nador_issue #(
 
   assign config_response    = config_done;
   assign config_response_id = candidate_id[5:0];
-
-  // Drive the tag copies
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      lookup_read[p]       = go[p] && needs_half[p];
-      lookup_set[6*p +: 6] = issue_address[p][11:6];
-    end
-  end
 
   // SE decisions
   logic [1:0]  se_hit;
@@ -620,7 +620,7 @@ module nador_issue #(
       victim_bank = 8'd1 << victim_way;
       bank_enable[8*h +: 8]       = '0;
       bank_write[h]               = 1'b0;
-      bank_address[8*h +: 8]      = {issue_address[0][11:4]};
+      bank_address[8*h +: 8]      = issue_address[owner[h]][11:4];
       fill_write[h]               = 1'b0;
       fill_data[64*h +: 64]       = beat_data[64*h +: 64];
       store_data[64*h +: 64]      = rs_stage_data[0];
@@ -648,12 +648,8 @@ module nador_issue #(
         bank_enable[8*h +: 8]  = victim_bank;
         bank_address[8*h +: 8] = {victim_set, victim_chunk};
       end else begin
-        for (int p = 1; p >= 0; p--) begin
-          if (go[p] && needs_half[p] && want_half[p] == 1'(h)) begin
-            bank_enable[8*h +: 8]  = 8'hff;
-            bank_address[8*h +: 8] = issue_address[p][11:4];
-          end
-        end
+        bank_enable[8*h +: 8]  = {8{lookup_read[owner[h]] && want_half[owner[h]] == 1'(h)}};
+        bank_address[8*h +: 8] = issue_address[owner[h]][11:4];
       end
     end
   end

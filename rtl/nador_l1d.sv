@@ -304,6 +304,8 @@ module nador_l1d #(
   logic [11:0]  store_rs_set;
   logic [15:0]  store_rs_way;
   logic [5:0]   plru_set;
+  logic [6:0]   plru_bits;
+  logic [6:0]   plru_rank_bits;
   logic [7:0]   plru_allowed;
   logic [2:0]   plru_victim;
   logic         plru_touch;
@@ -651,6 +653,8 @@ module nador_l1d #(
     .owned_set             (owned_set),
     .owned_way             (owned_way),
     .plru_set              (plru_set),
+    .plru_bits             (plru_bits),
+    .plru_rank_bits        (plru_rank_bits),
     .plru_allowed          (plru_allowed),
     .plru_victim           (plru_victim),
     .plru_touch            (plru_touch),
@@ -667,7 +671,9 @@ module nador_l1d #(
     .touch_set     ({plru_touch_set, touch_set}),
     .touch_way     ({plru_touch_way, touch_way}),
     .query_set     (plru_set),
-    .query_allowed (plru_allowed),
+    .query_bits    (plru_bits),
+    .rank_bits     (plru_rank_bits),
+    .rank_allowed  (plru_allowed),
     .victim_way    (plru_victim)
   );
 

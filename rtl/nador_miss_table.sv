@@ -130,6 +130,10 @@ module nador_miss_table #(
   logic        request_taken_valid;
   logic [4:0]  request_entry;
 
+  logic       pick_load    [2];
+  logic       pick_valid   [2];
+  logic [4:0] pick_entry   [2];
+  logic [2:0] pick_slot    [2];
   logic [N-1:0] entry_busy;
   logic [N-1:0] entry_free;
   logic         any_busy;
@@ -149,7 +153,7 @@ module nador_miss_table #(
 
   nador_clock_gate u_table_gate (
     .clock       (clock),
-    .enable      (reset | any_busy | (|se_miss) | (|replay_valid) | l2_req_valid),
+    .enable      (reset | any_busy | (|se_miss) | (|replay_valid) | pick_valid[0] | pick_valid[1] | l2_req_valid),
     .scan_en     (scan_en),
     .gated_clock (table_clock)
   );
@@ -381,7 +385,7 @@ module nador_miss_table #(
     beat_way     = way[beat_entry];
   end
 
-  // Choose a ready held load for each port's replay register
+  // Choose a ready held load for each port, one cycle ahead of its replay register
   logic       replay_found [2];
   logic [4:0] replay_pick_entry [2];
   logic [2:0] replay_pick_slot  [2];
@@ -401,27 +405,40 @@ module nador_miss_table #(
           end
         end
       end
-      replay_load[p] = replay_found[p] && (!replay_valid[p] || replay_take[p]);
+      replay_load[p] = pick_valid[p] && (!replay_valid[p] || replay_take[p]);
+      pick_load[p]   = replay_found[p] && !pick_valid[p];
     end
   end
 
   always_ff @(posedge table_clock) begin
     for (int p = 0; p < 2; p++) begin
       if (reset) begin
+        pick_valid[p]   <= 1'b0;
         replay_valid[p] <= 1'b0;
-      end else if (replay_load[p]) begin
-        replay_valid[p] <= 1'b1;
-      end else if (replay_take[p]) begin
-        replay_valid[p] <= 1'b0;
+      end else begin
+        if (pick_load[p]) begin
+          pick_valid[p] <= 1'b1;
+        end else if (replay_load[p]) begin
+          pick_valid[p] <= 1'b0;
+        end
+        if (replay_load[p]) begin
+          replay_valid[p] <= 1'b1;
+        end else if (replay_take[p]) begin
+          replay_valid[p] <= 1'b0;
+        end
+      end
+      if (pick_load[p]) begin
+        pick_entry[p] <= replay_pick_entry[p];
+        pick_slot[p]  <= replay_pick_slot[p];
       end
       if (replay_load[p]) begin
-        replay_entry[5*p +: 5]  <= replay_pick_entry[p];
-        replay_slot[3*p +: 3]   <= replay_pick_slot[p];
-        replay_addr[33*p +: 33] <= {line[replay_pick_entry[p]], held_dword[replay_pick_entry[p]][replay_pick_slot[p]]};
-        replay_id[6*p +: 6]     <= held_id[replay_pick_entry[p]][replay_pick_slot[p]];
-        replay_error[p]         <= held_error[replay_pick_entry[p]][replay_pick_slot[p]];
-        replay_owned[p]         <= owns[replay_pick_entry[p]];
-        replay_way[3*p +: 3]    <= way[replay_pick_entry[p]];
+        replay_entry[5*p +: 5]  <= pick_entry[p];
+        replay_slot[3*p +: 3]   <= pick_slot[p];
+        replay_addr[33*p +: 33] <= {line[pick_entry[p]], held_dword[pick_entry[p]][pick_slot[p]]};
+        replay_id[6*p +: 6]     <= held_id[pick_entry[p]][pick_slot[p]];
+        replay_error[p]         <= held_error[pick_entry[p]][pick_slot[p]];
+        replay_owned[p]         <= owns[pick_entry[p]];
+        replay_way[3*p +: 3]    <= way[pick_entry[p]];
       end
     end
   end
@@ -583,7 +600,7 @@ module nador_miss_table #(
           if (rearm_here) begin
             held_issued[e][s] <= 1'b0;
             held_ready[e][s]  <= 1'b1;
-          end else if (replay_load[held_port[e][s]] && replay_pick_entry[held_port[e][s]] == 5'(e) &&
+          end else if (pick_load[held_port[e][s]] && replay_pick_entry[held_port[e][s]] == 5'(e) &&
                        replay_pick_slot[held_port[e][s]] == 3'(s)) begin
             held_issued[e][s] <= 1'b1;
           end

@@ -9,13 +9,15 @@ module nador_plru (
   input  logic [8:0] touch_way,
 
   input  logic [5:0] query_set,
-  input  logic [7:0] query_allowed,
+  output logic [6:0] query_bits,
+
+  input  logic [6:0] rank_bits,
+  input  logic [7:0] rank_allowed,
   output logic [2:0] victim_way
 );
 
   logic       plru_clock;
   logic [6:0] tree [64];
-  logic [6:0] bits;
 
   // Gate the tree while nothing is touched
   nador_clock_gate u_plru_gate (
@@ -47,13 +49,12 @@ module nador_plru (
     end
   end
 
-  // Rank each way by the tree bits that point at it, the root bit first
-  // When the pointed way is excluded, a plain masked walk can turn into a
-  // half that holds only fresh lines. Taking the allowed way that most tree
-  // levels point at keeps fresh lines resident; with no exclusion it is the
-  // tree's own victim.
-  assign bits = tree[query_set];
+  // Read the tree of the writer's set
+  assign query_bits = tree[query_set];
 
+  // Take the allowed way that most tree levels point at. With no way
+  // excluded this is the tree's own victim, and with exclusions it keeps
+  // the choice out of a half that holds only fresh lines.
   always_comb begin
     logic [4:0] best_key;
     best_key   = '0;
@@ -63,11 +64,11 @@ module nador_plru (
       logic [2:0] age;
       logic [4:0] key;
       way    = 3'(w);
-      age[2] = bits[0] == way[2];
-      age[1] = bits[1 + way[2]] == way[1];
-      age[0] = bits[3 + way[2:1]] == way[0];
+      age[2] = rank_bits[0] == way[2];
+      age[1] = rank_bits[1 + way[2]] == way[1];
+      age[0] = rank_bits[3 + way[2:1]] == way[0];
       key    = {2'(age[2]) + 2'(age[1]) + 2'(age[0]), age};
-      if (query_allowed[w] && key >= best_key) begin
+      if (rank_allowed[w] && key >= best_key) begin
         best_key   = key;
         victim_way = way;
       end

@@ -167,35 +167,70 @@ module nador_request_port #(
   assign unissued           = count - {1'b0, issued};
   assign candidate_valid    = (unissued != '0) && !entry_wait[issue];
   assign candidate_error    = entry_error[issue];
+  assign candidate_waited   = entry_waited[issue];
+  assign candidate_waited_entry = entry_wait_entry[issue];
 
   // Register a copy of the entry that the issue pointer will point at, so
   // that IS starts from flops and not from the queue's read multiplexer.
+  // The three possible next entries are read first, and the late issue and
+  // rewind decisions only choose between them.
   logic [POINTER_BITS-1:0] issue_next;
-  logic                    bypass;
+  logic                    advance;
+  logic [POINTER_BITS-1:0] choice_index [3];
+  logic [1:0]              choice_kind     [3];
+  logic [3:0]              choice_op       [3];
+  logic [35:3]             choice_addr     [3];
+  logic [5:0]              choice_id       [3];
+  logic [7:0]              choice_sequence [3];
+  logic [63:0]             choice_data     [3];
+  logic [1:0]              choice;
+
+  assign advance = (retire && issue == head) || (issue_take && candidate_kind != KIND_CONFIG);
 
   always_comb begin
     issue_next = issue;
+    choice     = 2'd0;
     if (rewind) begin
       issue_next = head;
-    end else if (retire && issue == head) begin
+      choice     = 2'd2;
+    end else if (advance) begin
       issue_next = issue + 1'b1;
-    end else if (issue_take && candidate_kind != KIND_CONFIG) begin
-      issue_next = issue + 1'b1;
+      choice     = 2'd1;
     end
   end
 
-  assign bypass = accept && issue_next == tail;
+  always_comb begin
+    choice_index[0] = issue;
+    choice_index[1] = issue + 1'b1;
+    choice_index[2] = head;
+    for (int c = 0; c < 3; c++) begin
+      if (accept && choice_index[c] == tail) begin
+        choice_kind[c]     = decoded_kind;
+        choice_op[c]       = core_op;
+        choice_addr[c]     = core_addr[35:3];
+        choice_id[c]       = core_id;
+        choice_sequence[c] = sequence_next;
+        choice_data[c]     = core_wdata;
+      end else begin
+        choice_kind[c]     = entry_kind[choice_index[c]];
+        choice_op[c]       = entry_op[choice_index[c]];
+        choice_addr[c]     = entry_addr[choice_index[c]];
+        choice_id[c]       = entry_id[choice_index[c]];
+        choice_sequence[c] = entry_sequence[choice_index[c]];
+        choice_data[c]     = entry_data[choice_index[c]];
+      end
+    end
+  end
 
   always_ff @(posedge port_clock) begin
-    candidate_kind     <= bypass ? decoded_kind : entry_kind[issue_next];
-    candidate_op       <= bypass ? core_op : entry_op[issue_next];
-    candidate_addr     <= bypass ? core_addr[35:3] : entry_addr[issue_next];
-    candidate_id       <= bypass ? core_id : entry_id[issue_next];
-    candidate_sequence <= bypass ? sequence_next : entry_sequence[issue_next];
-    candidate_data     <= bypass ? core_wdata : entry_data[issue_next];
+    candidate_kind     <= choice_kind[choice];
+    candidate_op       <= choice_op[choice];
+    candidate_addr     <= choice_addr[choice];
+    candidate_id       <= choice_id[choice];
+    candidate_sequence <= choice_sequence[choice];
+    candidate_data     <= choice_data[choice];
   end
-  assign candidate_waited   = entry_waited[issue];
-  assign candidate_waited_entry = entry_wait_entry[issue];
+
   assign head_data          = entry_data[head];
   assign head_byte_enable   = entry_byte_enable[head];
   assign busy               = (count != '0);

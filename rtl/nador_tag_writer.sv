@@ -65,6 +65,8 @@ module nador_tag_writer #(
   input  logic [MISS_ENTRIES*3-1:0] owned_way,
 
   output logic [5:0]                plru_set,
+  input  logic [6:0]                plru_bits,
+  output logic [6:0]                plru_rank_bits,
   output logic [7:0]                plru_allowed,
   input  logic [2:0]                plru_victim,
   output logic                      plru_touch,
@@ -110,6 +112,7 @@ module nador_tag_writer #(
   logic [4:0]  start_entry;
   logic [23:0] start_tag;
   logic [1:0]  start_config;
+  logic        start_allowed;
 
   logic        w1_valid;
   logic [2:0]  w1_op;
@@ -129,12 +132,25 @@ module nador_tag_writer #(
   logic [255:0] w2_row;
 
   logic        w3_valid;
+  logic [2:0]  w3_op;
   logic [5:0]  w3_set;
+  logic [2:0]  w3_way;
+  logic [4:0]  w3_entry;
   logic [255:0] w3_row;
+  logic [255:0] w3_new_row;
+  logic [31:0] w3_alloc_word;
+  logic [7:0]  w3_usable;
+  logic [7:0]  w3_pending;
+  logic        w3_refuse;
+  logic [6:0]  w3_bits;
+
+  logic        w4_valid;
+  logic [5:0]  w4_set;
+  logic [255:0] w4_row;
 
   logic        busy;
 
-  assign busy = !init_done | w1_valid | w2_valid | w3_valid | (dirty_count != '0) | parity_pending;
+  assign busy = !init_done | w1_valid | w2_valid | w3_valid | w4_valid | (dirty_count != '0) | parity_pending;
   assign idle = !busy;
 
   nador_clock_gate u_writer_gate (
@@ -203,41 +219,43 @@ module nador_tag_writer #(
     end
   end
 
-  // Start one operation per cycle, never at an edge where W3 writes
+  // Start one operation per cycle, not while W4 writes or an older one works on the same set
   always_comb begin
-    start        = 1'b0;
     start_op     = OP_ALLOCATE;
     start_set    = alloc_line[5:0];
     start_way    = '0;
     start_entry  = alloc_entry;
     start_tag    = alloc_line[29:6];
     start_config = config_op;
-    if (init_done && !w3_valid) begin
-      if (config_valid) begin
-        start     = 1'b1;
-        start_op  = OP_CONFIG;
-        start_set = config_set;
-        start_way = config_way;
-      end else if (dirty_count != '0) begin
-        start     = 1'b1;
-        start_op  = OP_DIRTY;
-        start_set = dirty_queue_set[dirty_head];
-        start_way = dirty_queue_way[dirty_head];
-      end else if (complete_valid) begin
-        start       = 1'b1;
-        start_op    = OP_COMPLETE;
-        start_set   = complete_set;
-        start_way   = complete_way;
-        start_entry = complete_entry;
-      end else if (parity_pending) begin
-        start     = 1'b1;
-        start_op  = OP_PARITY;
-        start_set = parity_pending_set;
-      end else if (alloc_valid) begin
-        start     = 1'b1;
-        start_op  = OP_ALLOCATE;
-      end
+    start        = 1'b0;
+    if (config_valid) begin
+      start     = 1'b1;
+      start_op  = OP_CONFIG;
+      start_set = config_set;
+      start_way = config_way;
+    end else if (dirty_count != '0) begin
+      start     = 1'b1;
+      start_op  = OP_DIRTY;
+      start_set = dirty_queue_set[dirty_head];
+      start_way = dirty_queue_way[dirty_head];
+    end else if (complete_valid) begin
+      start       = 1'b1;
+      start_op    = OP_COMPLETE;
+      start_set   = complete_set;
+      start_way   = complete_way;
+      start_entry = complete_entry;
+    end else if (parity_pending) begin
+      start     = 1'b1;
+      start_op  = OP_PARITY;
+      start_set = parity_pending_set;
+    end else if (alloc_valid) begin
+      start     = 1'b1;
     end
+    start_allowed = init_done && !w4_valid &&
+                    !(w1_valid && w1_set == start_set) &&
+                    !(w2_valid && w2_set == start_set) &&
+                    !(w3_valid && w3_set == start_set);
+    start = start && start_allowed;
   end
 
   assign read_valid    = start;
@@ -247,14 +265,16 @@ module nador_tag_writer #(
   assign complete_take = start && start_op == OP_COMPLETE;
   assign alloc_take    = start && start_op == OP_ALLOCATE;
 
-  // W1: the row arrives from tag copy 1
+  // W1 waits for the row, W2 registers it from tag copy 1
   always_ff @(posedge writer_clock) begin
     if (reset) begin
       w1_valid <= 1'b0;
       w2_valid <= 1'b0;
+      w3_valid <= 1'b0;
     end else begin
       w1_valid <= start;
       w2_valid <= w1_valid;
+      w3_valid <= w2_valid;
     end
     if (start) begin
       w1_op     <= start_op;
@@ -271,81 +291,32 @@ module nador_tag_writer #(
       w2_entry  <= w1_entry;
       w2_tag    <= w1_tag;
       w2_config <= w1_config;
-      w2_row    <= (w3_valid && w3_set == w1_set) ? w3_row : read_row;
+      w2_row    <= read_row;
     end
   end
 
-  // W2: modify the freshest row
-  logic [255:0] row;
-  logic [255:0] new_row;
+  // W2: check the row and prepare every change that needs no victim
   logic [7:0]   way_good;
   logic [7:0]   way_valid;
   logic [7:0]   way_usable;
-  logic [7:0]   excluded;
-  logic [7:0]   allowed;
-  logic [7:0]   empty_allowed;
+  logic [7:0]   way_pending;
   logic [7:0]   holds_tag;
-  logic [2:0]   victim;
-  logic         refuse;
-  logic         no_way;
-  logic         write_back;
-  logic [31:0]  victim_entry;
-
-  assign row = (w3_valid && w3_set == w2_set) ? w3_row : w2_row;
+  logic [255:0] new_row;
+  logic [31:0]  alloc_word;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      way_good[w]   = ~^row[32*w +: 32];
-      way_valid[w]  = row[32*w + TAG_VALID];
-      way_usable[w] = way_valid[w] & way_good[w];
-      holds_tag[w]  = way_usable[w] && row[32*w +: 24] == w2_tag;
+      way_good[w]    = ~^w2_row[32*w +: 32];
+      way_valid[w]   = w2_row[32*w + TAG_VALID];
+      way_usable[w]  = way_valid[w] & way_good[w];
+      way_pending[w] = w2_row[32*w + TAG_PENDING] & way_good[w];
+      holds_tag[w]   = way_usable[w] && w2_row[32*w +: 24] == w2_tag;
     end
+    alloc_word = {^w2_tag, 1'b1, 4'h0, 1'b0, 1'b1, w2_tag};
   end
 
-  // Collect the ways that victim choice must not take
   always_comb begin
-    excluded = way_disable;
-    for (int w = 0; w < 8; w++) begin
-      if (row[32*w + TAG_PENDING] && way_good[w]) begin
-        excluded[w] = 1'b1;
-      end
-    end
-    for (int p = 0; p < 2; p++) begin
-      if (store_se_valid[p] && store_se_set[6*p +: 6] == w2_set) begin
-        excluded = excluded | store_se_way[8*p +: 8];
-      end
-      if (store_rs_valid[p] && store_rs_set[6*p +: 6] == w2_set) begin
-        excluded = excluded | store_rs_way[8*p +: 8];
-      end
-    end
-    for (int q = 0; q < 4; q++) begin
-      if (dirty_queue_valid[q] && dirty_queue_set[q] == w2_set) begin
-        excluded[dirty_queue_way[q]] = 1'b1;
-      end
-    end
-    if (w1_valid && w1_op == OP_DIRTY && w1_set == w2_set) begin
-      excluded[w1_way] = 1'b1;
-    end
-    for (int e = 0; e < MISS_ENTRIES; e++) begin
-      if (way_owned[e] && owned_set[6*e +: 6] == w2_set) begin
-        excluded[owned_way[3*e +: 3]] = 1'b1;
-      end
-    end
-    allowed       = ~excluded;
-    empty_allowed = allowed & ~way_usable;
-  end
-
-  assign plru_set     = w2_set;
-  assign plru_allowed = (empty_allowed != '0) ? empty_allowed : allowed;
-  assign victim       = plru_victim;
-  assign refuse       = |holds_tag;
-  assign no_way       = (allowed == '0);
-  assign victim_entry = row[32*victim +: 32];
-  assign write_back   = way_usable[victim] && victim_entry[TAG_DIRTY];
-
-  // Rewrite the ways that the operation changes, with fresh parity
-  always_comb begin
-    new_row = row;
+    new_row = w2_row;
     case (w2_op)
       OP_DIRTY: begin
         if (way_good[w2_way]) begin
@@ -363,12 +334,9 @@ module nador_tag_writer #(
           end
         end
       end
-      OP_ALLOCATE: begin
-        new_row[32*victim +: 31] = {1'b1, 4'h0, 1'b0, 1'b1, w2_tag};
-      end
-      default: begin
+      OP_CONFIG: begin
         if (w2_config == 2'd3) begin
-          new_row[32*w2_way + TAG_PARITY] = ~row[32*w2_way + TAG_PARITY];
+          new_row[32*w2_way + TAG_PARITY] = ~w2_row[32*w2_way + TAG_PARITY];
         end else if (way_good[w2_way]) begin
           new_row[32*w2_way + TAG_DIRTY] = 1'b0;
           if (w2_config != 2'd0) begin
@@ -376,73 +344,133 @@ module nador_tag_writer #(
           end
         end
       end
+      default: begin
+      end
     endcase
     for (int w = 0; w < 8; w++) begin
       logic changed;
       changed = (w2_op == OP_PARITY) ? !way_good[w] :
-                (w2_op == OP_ALLOCATE) ? (3'(w) == victim) :
                 (w2_op == OP_CONFIG) ? (3'(w) == w2_way && w2_config != 2'd3 && way_good[w]) :
                 (w2_op == OP_DIRTY) ? (3'(w) == w2_way && way_good[w]) :
-                (3'(w) == w2_way);
+                (w2_op == OP_COMPLETE) ? (3'(w) == w2_way) : 1'b0;
       if (changed) begin
         new_row[32*w + TAG_PARITY] = ^new_row[32*w +: 31];
       end
     end
   end
 
-  // Report the results from registers, at the edge where W3 writes the row
+  assign plru_set = w2_set;
+
+  always_ff @(posedge writer_clock) begin
+    if (w2_valid) begin
+      w3_op         <= w2_op;
+      w3_set        <= w2_set;
+      w3_way        <= w2_way;
+      w3_entry      <= w2_entry;
+      w3_row        <= w2_row;
+      w3_new_row    <= new_row;
+      w3_alloc_word <= alloc_word;
+      w3_usable     <= way_usable;
+      w3_pending    <= way_pending;
+      w3_refuse     <= |holds_tag;
+      w3_bits       <= plru_bits;
+    end
+  end
+
+  // W3: choose the victim against the stores and entries of this cycle
+  logic [7:0]   excluded;
+  logic [7:0]   allowed;
+  logic [7:0]   empty_allowed;
+  logic [2:0]   victim;
+  logic         no_way;
+  logic         write_back;
+  logic [31:0]  victim_entry;
+  logic [255:0] final_row;
+
+  always_comb begin
+    excluded = way_disable | w3_pending;
+    for (int p = 0; p < 2; p++) begin
+      if (store_se_valid[p] && store_se_set[6*p +: 6] == w3_set) begin
+        excluded = excluded | store_se_way[8*p +: 8];
+      end
+      if (store_rs_valid[p] && store_rs_set[6*p +: 6] == w3_set) begin
+        excluded = excluded | store_rs_way[8*p +: 8];
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (dirty_queue_valid[q] && dirty_queue_set[q] == w3_set) begin
+        excluded[dirty_queue_way[q]] = 1'b1;
+      end
+    end
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (way_owned[e] && owned_set[6*e +: 6] == w3_set) begin
+        excluded[owned_way[3*e +: 3]] = 1'b1;
+      end
+    end
+    allowed       = ~excluded;
+    empty_allowed = allowed & ~w3_usable;
+  end
+
+  assign plru_rank_bits = w3_bits;
+  assign plru_allowed   = (empty_allowed != '0) ? empty_allowed : allowed;
+  assign victim         = plru_victim;
+  assign no_way         = (allowed == '0);
+  assign victim_entry   = w3_row[32*victim +: 32];
+  assign write_back     = w3_usable[victim] && victim_entry[TAG_DIRTY];
+
+  always_comb begin
+    final_row = w3_new_row;
+    if (w3_op == OP_ALLOCATE) begin
+      final_row[32*victim +: 32] = w3_alloc_word;
+    end
+  end
+
+  // Report the results from registers, at the edge where W4 writes the row
   always_ff @(posedge writer_clock) begin
     if (reset) begin
       alloc_result    <= 1'b0;
       complete_result <= 1'b0;
       config_result   <= 1'b0;
+      plru_touch      <= 1'b0;
     end else begin
-      alloc_result    <= w2_valid && w2_op == OP_ALLOCATE;
-      complete_result <= w2_valid && w2_op == OP_COMPLETE;
-      config_result   <= w2_valid && w2_op == OP_CONFIG;
+      alloc_result    <= w3_valid && w3_op == OP_ALLOCATE;
+      complete_result <= w3_valid && w3_op == OP_COMPLETE;
+      config_result   <= w3_valid && w3_op == OP_CONFIG;
+      plru_touch      <= w3_valid && w3_op == OP_ALLOCATE && !w3_refuse && !no_way;
     end
-    alloc_result_entry    <= w2_entry;
-    alloc_refused         <= refuse;
-    alloc_retry           <= !refuse && no_way;
+    alloc_result_entry    <= w3_entry;
+    alloc_refused         <= w3_refuse;
+    alloc_retry           <= !w3_refuse && no_way;
     alloc_way             <= victim;
     alloc_victim_dirty    <= write_back;
-    alloc_victim_line     <= {victim_entry[23:0], w2_set};
-    complete_result_entry <= w2_entry;
-    config_old_valid      <= way_valid[w2_way];
-    config_old_dirty      <= row[32*w2_way + TAG_DIRTY];
-    config_old_good       <= way_good[w2_way];
-    config_old_tag        <= row[32*w2_way +: 24];
+    alloc_victim_line     <= {victim_entry[23:0], w3_set};
+    complete_result_entry <= w3_entry;
+    config_old_valid      <= w3_row[32*w3_way + TAG_VALID];
+    config_old_dirty      <= w3_row[32*w3_way + TAG_DIRTY];
+    config_old_good       <= ~^w3_row[32*w3_way +: 32];
+    config_old_tag        <= w3_row[32*w3_way +: 24];
+    plru_touch_set        <= w3_set;
+    plru_touch_way        <= victim;
   end
 
-  // Touch the new line's way one cycle later, from a register
+  // W4: write both tag copies, zero rows while initializing
   always_ff @(posedge writer_clock) begin
     if (reset) begin
-      plru_touch <= 1'b0;
+      w4_valid <= 1'b0;
     end else begin
-      plru_touch <= w2_valid && w2_op == OP_ALLOCATE && !refuse && !no_way;
-    end
-    plru_touch_set <= w2_set;
-    plru_touch_way <= victim;
-  end
-
-  // W3: write both tag copies, zero rows while initializing
-  always_ff @(posedge writer_clock) begin
-    if (reset) begin
-      w3_valid <= 1'b0;
-    end else begin
-      w3_valid <= (!init_done) | (w2_valid && !(w2_op == OP_ALLOCATE && (refuse || no_way)));
+      w4_valid <= (!init_done) | (w3_valid && !(w3_op == OP_ALLOCATE && (w3_refuse || no_way)));
     end
     if (!init_done) begin
-      w3_set <= init_count[5:0];
-      w3_row <= '0;
-    end else if (w2_valid) begin
-      w3_set <= w2_set;
-      w3_row <= new_row;
+      w4_set <= init_count[5:0];
+      w4_row <= '0;
+    end else if (w3_valid) begin
+      w4_set <= w3_set;
+      w4_row <= final_row;
     end
   end
 
-  assign write_valid = w3_valid;
-  assign write_set   = w3_set;
-  assign write_row   = w3_row;
+  assign write_valid = w4_valid;
+  assign write_set   = w4_set;
+  assign write_row   = w4_row;
 
 endmodule
