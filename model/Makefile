@@ -34,10 +34,15 @@ $(BUILD)/pipeline.%.m: pipeline.m | $(BUILD)
 	grep -q '^  $* : true;' $<
 	sed 's/^  $* : true;/  $* : false;/' $< > $@
 
-# Second size of the pipeline: two miss entries, two requests
+# Make the second size: two miss entries, two requests
 $(BUILD)/pipeline_two_entries.m: pipeline.m | $(BUILD)
 	grep -q '^  ENTRIES : 1;' $< && grep -q '^  REQUESTS : 3;' $<
 	sed 's/^  ENTRIES : 1;/  ENTRIES : 2;/; s/^  REQUESTS : 3;/  REQUESTS : 2;/' $< > $@
+
+# Make the third size without the progress check: two entries, three requests
+$(BUILD)/pipeline_safety.m: pipeline.m | $(BUILD)
+	grep -q '^  ENTRIES : 1;' $< && grep -q '^liveness "every request is answered"' $<
+	sed 's/^  ENTRIES : 1;/  ENTRIES : 2;/; /^liveness "every request is answered"/,$$d' $< > $@
 
 $(BUILD)/pipeline_two_entries.%.m: $(BUILD)/pipeline_two_entries.m
 	grep -q '^  $* : true;' $<
@@ -61,13 +66,14 @@ l2_messages: $(patsubst %,$(BUILD)/%.checker,$(L2_CHECKERS))
 	$(CHECK) $(BUILD)/l2_messages.VICTIM_WAIT.checker 'miss request overtakes the write-back of its line'
 	$(CHECK) $(BUILD)/l2_messages.REQUEST_AFTER_VICTIM.checker 'fill overwrites a victim chunk before it was read'
 
-# Check the pipeline at both sizes, and show that each rule is needed
+# Check the pipeline at three sizes, and show that each rule is needed
 PIPELINE_VARIANTS = CHUNK_STATE_AT_BANK_READ STORE_WAITS_FOR_HELD_LOAD REQUEST_QUEUE CONFIG_DRAIN ORDER_ACROSS_PORTS DIRTY_EXCLUSION
-PIPELINE_CHECKERS = pipeline pipeline_two_entries pipeline_two_entries.CONFIG_DRAIN $(addprefix pipeline.,$(PIPELINE_VARIANTS))
+PIPELINE_CHECKERS = pipeline pipeline_two_entries pipeline_safety pipeline_two_entries.CONFIG_DRAIN $(addprefix pipeline.,$(PIPELINE_VARIANTS))
 
 pipeline: $(patsubst %,$(BUILD)/%.checker,$(PIPELINE_CHECKERS))
 	$(CHECK) $(BUILD)/pipeline.checker
 	$(CHECK) $(BUILD)/pipeline_two_entries.checker
+	$(CHECK) $(BUILD)/pipeline_safety.checker
 	$(CHECK) $(BUILD)/pipeline.CHUNK_STATE_AT_BANK_READ.checker '$(DATA_ERROR)'
 	$(CHECK) $(BUILD)/pipeline.STORE_WAITS_FOR_HELD_LOAD.checker '$(DATA_ERROR)'
 	$(CHECK) $(BUILD)/pipeline.REQUEST_QUEUE.checker 'replay register already holds a request'

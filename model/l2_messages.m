@@ -7,7 +7,7 @@ const
   CHUNKS : 2;
   CREDITS : 2;
 
-  -- Set either switch to false to check the plan without that rule.
+  -- Rules that a variant switches off
   VICTIM_WAIT : true;
   REQUEST_AFTER_VICTIM : true;
 
@@ -38,7 +38,7 @@ type
     arrived : array [Chunk] of boolean;
   end;
 
-  -- one eviction buffer line, read out of the banks chunk by chunk
+  -- hold one eviction buffer line, read from the banks chunk by chunk
   Eviction : record
     busy : boolean;
     line : Line;
@@ -82,7 +82,7 @@ var
 
   newest : array [Line] of LineData;
 
--- Helpers
+-- Find lines in the ways, entries and write-back path
 
 function holds(l : Line) : boolean;
 begin
@@ -117,7 +117,7 @@ begin
   return true;
 end;
 
--- Value of line l, chunk c that is still waiting to be written back
+-- Find the value of a chunk that still waits for write-back
 function inFlight(l : Line; c : Chunk) : Value;
 begin
   if writeBack.valid & writeBack.beat.line = l & writeBack.beat.chunk = c then
@@ -133,7 +133,7 @@ begin
   return l2Memory[l][c];
 end;
 
--- Start state
+-- Start empty
 
 startstate
 begin
@@ -183,7 +183,7 @@ begin
   l2WriteBackNext := 0;
 end;
 
--- Core side: store hit
+-- Store to a valid line
 
 ruleset w : Way; c : Chunk do
   rule "store hit"
@@ -196,7 +196,7 @@ ruleset w : Way; c : Chunk do
   end;
 end;
 
--- Core side: miss allocates an entry and a victim way
+-- Allocate an entry and a victim way on a miss
 
 ruleset l : Line; e : Entry; w : Way do
   rule "miss"
@@ -235,7 +235,7 @@ ruleset l : Line; e : Entry; w : Way do
   end;
 end;
 
--- Core side: clean of a set and way
+-- Clean a dirty way
 
 ruleset w : Way do
   rule "clean"
@@ -253,7 +253,7 @@ ruleset w : Way do
   end;
 end;
 
--- Victim read, straight to the write-back register or into the buffer
+-- Read the victim straight to the write-back register or into the buffer
 
 rule "victim read"
   eviction.busy & eviction.read < CHUNKS
@@ -311,7 +311,7 @@ ruleset e : Entry do
   end;
 end;
 
--- L2 takes the miss request
+-- Take the miss request at L2
 
 rule "L2 accepts request"
   request.valid
@@ -332,7 +332,7 @@ begin
   undefine request.id;
 end;
 
--- L2 takes a write-back beat
+-- Take a write-back beat at L2
 
 rule "L2 accepts write-back"
   writeBack.valid
@@ -370,7 +370,7 @@ begin
   end;
 end;
 
--- L2 sends a fill beat under a credit, one line at a time
+-- Send a fill beat under a credit, one line at a time
 
 ruleset e : Entry; c : Chunk do
   rule "L2 sends beat"
@@ -406,7 +406,7 @@ ruleset e : Entry; c : Chunk do
   end;
 end;
 
--- Fill beat leaves the fill buffer and returns its credit
+-- Write a fill beat and return its credit
 
 rule "fill write"
   fillCount > 0
@@ -458,7 +458,7 @@ begin
   end;
 end;
 
--- Ownership
+-- Check ownership
 
 invariant "one way per line"
   forall a : Way do forall b : Way do
@@ -474,7 +474,7 @@ invariant "dirty line is never requested"
 invariant "credits are conserved"
   l2Credits + fillCount = CREDITS;
 
--- Data: the newest value of every chunk has exactly one holder
+-- Check that the newest value of every chunk has one holder
 
 invariant "cache and L2 agree"
   forall l : Line do forall c : Chunk do
@@ -487,7 +487,7 @@ invariant "a cached line holds the newest data"
     ways[w].valid -> banks[w][c] = newest[ways[w].line][c]
   end end;
 
--- Deadlock
+-- Check for deadlock
 
 liveness "channels drain"
   request.valid = false

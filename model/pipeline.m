@@ -10,7 +10,7 @@ const
   REQUESTS : 3;
   QUEUE : 3;
 
-  -- Set one switch to false to check the rule that the plan had in its place.
+  -- Rules that a variant switches off, putting the earlier rule back
   CHUNK_STATE_AT_BANK_READ : true;
   STORE_WAITS_FOR_HELD_LOAD : true;
   REQUEST_QUEUE : true;
@@ -148,7 +148,7 @@ var
   newest : array [Line] of array [Word] of Value;
   performed : array [Line] of array [Word] of Value;
 
--- Stage and entry helpers
+-- Clear and test stages and entries
 
 procedure clearStage(var s : Stage);
 begin
@@ -305,7 +305,7 @@ begin
   return s.valid & isStore(s.seq) & s.hit & s.way = w;
 end;
 
--- Victim choice at W2, from the row at the end of this cycle
+-- Choose the victim at W2 from the row at the end of the cycle
 
 function victimAllowed(w : Way) : boolean;
 var
@@ -359,7 +359,7 @@ begin
   return victimAllowed(pick) & (!anyInvalid | !r[pick].valid);
 end;
 
--- L2 choices
+-- Limit the choices of L2
 
 function storeWriteNow(d : Word) : boolean;
 begin
@@ -400,7 +400,7 @@ begin
   return !take | (evict.busy & evict.read = WORDS);
 end;
 
--- Drain before a configuration packet
+-- Check the drain before a configuration packet
 
 function drained() : boolean;
 begin
@@ -448,7 +448,7 @@ begin
   return false;
 end;
 
--- Start state: both ways hold clean lines, the third line is in L2 only
+-- Start with clean lines in both ways and the third line in L2 only
 
 startstate
 var
@@ -530,7 +530,7 @@ begin
   config.pending := false;
 end;
 
--- Newest copy of one doubleword, wherever it is
+-- Find the newest copy of one doubleword
 
 function holderValue(l : Line; d : Word) : Value;
 begin
@@ -562,7 +562,7 @@ begin
   return l2Memory[l][d];
 end;
 
--- Queue and held-load bookkeeping
+-- Retire, hold and answer requests
 
 procedure answer(s : Seq);
 begin
@@ -670,7 +670,7 @@ begin
   requests[s].status := HELD;
 end;
 
--- Acceptance, port 0 before port 1 at one edge
+-- Accept requests, port 0 before port 1 at one edge
 
 ruleset p : Port; op : Op; l : Line; d : Word do
   rule "accept load or store"
@@ -723,7 +723,7 @@ ruleset w : Way do
   end;
 end;
 
--- Configuration packet waiting at the head of port 0
+-- Find a configuration packet at the head of port 0
 
 function configSeq() : SeqCount;
 begin
@@ -758,7 +758,7 @@ begin
   config.pending := false;
 end;
 
--- Ordering checks in IS
+-- Check ordering in IS
 
 function mustWait(p : Port; s : Seq; replay : boolean) : boolean;
 var
@@ -766,7 +766,7 @@ var
 begin
   other := 1 - p;
 
-  -- wait condition of a rewound request
+  -- wait for the chunk of a rewound request
   if !replay & !isundefined(requests[s].waitEntry) then
     if entries[requests[s].waitEntry].state != FREE then
       if entries[requests[s].waitEntry].line = requests[s].line
@@ -776,7 +776,7 @@ begin
     end;
   end;
 
-  -- conflicts in RD and SE of either port
+  -- wait for conflicts in RD and SE of either port
   for q : Port do
     if ports[q].rd.valid then
       if conflict(ports[q].rd.seq, s) then return true; end;
@@ -786,7 +786,7 @@ begin
     end;
   end;
 
-  -- older conflicting request not yet issued on the other port
+  -- wait for older conflicts unissued on the other port
   if ORDER_ACROSS_PORTS then
     for t : Seq do
       if t < s & requests[t].status = QUEUED then
@@ -797,7 +797,7 @@ begin
     end;
   end;
 
-  -- without the order across ports, the plan keeps the replays of one entry in acceptance order
+  -- earlier rule: replays of one entry keep acceptance order
   if !ORDER_ACROSS_PORTS & replay then
     for e : Entry do
       for h : HeldIndex do
@@ -818,7 +818,7 @@ begin
     end;
   end;
 
-  -- store behind a held load of its doubleword
+  -- hold a store behind a held load of its doubleword
   if STORE_WAITS_FOR_HELD_LOAD & isStore(s) then
     for e : Entry do
       for h : HeldIndex do
@@ -831,7 +831,7 @@ begin
     end;
   end;
 
-  -- port 1 behind an older configuration packet
+  -- hold port 1 behind an older configuration packet
   if p = 1 then
     for i : QueueIndex do
       if i < ports[0].count then
@@ -851,7 +851,7 @@ begin
   return candidate[e] & (e = first | !candidate[first]);
 end;
 
--- One clock cycle
+-- Run one clock cycle
 
 ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
   rule "clock"
@@ -893,12 +893,12 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
     oldest : SeqCount;
     victimOk : array [Way] of boolean;
   begin
-    -- victim exclusions as of the start of the cycle
+    -- take the victim exclusions at the start of the cycle
     for w : Way do
       victimOk[w] := victimAllowed(w);
     end;
 
-    -- bank slots of this cycle
+    -- assign the bank slots
     for d : Word do
       storeWrite[d] := storeWriteNow(d);
     end;
@@ -907,7 +907,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
     victimWaiting := evict.busy & evict.read < WORDS;
     victimReads := victimWaiting & !anyStoreWrite & !fill.valid;
 
-    -- row written at the end of this cycle
+    -- form the row written at the end of the cycle
     edgeRow := rowAtEdge();
     lastBeat := false;
     if beatWrites then
@@ -918,12 +918,12 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
         end;
       end;
       if lastBeat & !CHUNK_STATE_AT_BANK_READ then
-        -- the plan writes the fill state with the last beat
+        -- earlier rule: the fill state is written with the last beat
         edgeRow[entries[fill.entry].way].pending := false;
       end;
     end;
 
-    -- tag writer start, W0
+    -- start a tag writer operation in W0
     start.valid := false;
     undefine start.op;
     undefine start.way;
@@ -981,7 +981,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       stopAll := true;
     end;
 
-    -- IS: choose and check, port 0 first
+    -- choose and check in IS, port 0 first
     for p : Port do
       issues[p] := false;
       fromReplay[p] := false;
@@ -999,7 +999,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       if !isundefined(candidate[p]) then
         s := candidate[p];
         if requests[s].op = CONFIG then
-          -- a configuration packet starts once the cache has drained
+          -- start a configuration packet once the cache has drained
           if CONFIG_DRAIN then
             if !config.active & ports[0].issue = 0 & drained() then
               config.active := true;
@@ -1020,7 +1020,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- half arbitration
+    -- arbitrate for the half
     if issues[0] & issues[1] then
       if requests[candidate[0]].word = requests[candidate[1]].word then
         if ports[1].lost then
@@ -1037,7 +1037,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       ports[1].lost := false;
     end;
 
-    -- SE: hit, hold, allocate, wait or replay, port 0 first
+    -- decide in SE, port 0 first
     tableUsed := false;
     for p : Port do
       rewind[p] := false;
@@ -1152,7 +1152,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- RD: way compare against the row at the end of RD
+    -- compare ways in RD against the row at the end of RD
     for p : Port do
       clearStage(nextSe[p]);
       if ports[p].rd.valid & !(rewind[p] & !ports[p].rd.replay) then
@@ -1190,7 +1190,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- IS to RD: bank read and the miss table search as of this edge
+    -- read the banks and search the miss table at the IS edge
     for p : Port do
       clearStage(nextRd[p]);
       if issues[p] & !(rewind[p] & !fromReplay[p]) then
@@ -1220,7 +1220,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- RS: responses and store writes
+    -- answer and write stores in RS
     for p : Port do
       if ports[p].rs.valid then
         s := ports[p].rs.seq;
@@ -1235,7 +1235,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- tag writer W3: write both copies
+    -- write both tag copies in W3
     if writer[3].valid then
       switch writer[3].op
       case FILL_STATE:
@@ -1259,7 +1259,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- tag writer W2: modify the row, choose the victim
+    -- modify the row and choose the victim in W2
     w2 := writer[2];
     newRow := edgeRow;
     if w2.valid then
@@ -1285,7 +1285,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
           end;
         end;
         if found then
-          -- the line is already in the row: refuse, the requests replay and hit
+          -- refuse a line already in the row, so that its requests replay and hit
           entries[e].state := DONE;
           for d : Word do
             entries[e].arrived[d] := true;
@@ -1321,7 +1321,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- tag writer: advance
+    -- advance the tag writer
     row := edgeRow;
     if w2.valid then
       writer[3] := w2;
@@ -1333,7 +1333,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
     writer[2] := writer[1];
     writer[1] := start;
 
-    -- fill beat into the victim way
+    -- write the fill beat into the victim way
     if beatWrites then
       e := fill.entry;
       banks[entries[e].way][fill.word] := fill.data;
@@ -1358,7 +1358,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       undefine fill.data;
     end;
 
-    -- L2 sends the next beat of the oldest requested line
+    -- send the next beat of the oldest requested line
     if beat != NO_BEAT then
       e := l2Queue[0];
       fill.valid := true;
@@ -1383,7 +1383,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- victim read, one chunk per cycle
+    -- read the victim, one chunk per cycle
     if victimReads then
       evict.data[evict.read] := banks[evict.way][evict.read];
       evict.read := evict.read + 1;
@@ -1392,7 +1392,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- L2 takes the write-back
+    -- take the write-back at L2
     if takeWriteBack then
       for d : Word do
         l2Memory[evict.line][d] := evict.data[d];
@@ -1411,7 +1411,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       undefine evict.data;
     end;
 
-    -- eviction unit takes the next dirty victim
+    -- take the next dirty victim into the eviction unit
     if !evict.busy then
       for k : Entry do
         candidateEntry[k] := entries[k].state = EVICT & !entries[k].inWriter;
@@ -1428,7 +1428,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- L2 takes one miss request
+    -- take one miss request at L2
     for k : Entry do
       candidateEntry[k] := entries[k].state = REQUEST & !entries[k].inWriter;
     end;
@@ -1436,6 +1436,10 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       if chosen(k, first, candidateEntry) then
         assert !waitsForWriteBack(entries[k].line) & !(evict.busy & evict.line = entries[k].line)
           "miss request overtakes the write-back of its line";
+        for w : Way do
+          assert !(row[w].valid & row[w].line = entries[k].line & w != entries[k].way)
+            "miss request for a line that another way holds";
+        end;
         entries[k].state := FILL;
         l2Queue[l2Count] := k;
         l2Count := l2Count + 1;
@@ -1487,7 +1491,7 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
       end;
     end;
 
-    -- stage registers
+    -- update the stage registers
     for p : Port do
       ports[p].rd := nextRd[p];
       ports[p].se := nextSe[p];
@@ -1497,11 +1501,17 @@ ruleset beat : Beat; takeWriteBack : boolean; pick : Way; first : Entry do
   end;
 end;
 
--- Ownership
+-- Check ownership
 
 invariant "one way per line"
   forall a : Way do forall b : Way do
     (a != b & row[a].valid & row[b].valid) -> row[a].line != row[b].line
+  end end;
+
+invariant "one miss entry per line"
+  forall a : Entry do forall b : Entry do
+    (a != b & entries[a].state != FREE & entries[b].state != FREE)
+    -> entries[a].line != entries[b].line
   end end;
 
 invariant "a dirty line has one copy"
@@ -1509,14 +1519,14 @@ invariant "a dirty line has one copy"
     (row[w].valid & !row[w].pending & evict.busy) -> row[w].line != evict.line
   end;
 
--- Data
+-- Check data
 
 invariant "the newest copy holds the last performed store"
   forall l : Line do forall d : Word do
     holderValue(l, d) = performed[l][d]
   end end;
 
--- Progress
+-- Check progress
 
 liveness "every request is answered"
   forall s : Seq do
