@@ -15,5 +15,8 @@ EQUIVALENCE_VERSION = eqcheck --version
 # Stage log checks
 CHECK_STAGE_LOG = tools/check_log.sh
 
+# Workload activity of a placed netlist
+POWER_ACTIVITY = tools/power_activity.sh
+
 # Simulator
 SIMULATOR_VERSION = poppy --version
