@@ -12,7 +12,7 @@ SIGNOFF_CONFIG = signoff/nador_l1d.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_COMMON = flow/views.tcl constraints/nador_l1d.sdc
 
-.PHONY: all synth floorplan global place picture ci-flow equivalence early check-floorplan model bench clean tool-versions
+.PHONY: all synth floorplan global place picture ci-flow equivalence early check-floorplan idle-power model bench clean tool-versions
 
 all: place
 
@@ -82,6 +82,12 @@ check-floorplan: build/place/nador_l1d.odb
 # cell positions; it takes well under a minute.
 ci-flow: place equivalence early check-floorplan
 
+# Idle against full-load standard-cell power at placement
+idle-power: build/place/nador_l1d.odb
+	$(POWER_ACTIVITY) build/place/nador_l1d.v build/power
+	POWER_DEF=build/place/nador_l1d.def POWER_FULL_VCD=build/power/full.vcd POWER_IDLE_VCD=build/power/idle.vcd \
+		$(OPENROAD) scripts/idle_power.tcl 2>&1 | tee build/power/idle_power.log
+
 model:
 	$(MAKE) -C model
 
@@ -92,4 +98,4 @@ tool-versions:
 	$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(EQUIVALENCE_VERSION); $(SIMULATOR_VERSION)
 
 clean:
-	rm -rf build/synth build/floorplan build/global build/place build/equivalence build/signoff
+	rm -rf build/synth build/floorplan build/global build/place build/equivalence build/power build/signoff
