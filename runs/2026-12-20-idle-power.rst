@@ -1,0 +1,55 @@
+Idle power at placement
+=======================
+
+``make idle-power`` was run on the placed design of run 2026-12-20-outline
+(RTL a2be5b7, flow cd72d38). The workload ran on the placed netlist in the
+simulator, and the power was read at the typical corner with placement
+parasitics and ideal clocks, over the workload's own windows (full load
+3608 to 6387 ns, idle 6550 to 8217 ns).
+
+===================  ==============  ==============
+Power (mW)           Full load       Idle
+===================  ==============  ==============
+Sequential           2.101           0.595
+Combinational        4.005           1.179
+Clock network        0.667           0.005
+Standard cells       6.773           1.780
+RAMs (Liberty)       18.066          2.449
+===================  ==============  ==============
+
+::
+
+    idle_power: standard cells 1.780 mW idle, 6.773 mW at full load, 26.3% (limit 15%)
+    idle_power: FAIL
+
+Cause
+-----
+
+The idle window misses the 15% limit by 11 points. Of the 1.780 mW, leakage
+is 0.226 mW. The rest has two sources:
+
+- In the idle window the testbench keeps valid low but drives new random
+  values on ``core_req0/1_addr``, ``wdata``, ``be``, ``id``, ``op`` and
+  ``l2_fill_data`` every cycle (about 1,500 transitions a bit in 1,500
+  cycles), and the input buffers and the logic behind them switch with them.
+  This gives most of the 0.730 mW of combinational switching. Only 778 of
+  70,041 dumped signals toggle at all.
+- 0.561 mW is internal power of flip-flops whose clock is not stopped in
+  idle, such as the 1,123 register bits that synthesis found in groups too
+  small for a gate, and any unit gate that stays open.
+
+Follow-up
+---------
+
+The testbench's idle window should hold the buses as a core in
+wait-for-interrupt does, or the figure should be read with that stimulus
+added as a second window. The registers that stay clocked in idle go back to
+the RTL. The script is unchanged until then.
+
+Not checked
+-----------
+
+The clock tree is not built yet, so its buffers, about 300 leaf gates' share
+of the tree and the RAM clock pins' wires are not in either window. The RAM
+figures rest on typical-only Liberty and are estimates. The windows hold
+2,779 ns and 1,667 ns of one seed of the workload.
