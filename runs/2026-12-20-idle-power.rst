@@ -49,7 +49,7 @@ the RTL. The script is unchanged until then.
 Not checked
 -----------
 
-The clock tree is not built yet, so its buffers, about 300 leaf gates' share
-of the tree and the RAM clock pins' wires are not in either window. The RAM
+The clock tree is not built yet, so the tree's buffers up to the 1,095
+clock gates and the wires to the RAM clock pins are not in either window. The RAM
 figures rest on typical-only Liberty and are estimates. The windows hold
 2,779 ns and 1,667 ns of one seed of the workload.
