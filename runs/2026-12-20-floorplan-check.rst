@@ -18,7 +18,17 @@ SI pin of one flop of chain 4 disconnected           ``FAIL: chain 4 forks or en
 Both runs exited 1. On the unchanged DEF the check passes. The utilization
 bound failed for real on the plan's outline (run 2026-12-20-outline).
 
-The flow's own macro check, run at the end of the floorplan, also failed
+The flow's own stage check (``flow/checks.tcl``) was run on the floorplan
+database of the same run with one cell's VDD pin disconnected and the clock
+of one flop held by case analysis. It stopped the stage with::
+
+    checks.tcl: supply pin _052265_/VDD is unconnected
+    checks.tcl: unconstrained endpoints, see /tmp/unconstrained.rpt
+
+The stage log check stopped a stage whose script named a port that does not
+exist (``[WARNING STA-0366] port 'nonexistent_port*' not found.``).
+
+The macro check also failed
 while the floorplan script was first brought up: the placer snaps a RAM's y
 position to the 0.048 um M4 track grid, which left the north RAMs 0.018 um
 outside the core and the south ones 0.030 um in from it. The core edges were
