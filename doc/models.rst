@@ -27,6 +27,9 @@ Line                                    Meaning
                                         count, with the counterexample in ``build/model/name.checker.log``
 ======================================  ==================================================================
 
+The script that judges each run, ``model/check.sh``, was seen to report
+``MODEL FAIL`` when it was given a failing variant to judge as a model.
+
 A variant is the model with one ``const`` switch set to false, which puts the
 architecture plan's rule back in place of the rule that the specification
 adopted. A variant that stopped failing would mean that the model no longer
@@ -116,19 +119,20 @@ ways (one set)             2                            8 (64 sets)
 lines                      3                            any
 doublewords per line       2 (doubleword *d* in chunk   8 (4 chunks, one doubleword in each
                            *d* and half *d*)            half)
-miss entries, requests     1 and 3, or 2 and 2          16, unbounded
+miss entries, requests     1 and 3, 2 and 2, or 2 and   16, unbounded
+                           3 (no progress check)
 held loads per entry       1                            8
 request queue per port     3                            4
 dirty queue                1                            4
 fill buffer                1 beat                       8 beats
 =========================  ===========================  ======================================
 
-The two sizes are run because one entry with three requests is the smallest
-size at which a store, a load and a miss meet on one line, while two entries
-are needed for two lines in flight and for two misses to one line. An earlier
-draft of the model at two entries and three requests reached about five million
-states and had not finished its progress check at the 300 s limit, so that
-size is not run.
+The model is run at three sizes. One entry with three requests is the
+smallest size at which a store, a load and a miss meet on one line. Two entries
+are needed for two lines in flight and for two misses to one line, and are run
+with two requests, and with three requests without the progress check
+(``pipeline_safety``), because that check would take the run past five
+minutes.
 
 ======================================  ==============================================================
 Check                                   Rule
@@ -139,9 +143,9 @@ data                                    a load returns the value of the last sto
                                         last store performed on it
 order                                   stores to one doubleword write their bank in acceptance order,
                                         and no miss request is sent for a line that waits for its
-                                        write-back
-ownership                               a line is in at most one way, and a dirty line is not also
-                                        in the eviction unit
+                                        write-back or that another way holds
+ownership                               a line is in at most one way and one miss entry, and a dirty
+                                        line is not also in the eviction unit
 replay                                  a rewound request is at the head of its queue
 progress                                from every state, a state in which every accepted request is
                                         answered can be reached
@@ -200,31 +204,32 @@ beat overwrites it.
 Results
 -------
 
-The figures are from one ``make -C model`` run at commit d56a9d4, with two
-threads on the shared 15-core machine. Times are the checkers' own, and the
-whole make, compilation included, took 8 min 34 s. A
-variant stops at its first error, so its state count can differ from run to
-run with the thread timing.
+The figures are from one ``make -C model`` run at commit cb7f3f8, with two
+threads on a 15-core machine that was running other jobs. Times are the
+checkers' own. The whole make, compilation included, took 12 min 34 s. A
+variant stops at its first error, so its state count changes from run to run
+with the thread timing.
 
-======================================  ===========  ===========  =======  =================================
-Run                                     States       Rules fired  Time     Result
-======================================  ===========  ===========  =======  =================================
-``l2_messages``                         996,521      3,980,668    35 s     pass
-``l2_messages.VICTIM_WAIT``             359          808          < 1 s    order error, as expected
-``l2_messages.REQUEST_AFTER_VICTIM``    879          2,009        < 1 s    data error, as expected
-``pipeline`` (1 entry, 3 requests)      1,304,524    4,242,040    205 s    pass
-``pipeline_two_entries``                38,143       223,818      9 s      pass
-``pipeline.CHUNK_STATE_AT_BANK_READ``   155,020      385,365      4 s      data error, as expected
-``pipeline.STORE_WAITS_FOR_HELD_LOAD``  88,319       184,186      2 s      data error, as expected
-``pipeline.REQUEST_QUEUE``              7,241        9,600        < 1 s    replay error, as expected
-``pipeline.CONFIG_DRAIN``               515,328      1,437,253    18 s     data error, as expected
-``pipeline_two_entries.CONFIG_DRAIN``   38,355       224,842      8 s      progress error, as expected
-``pipeline.ORDER_ACROSS_PORTS``         58,781       102,862      1 s      data error, as expected
-``pipeline.DIRTY_EXCLUSION``            21,751       33,666       < 1 s    data error, as expected
-======================================  ===========  ===========  =======  =================================
+======================================  =========  ===========  =====  ===========================
+Run                                     States     Rules fired  Time   Result
+======================================  =========  ===========  =====  ===========================
+``l2_messages``                         996,521    3,980,668    34 s   pass
+``l2_messages.VICTIM_WAIT``             220        516          < 1 s  order error, as expected
+``l2_messages.REQUEST_AFTER_VICTIM``    409        847          < 1 s  data error, as expected
+``pipeline`` (1 entry, 3 requests)      1,304,524  4,242,040    221 s  pass
+``pipeline_two_entries``                38,143     223,818      8 s    pass
+``pipeline_safety`` (no progress)       2,493,776  16,316,194   217 s  pass
+``pipeline.CHUNK_STATE_AT_BANK_READ``   325,482    852,046      11 s   data error, as expected
+``pipeline.STORE_WAITS_FOR_HELD_LOAD``  88,154     183,900      2 s    data error, as expected
+``pipeline.REQUEST_QUEUE``              18,392     27,734       1 s    replay error, as expected
+``pipeline.CONFIG_DRAIN``               415,514    1,089,543    15 s   data error, as expected
+``pipeline_two_entries.CONFIG_DRAIN``   38,355     224,842      9 s    progress error, as expected
+``pipeline.ORDER_ACROSS_PORTS``         45,091     75,454       1 s    data error, as expected
+``pipeline.DIRTY_EXCLUSION``            33,682     55,445       < 1 s  data error, as expected
+======================================  =========  ===========  =====  ===========================
 
-Most of the pipeline model's time goes to the progress check, which Rumur runs
-after the search. The search itself took 48 s.
+Most of the time of ``pipeline`` goes to the progress check, which Rumur runs
+after the search. The search itself took 51 s.
 
 What the models found
 ---------------------
