@@ -89,7 +89,9 @@ where the check is made, not its current result, which the run records give.
      - A way stays out of victim choice while a miss entry owns it, which
        includes a finished fill until its held loads and waiting stores have
        replayed.
-     - The model (pipeline, progress), ``+test=hazards``
+     - ``+test=hazards``. The model checks progress with this rule in place,
+       but at its sizes it does not reach the failing case even with the
+       rule removed.
    * - 8
      - ``ready`` is high at the edge where reset is first sampled, so a request
        completes there and never gets a response. Registers behind a gated

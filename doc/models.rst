@@ -170,6 +170,11 @@ The following are not checked by either model.
 * Sequence number wrap and the limit of 64 acceptances.
 * Timing beyond the order of events in the L2 channel model.
 
+The model does not reach the case in which a finished fill is given away
+before its held loads replay: with that exclusion removed it still passes at
+two entries and two requests, and the size at which the case needs three
+requests runs without the progress check. The testbench covers that case.
+
 The progress check asks that every request can still be answered from every
 reachable state. A loop that some L2 timing could leave, such as two lines
 taking one way from each other forever, is not reported by it.
