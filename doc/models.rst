@@ -3,8 +3,7 @@ Nador-L1D protocol models
 
 The ordering and replay rules of the cache are checked with two Murphi models
 in ``model/``, written from the architecture plan and the specification. One
-model covers the messages on the L2
-channels. The other follows the pipeline cycle by cycle, with the tag row, the
+model covers the messages on the L2 channels. The other follows the pipeline cycle by cycle, with the tag row, the
 miss table, the request queues, the tag writer and the fill and eviction paths.
 Both are checked with Rumur (version 2025.02.02, Debian package ``rumur``),
 which explores every reachable state of a model at a small size.
