@@ -148,9 +148,13 @@ package nador_l1d_tb_pkg;
     // 0: no error, 1: injected and not yet looked up, 2: error may still stand
     int parity_state[64];
     longint sequence_number;
+    // Lines whose way a directed case knows, so that invalidate and parity injection drop them
+    longint known_line[64][8];
+    doubleword_memory l2_memory;
 
     function new();
       memory = new();
+      l2_memory = null;
       sequence_number = 0;
       reset_state();
     endfunction
@@ -160,6 +164,8 @@ package nador_l1d_tb_pkg;
       miss_limit = MISS_ENTRIES;
       foreach (parity_state[s])
         parity_state[s] = 0;
+      foreach (known_line[s, w])
+        known_line[s][w] = -1;
     endfunction
 
     // Reset drops every line, so the memory becomes what L2 holds
@@ -240,6 +246,15 @@ package nador_l1d_tb_pkg;
           parity_state[set] = 1;
         default: ;
       endcase
+
+      // A known dirty line is lost at the packet's place in acceptance order
+      if (request.op inside {OP_INVALIDATE, OP_INJECT_PARITY, OP_CLEAN_INVALIDATE}) begin
+        int way;
+        way = int'(request.wdata[2:0]);
+        if (known_line[set][way] >= 0 && request.op != OP_CLEAN_INVALIDATE)
+          lose_line(longint'(known_line[set][way]), l2_memory);
+        known_line[set][way] = -1;
+      end
       return result;
     endfunction
 

@@ -649,6 +649,33 @@
     end
   endtask
 
+  // A store racing an invalidate or a parity injection of the one enabled way
+  task automatic case_store_racing_way_loss(logic [3:0] op);
+    logic [35:0] line;
+    int set;
+    $display("case: store racing op %b on the only enabled way", op);
+    configure(OP_WAY_DISABLE, 0, 64'hFE);
+    for (int offset = -3; offset <= 3; offset++) begin
+      set = random.below(64);
+      for (int w = 0; w < 8; w++)
+        configure(OP_CLEAN_INVALIDATE, address_of(fresh_tag(), set, 0), 64'(w));
+      line = address_of(fresh_tag(), set, 0);
+      load(0, line);
+      wait_idle();
+      if (offset % 2 != 0)
+        store(0, line | 36'(8 * random.below(8)), random.word(), 8'hFF);
+      wait_idle();
+      reference.known_line[set][0] = longint'(line_of(line));
+      wait_both_ready();
+      store(1, line | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)) | 8'h01, offset > 0 ? offset : 0);
+      configure(op, address_of(fresh_tag(), set, 0), 64'd0, 0, offset < 0 ? -offset : 0);
+      wait_idle("store racing way loss");
+      reference.known_line[set][0] = -1;
+      load_all('{line});
+    end
+    configure(OP_WAY_DISABLE, 0, 64'h00);
+  endtask
+
   // A held load, then a store to its doubleword on the other port
   task automatic case_held_load_then_store();
     logic [35:0] line;
@@ -887,6 +914,8 @@
     case_store_during_set_way(OP_CLEAN_INVALIDATE);
     case_store_during_set_way(OP_CLEAN);
     case_store_during_set_way(OP_INVALIDATE);
+    case_store_racing_way_loss(OP_INVALIDATE);
+    case_store_racing_way_loss(OP_INJECT_PARITY);
     case_held_load_then_store();
     case_write_back_blocked();
     case_one_way_and_nine_lines();
@@ -1097,12 +1126,15 @@
       configure(OP_MISS_LIMIT, 0, 64'(0));
       wait_idle();
       l2.outstanding_max = 0;
+      l2.hold_fills = 1;
       for (int i = 0; i < 20; i++)
-        load(i % 2, address_of(fresh_tag(), random.below(64), i % 2));
+        load(i % 2, address_of(fresh_tag(), i, i % 2));
+      wait_cycles(100);
+      $display("config: limit %0d, %0d misses outstanding with the fills held", limit, l2.outstanding);
+      if (l2.outstanding != limit)
+        bench_error($sformatf("config: %0d misses outstanding with the fills held, the limit is %0d", l2.outstanding, limit));
+      release_fills();
       wait_idle("miss limit");
-      $display("config: limit %0d, at most %0d misses outstanding", limit, l2.outstanding_max);
-      if (l2.outstanding_max < 1)
-        bench_error("config: no miss outstanding");
     end
     configure(OP_MISS_LIMIT, 0, 64'(MISS_ENTRIES));
     l2_fast();
@@ -1515,6 +1547,7 @@
       seed = 1;
     random = new(longint'(seed) * 1000 + longint'(test_name.len()));
     l2.seed(longint'(seed) * 7919 + 17);
+    reference.l2_memory = l2.memory;
     $display("run %s seed %0d, clock %0.3f ns", test_name, seed, period_ns);
 
     l2_fast();
