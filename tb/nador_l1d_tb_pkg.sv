@@ -55,7 +55,7 @@ package nador_l1d_tb_pkg;
     return op[3];
   endfunction
 
-  // Xorshift generator, so that Poppy and Verilator draw the same sequence
+  // Xorshift generator, so that every simulator draws the same sequence
   class prng;
     longint unsigned state;
 

@@ -420,7 +420,7 @@
         end
   endtask
 
-  // Loads and stores timed against the beat of their chunk
+  // Random chunk order
   function automatic void shuffle_chunks(ref int order[4]);
     for (int c = 0; c < 4; c++)
       order[c] = c;
