@@ -12,7 +12,7 @@ SIGNOFF_CONFIG = signoff/nador_l1d.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_COMMON = flow/views.tcl constraints/nador_l1d.sdc
 
-.PHONY: all synth floorplan global place picture ci-flow equivalence early check-floorplan idle-power model bench clean tool-versions
+.PHONY: ci all synth floorplan global place picture ci-flow equivalence early check-floorplan idle-power model bench clean tool-versions
 
 all: place
 
@@ -90,6 +90,12 @@ idle-power: build/place/nador_l1d.odb
 
 model:
 	$(MAKE) -C model
+
+# Clock tree, routing and the final views
+-include flow/backend.mk
+
+# Test command of the README
+ci: bench ci-flow
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
