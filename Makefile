@@ -94,6 +94,9 @@ model:
 # Clock tree, routing and the final views
 -include flow/backend.mk
 
+# Own checks of scan, reset and the targets that sign-off does not measure
+-include scripts/checks.mk
+
 # Test command of the README
 ci: bench ci-flow
 
