@@ -1,0 +1,21 @@
+# Own checks
+
+include tools/checks.mk
+
+# Stage whose netlist and DEF the checks read
+CHECK_STAGE ?= place
+CHECK_NETLIST ?= build/$(CHECK_STAGE)/nador_l1d.v
+CHECK_DEF ?= build/$(CHECK_STAGE)/nador_l1d.def
+ifeq ($(CHECK_STAGE),place)
+CHECK_INPUTS = build/place/nador_l1d.odb
+endif
+
+.PHONY: checks scan-shift
+
+checks: scan-shift
+
+# Scan shift through every chain
+scan-shift: $(CHECK_INPUTS)
+	mkdir -p build/checks/scan_shift
+	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/scan_shift/scan_shift.py --netlist $(CHECK_NETLIST) \
+		--work build/checks/scan_shift 2>&1 | tee build/checks/scan_shift/scan_shift.log
