@@ -1,4 +1,4 @@
 # Simulator of the own checks
 
-# Four-state simulation: simulate.sh rtl|netlist FILES.f TOP SEED [PLUSARGS...]
+# Testbench simulation: simulate.sh rtl|netlist|netlist-random FILES.f TOP SEED [PLUSARGS...]
 SIMULATE_CHECK = tools/simulate.sh
