@@ -10,12 +10,20 @@ ifeq ($(CHECK_STAGE),place)
 CHECK_INPUTS = build/place/nador_l1d.odb
 endif
 
-.PHONY: checks scan-shift
+.PHONY: checks scan-shift reset-unknown
 
-checks: scan-shift
+checks: scan-shift reset-unknown
 
 # Scan shift through every chain
 scan-shift: $(CHECK_INPUTS)
 	mkdir -p build/checks/scan_shift
 	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/scan_shift/scan_shift.py --netlist $(CHECK_NETLIST) \
 		--work build/checks/scan_shift 2>&1 | tee build/checks/scan_shift/scan_shift.log
+
+# Known control outputs after reset, on the RTL and the synthesized netlist
+reset-unknown: build/synth/nador_l1d.v
+	mkdir -p build/checks/reset_unknown
+	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/reset_unknown.py --work build/checks/reset_unknown/rtl \
+		2>&1 | tee build/checks/reset_unknown/rtl.log
+	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/reset_unknown.py --netlist build/synth/nador_l1d.v \
+		--work build/checks/reset_unknown/synth 2>&1 | tee build/checks/reset_unknown/synth.log
