@@ -10,9 +10,9 @@ ifeq ($(CHECK_STAGE),place)
 CHECK_INPUTS = build/place/nador_l1d.odb
 endif
 
-.PHONY: checks scan-shift reset-unknown
+.PHONY: checks scan-shift reset-unknown slvt-share
 
-checks: scan-shift reset-unknown
+checks: scan-shift reset-unknown slvt-share
 
 # Scan shift through every chain
 scan-shift: $(CHECK_INPUTS)
@@ -27,3 +27,8 @@ reset-unknown: build/synth/nador_l1d.v
 		2>&1 | tee build/checks/reset_unknown/rtl.log
 	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/reset_unknown.py --netlist build/synth/nador_l1d.v \
 		--work build/checks/reset_unknown/synth 2>&1 | tee build/checks/reset_unknown/synth.log
+
+# SLVT share of the placed or routed cells
+slvt-share: $(CHECK_INPUTS)
+	mkdir -p build/checks
+	python3 scripts/slvt_share.py $(CHECK_DEF) 2>&1 | tee build/checks/slvt_share.log
