@@ -1181,6 +1181,7 @@
 
     $display("config: clean and invalidate");
     set = random.below(64);
+    clean_set(set);
     line = address_of(fresh_tag(), set, 0);
     store(0, line | 36'(8 * random.below(8)), random.word(), 8'hFF);
     wait_idle();
