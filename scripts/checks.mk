@@ -3,22 +3,30 @@
 include tools/checks.mk
 
 # Stage whose netlist and DEF the checks read
+# Stages after placement leave a DEF alone, so their netlist is written from it.
 CHECK_STAGE ?= place
-CHECK_NETLIST ?= build/$(CHECK_STAGE)/nador_l1d.v
 CHECK_DEF ?= build/$(CHECK_STAGE)/nador_l1d.def
 ifeq ($(CHECK_STAGE),place)
-CHECK_INPUTS = build/place/nador_l1d.odb
+CHECK_NETLIST ?= build/place/nador_l1d.v
+CHECK_LAYOUT = build/place/nador_l1d.odb
+else
+CHECK_NETLIST ?= build/checks/$(CHECK_STAGE)/nador_l1d.v
+CHECK_LAYOUT = $(CHECK_DEF)
 endif
+
+build/checks/%/nador_l1d.v: build/%/nador_l1d.def scripts/scan_shift/def_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(OPENROAD) scripts/scan_shift/def_netlist.tcl 2>&1 | tee $(@D)/def_netlist.log
 
 .PHONY: checks scan-shift reset-unknown slvt-share
 
 checks: scan-shift reset-unknown slvt-share
 
 # Scan shift through every chain
-scan-shift: $(CHECK_INPUTS)
-	mkdir -p build/checks/scan_shift
+scan-shift: $(CHECK_LAYOUT) $(CHECK_NETLIST)
+	mkdir -p build/checks/$(CHECK_STAGE)/scan_shift
 	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/scan_shift/scan_shift.py --netlist $(CHECK_NETLIST) \
-		--work build/checks/scan_shift 2>&1 | tee build/checks/scan_shift/scan_shift.log
+		--work build/checks/$(CHECK_STAGE)/scan_shift 2>&1 | tee build/checks/$(CHECK_STAGE)/scan_shift/scan_shift.log
 
 # Known control outputs after reset, on the RTL and the synthesized netlist
 reset-unknown: build/synth/nador_l1d.v
@@ -29,6 +37,6 @@ reset-unknown: build/synth/nador_l1d.v
 		--work build/checks/reset_unknown/synth 2>&1 | tee build/checks/reset_unknown/synth.log
 
 # SLVT share of the placed or routed cells
-slvt-share: $(CHECK_INPUTS)
-	mkdir -p build/checks
-	python3 scripts/slvt_share.py $(CHECK_DEF) 2>&1 | tee build/checks/slvt_share.log
+slvt-share: $(CHECK_LAYOUT)
+	mkdir -p build/checks/$(CHECK_STAGE)
+	python3 scripts/slvt_share.py $(CHECK_DEF) 2>&1 | tee build/checks/$(CHECK_STAGE)/slvt_share.log
