@@ -28,13 +28,15 @@ scan-shift: $(CHECK_LAYOUT) $(CHECK_NETLIST)
 	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/scan_shift/scan_shift.py --netlist $(CHECK_NETLIST) \
 		--work build/checks/$(CHECK_STAGE)/scan_shift 2>&1 | tee build/checks/$(CHECK_STAGE)/scan_shift/scan_shift.log
 
-# Known control outputs after reset, on the RTL and the synthesized netlist
-reset-unknown: build/synth/nador_l1d.v
+# Known control outputs after reset, on the RTL and a netlist
+RESET_NETLIST ?= build/synth/nador_l1d.v
+
+reset-unknown: $(RESET_NETLIST)
 	mkdir -p build/checks/reset_unknown
 	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/reset_unknown.py --work build/checks/reset_unknown/rtl \
 		2>&1 | tee build/checks/reset_unknown/rtl.log
-	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/reset_unknown.py --netlist build/synth/nador_l1d.v \
-		--work build/checks/reset_unknown/synth 2>&1 | tee build/checks/reset_unknown/synth.log
+	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/reset_unknown.py --netlist $(RESET_NETLIST) \
+		--work build/checks/reset_unknown/netlist 2>&1 | tee build/checks/reset_unknown/netlist.log
 
 # SLVT share of the placed or routed cells
 slvt-share: $(CHECK_LAYOUT)

@@ -45,7 +45,8 @@ def main():
     cells = cell_models.write_models(os.path.join(args.work, "cells"))
     if args.netlist:
         say(f"netlist {args.netlist}")
-        files = cells + macros + [os.path.abspath(args.netlist)]
+        taps = os.path.join(ROOT, "scripts", "models", "TAPCELL_ASAP7_75t_L.v")
+        files = cells + [taps] + macros + [os.path.abspath(args.netlist)]
         kind = "netlist"
     else:
         # The RTL instantiates the kit's clock gate

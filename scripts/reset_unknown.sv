@@ -160,17 +160,20 @@ module reset_unknown_tb;
     end
   end
 
-  // Record responses
+  // Record responses after reset
   int responses [2][64];
+  int response_count = 0;
   bit response_err [2][64];
   logic [63:0] response_data [2][64];
   always @(negedge clk) begin
-    if (core_rsp0_valid === 1'b1) begin
+    if (reset_ended)
+      response_count += (core_rsp0_valid === 1'b1) + (core_rsp1_valid === 1'b1);
+    if (reset_ended && core_rsp0_valid === 1'b1) begin
       responses[0][core_rsp0_id]++;
       response_err[0][core_rsp0_id] = core_rsp0_err;
       response_data[0][core_rsp0_id] = core_rsp0_data;
     end
-    if (core_rsp1_valid === 1'b1) begin
+    if (reset_ended && core_rsp1_valid === 1'b1) begin
       responses[1][core_rsp1_id]++;
       response_err[1][core_rsp1_id] = core_rsp1_err;
       response_data[1][core_rsp1_id] = core_rsp1_data;
@@ -248,6 +251,8 @@ module reset_unknown_tb;
     offer(0, 4'b0111, '0, '0, 8'h00, 6'd41);
     await_response(0, 6'd41, 1'b1);
     repeat (8) @(negedge clk);
+    if (response_count != 6)
+      complain($sformatf("%0d responses for 6 requests", response_count));
 
     $display("reset_unknown_tb: control outputs checked in %0d cycles", checked_cycles);
     if (failures != 0) begin

@@ -53,7 +53,7 @@ class Netlist:
                 raise NetlistError("unexpected end of file")
             kind, value = stream[index]
             if expected is not None and value != expected:
-                raise NetlistError(f"expected {expected!r}, found {value!r} in statement {index}")
+                raise NetlistError(f"expected {expected!r}, found {value!r} at token {index}")
             index += 1
             return value
 
