@@ -1,0 +1,233 @@
+# Clock tree stage
+
+source flow/corners.tcl
+set_thread_count 6
+
+set_dont_use $dont_use_cells
+read_db build/place/nador_l1d.odb
+set ::env(NADOR_SDC_MODE) layout
+read_sdc constraints/nador_l1d.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock estimate is far above the resistance of M5, where
+# the tree is expected to run.
+set_wire_rc -clock -layer M5
+
+# Take the RAM clock pins off the tree
+# They are hung on the register tree once it is built (see below), so the
+# tree builder does not balance them against the flops.
+set ram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isClocked] && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set gate ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set gate [$other getInst] }
+        }
+        lappend ram_clocks [list $iterm $gate]
+        $iterm disconnect
+    }
+}
+puts "cts: took [llength $ram_clocks] RAM clock pins off the tree"
+
+# Build the tree
+# Gates are kept as the netlist has them: unit gates on clk, leaf gates
+# below them.
+clock_tree_synthesis -no_gate_clones -max_skew 30 -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 50
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang the RAMs on their unit gates
+# The RAM clock pins of each gate get a small tree of their own: a strong
+# buffer beside the gate, then buffers that halve the pin set down to two
+# pins. Joining them to nets of the built tree instead loaded its long wires
+# and delayed the gate's flops by 70 ps at the fast corner. The RAM trees
+# use SLVT buffers to reach the rows' far banks early enough.
+proc arrival_ps {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc center {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc add_clock_buffer {master location input_net} {
+    global block
+    set name ram_clock_buffer_[incr ::ram_clock_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc split_pins {iterms} {
+    set xs [lmap iterm $iterms { [$iterm getBBox] xCenter }]
+    set ys [lmap iterm $iterms { [$iterm getBBox] yCenter }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lmap iterm $iterms { list [lindex [center [list $iterm]] $index] $iterm }]
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+}
+
+proc build_ram_tree {iterms net} {
+    if {[llength $iterms] <= 2} {
+        foreach iterm $iterms { $iterm connect $net }
+        return
+    }
+    foreach part [split_pins $iterms] {
+        set buffer [add_clock_buffer BUFx8_ASAP7_75t_SL [center $part] $net]
+        build_ram_tree $part [[$buffer findITerm Y] getNet]
+    }
+}
+
+proc tree_drivers {gate} {
+    set found [list [$gate findITerm GCLK]]
+    set drivers {}
+    while {[llength $found]} {
+        set found [lassign $found driver]
+        lappend drivers $driver
+        foreach load [[$driver getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[string match ram_clock* [$inst getName]]} continue
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            lappend found [$inst getFirstOutput]
+        }
+    }
+    return $drivers
+}
+
+set ram_clock_buffers 0
+set gate_pins {}
+foreach entry $ram_clocks {
+    lassign $entry iterm gate
+    dict lappend gate_pins $gate $iterm
+}
+set roots {}
+dict for {gate iterms} $gate_pins {
+    set root [add_clock_buffer BUFx12f_ASAP7_75t_SL [$gate getLocation] [[$gate findITerm GCLK] getNet]]
+    build_ram_tree $iterms [[$root findITerm Y] getNet]
+    dict set roots $gate $root
+}
+estimate_parasitics -placement
+
+# Find each RAM's launch arrival
+# This is the mean clock arrival of the flops that drive its inputs.
+set rams {}
+foreach entry $ram_clocks {
+    set iterm [lindex $entry 0]
+    set ram [[$iterm getInst] getName]
+    set inputs [get_pins -of_objects [get_cells $ram] -filter "direction == input"]
+    set launch_times {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        if {![get_property $pin is_register_clock]} continue
+        if {[get_property [get_property $pin instance] is_macro]} continue
+        lappend launch_times [get_property $pin arrival_max_rise]
+    }
+    lappend rams [list $iterm [expr {[tcl::mathop::+ {*}$launch_times] / [llength $launch_times]}]]
+}
+
+# Move each root to the tap that gives the 50 ps lead
+# Taps are the gate and the buffers of its tree within 25 um of it, so the
+# root's input wire stays short.
+set lead_ps 50.0
+dict for {gate root} $roots {
+    set input [$root findITerm A]
+    set gate_time [arrival_ps [iterm_name [$gate findITerm GCLK]]]
+    set misses {}
+    foreach ram $rams {
+        lassign $ram iterm mean
+        if {[lsearch -exact [dict get $gate_pins $gate] $iterm] < 0} continue
+        lappend misses [expr {[arrival_ps [iterm_name $iterm]] - ($mean - $lead_ps)}]
+    }
+    set wanted [expr {$gate_time - [tcl::mathop::+ {*}$misses] / [llength $misses]}]
+    set best [$gate findITerm GCLK]
+    set best_miss [expr {abs($gate_time - $wanted)}]
+    foreach driver [tree_drivers $gate] {
+        set location [[$driver getInst] getLocation]
+        set gate_location [$gate getLocation]
+        set distance [expr {(abs([lindex $location 0] - [lindex $gate_location 0]) + abs([lindex $location 1] - [lindex $gate_location 1])) / 1000.0}]
+        if {$distance > 25.0} continue
+        set miss [expr {abs([arrival_ps [iterm_name $driver]] - $wanted)}]
+        if {$miss < $best_miss} {
+            set best_miss $miss
+            set best $driver
+        }
+    }
+    $input disconnect
+    $input connect [$best getNet]
+    $root setLocation {*}[[$best getInst] getLocation]
+}
+estimate_parasitics -placement
+
+file mkdir build/cts
+set report [open build/cts/ram_clocks.rpt w]
+puts $report [format "%-34s %-4s %9s %9s %9s" RAM pin launch_ps ram_ps lead_ps]
+foreach ram $rams {
+    lassign $ram iterm mean
+    set time [arrival_ps [iterm_name $iterm]]
+    puts $report [format "%-34s %-4s %9.1f %9.1f %9.1f" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $mean $time [expr {$mean - $time}]]
+}
+close $report
+
+# Time ports against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/nador_l1d.sdc
+
+# Report the tree before repair
+report_clock_skew -scenes slow > build/cts/skew_before_repair.rpt
+report_clock_skew -scenes fast >> build/cts/skew_before_repair.rpt
+report_wns > build/cts/summary_before_repair.rpt
+report_tns >> build/cts/summary_before_repair.rpt
+report_worst_slack -min >> build/cts/summary_before_repair.rpt
+
+# Repair setup, then hold at both corners
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_connect
+
+# Report the clock tree and timing in the functional mode
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast} {
+    report_clock_skew -scenes $corner > build/cts/skew_$corner.rpt
+    report_clock_latency -scenes $corner > build/cts/latency_$corner.rpt
+    report_clock_skew -hold -scenes $corner >> build/cts/skew_$corner.rpt
+}
+report_checks -path_delay max -group_path_count 20 -format end > build/cts/timing_end.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > build/cts/timing_paths.rpt
+report_checks -path_delay min -group_path_count 10 -scenes fast > build/cts/timing_hold.rpt
+report_wns > build/cts/summary.rpt
+report_tns >> build/cts/summary.rpt
+report_worst_slack -min >> build/cts/summary.rpt
+report_design_area >> build/cts/summary.rpt
+report_cell_usage > build/cts/cells.rpt
+
+write_db build/cts/nador_l1d.odb
+write_def build/cts/nador_l1d.def

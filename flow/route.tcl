@@ -1,0 +1,88 @@
+# Routing stage
+
+source flow/corners.tcl
+set_thread_count 6
+
+set_dont_use $dont_use_cells
+read_db build/cts/nador_l1d.odb
+set ::env(NADOR_SDC_MODE) layout
+set ::clock_tree_built 1
+read_sdc constraints/nador_l1d.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Route on M2 to M7
+# M8 and M9 hold the grid alone.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Route globally
+file mkdir build/route
+global_route -congestion_report_file build/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns > build/route/summary_global.rpt
+report_tns >> build/route/summary_global.rpt
+report_worst_slack -min >> build/route/summary_global.rpt
+
+# Repair timing on the global routes
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_wns >> build/route/summary_global.rpt
+report_tns >> build/route/summary_global.rpt
+report_worst_slack -min >> build/route/summary_global.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > build/route/timing_global.rpt
+
+# Stop before detailed routing if setup is far off
+# 30 ps is about what detailed routing and extraction have been seen to
+# win back on this kit.
+set setup_ps [sta::worst_slack -max]
+if {$setup_ps < -30.0} {
+    error "route: setup misses by [format %.1f [expr {-$setup_ps}]] ps on the global routes"
+}
+
+# Check antennas
+# ASAP7 has no antenna rules, so this counts nothing; it runs to show so.
+check_antennas -report_file build/route/antenna.rpt
+
+# Route in detail
+detailed_route -output_drc build/route/drc.rpt -or_seed 0 -droute_end_iter 64 -verbose 1
+
+# Fill the rows
+# Each threshold voltage needs fillers of its own implant. Decap cells
+# take the wide gaps, which keeps the instance count down.
+set fillers {}
+foreach vt {L SL R} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# Count the router's violations again with the fill in place
+detailed_route -check_only -output_drc build/route/drc_filled.rpt
+
+# Save the routed design
+# Write these before extraction, which drops the router's patches.
+write_db build/route/nador_l1d.odb
+write_def build/route/nador_l1d.def
+
+# Time the routed design at both corners
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+set_case_analysis 0 [get_ports scan_en]
+report_wns > build/route/summary.rpt
+report_tns >> build/route/summary.rpt
+report_worst_slack -min >> build/route/summary.rpt
+report_design_area >> build/route/summary.rpt
+report_checks -path_delay max -group_path_count 20 -format end > build/route/timing_end.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > build/route/timing_paths.rpt
+report_checks -path_delay min -group_path_count 10 -scenes fast > build/route/timing_hold.rpt
+foreach corner {slow fast} {
+    report_clock_skew -scenes $corner > build/route/skew_$corner.rpt
+    report_clock_latency -scenes $corner > build/route/latency_$corner.rpt
+}
