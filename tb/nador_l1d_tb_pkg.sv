@@ -145,8 +145,10 @@ package nador_l1d_tb_pkg;
     doubleword_memory memory;
     logic [7:0] way_mask;
     int miss_limit;
-    // 0: no error, 1: injected and not yet looked up, 2: error may still stand
-    int parity_state[64];
+    // An injected parity error may stand in the set until a lookup after a seen err misses it
+    bit     parity_open[64];
+    bit     parity_err_seen[64];
+    longint parity_err_cycle[64];
     longint sequence_number;
     // Lines whose way a directed case knows, so that invalidate and parity injection drop them
     longint known_line[64][8];
@@ -162,8 +164,11 @@ package nador_l1d_tb_pkg;
     function void reset_state();
       way_mask = 8'h00;
       miss_limit = MISS_ENTRIES;
-      foreach (parity_state[s])
-        parity_state[s] = 0;
+      foreach (parity_open[s]) begin
+        parity_open[s] = 0;
+        parity_err_seen[s] = 0;
+        parity_err_cycle[s] = 0;
+      end
       foreach (known_line[s, w])
         known_line[s][w] = -1;
     endfunction
@@ -218,18 +223,11 @@ package nador_l1d_tb_pkg;
         return result;
       end
 
-      // Lookups of a set with an injected parity error
-      if (request.op == OP_LOAD || request.op == OP_STORE) begin
-        if (parity_state[set] == 1) begin
-          result.err = 1;
-          parity_state[set] = 2;
-        end else if (parity_state[set] == 2) begin
-          result.err_maybe = 1;
-        end
-      end else if (request.op inside {OP_CLEAN, OP_INVALIDATE, OP_CLEAN_INVALIDATE, OP_INJECT_PARITY}) begin
-        if (parity_state[set] != 0)
-          result.err_maybe = 1;
-      end
+      // Lookups of a set with an injected parity error. Lookups on the two ports
+      // need not follow acceptance order, so any of them may be the one that finds it.
+      if (parity_open[set] && request.op inside {OP_LOAD, OP_STORE, OP_CLEAN, OP_INVALIDATE, OP_CLEAN_INVALIDATE,
+                                                 OP_INJECT_PARITY})
+        result.err_maybe = 1;
 
       case (request.op)
         OP_LOAD: begin
@@ -242,8 +240,10 @@ package nador_l1d_tb_pkg;
           way_mask = request.wdata[7:0];
         OP_MISS_LIMIT:
           miss_limit = int'(request.wdata[4:0]);
-        OP_INJECT_PARITY:
-          parity_state[set] = 1;
+        OP_INJECT_PARITY: begin
+          parity_open[set] = 1;
+          parity_err_seen[set] = 0;
+        end
         default: ;
       endcase
 
@@ -258,10 +258,21 @@ package nador_l1d_tb_pkg;
       return result;
     endfunction
 
-    // A response without err closes the window of that set
-    function void parity_seen_clear(int set);
-      if (parity_state[set] == 2)
-        parity_state[set] = 0;
+    // Follow the responses of lookups that may see an injected error. Returns 0 when a
+    // lookup missed the error and no other lookup of the set is left that could have found it.
+    function bit parity_response(int set, bit err, longint accept_cycle, longint now, bit others_pending);
+      if (!parity_open[set])
+        return 1;
+      if (err) begin
+        parity_err_seen[set] = 1;
+        parity_err_cycle[set] = now;
+        return 1;
+      end
+      if (!parity_err_seen[set])
+        return others_pending;
+      if (accept_cycle > parity_err_cycle[set])
+        parity_open[set] = 0;
+      return 1;
     endfunction
   endclass
 

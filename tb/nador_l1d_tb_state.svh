@@ -226,8 +226,10 @@
     if (rsp_err[p] !== entry.err && !entry.err_maybe)
       bench_error($sformatf("port %0d ID %0d op %b addr %h: err %b, expected %b", p, id, entry.request.op,
                             entry.request.addr, rsp_err[p], entry.err));
-    if (entry.err_maybe && rsp_err[p] === 1'b0)
-      reference.parity_seen_clear(entry.set);
+    if (entry.err_maybe && !entry.is_config)
+      if (!reference.parity_response(entry.set, rsp_err[p], entry.accept_cycle, cycle, lookup_pending(entry.set)))
+        bench_error($sformatf("port %0d ID %0d addr %h: no lookup of set %0d found the injected parity error", p, id,
+                              entry.request.addr, entry.set));
     if (entry.is_load) begin
       if (rsp_data[p] !== entry.data)
         bench_error($sformatf("port %0d ID %0d load %h (accepted cycle %0d): data %h, expected %h", p, id,
@@ -237,6 +239,15 @@
     end
     if (entry.is_config && entry.request.op == OP_MISS_LIMIT && !entry.err)
       l2.miss_limit = int'(entry.request.wdata[4:0]);
+  endfunction
+
+  // Another load or store that may still find an injected parity error in the set
+  function automatic bit lookup_pending(int set);
+    for (int q = 0; q < 2; q++)
+      for (int id = 0; id < 64; id++)
+        if (expected[q][id].valid && expected[q][id].err_maybe && !expected[q][id].is_config && expected[q][id].set == set)
+          return 1;
+    return 0;
   endfunction
 
   // Configuration packets are answered in acceptance order with all other requests
