@@ -39,10 +39,16 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # Collect the design files
-    design = json.load(open(os.path.join(ROOT, "design.json")))
+    try:
+        design = json.load(open(os.path.join(ROOT, "design.json")))
+    except (OSError, ValueError) as error:
+        fail(f"design.json: {error}")
     macros = [os.path.join(args.rtl_root, name) for name in design["files"] if name.startswith("rtl/macros/")]
     say("writing cell models")
-    cells = cell_models.write_models(os.path.join(args.work, "cells"))
+    try:
+        cells = cell_models.write_models(os.path.join(args.work, "cells"))
+    except (cell_models.ModelError, OSError) as error:
+        fail(f"cell models: {error}")
     if args.netlist:
         say(f"netlist {args.netlist}")
         taps = os.path.join(ROOT, "scripts", "models", "TAPCELL_ASAP7_75t_L.v")

@@ -3,18 +3,21 @@
 import glob
 import os
 import re
-import sys
 
 VT_SUFFIXES = ("R", "L", "SL")
+
+
+class ModelError(Exception):
+    pass
 
 
 def kit_model_files():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
-        sys.exit("cell_models: FLOW_HOME is not set")
+        raise ModelError("FLOW_HOME is not set")
     files = sorted(glob.glob(f"{flow_home}/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v"))
     if len(files) < 5:
-        sys.exit(f"cell_models: expected five ASAP7 model files under {flow_home}, found {len(files)}")
+        raise ModelError(f"expected five ASAP7 model files under {flow_home}, found {len(files)}")
     return files
 
 
@@ -31,7 +34,7 @@ def write_models(folder):
         if "_SEQ_" in os.path.basename(path):
             text, count = re.subn(r"^(\s*)buf \((Q|QN), ", r"\1buf #0.01 (\2, ", text, flags=re.M)
             if count == 0:
-                sys.exit(f"cell_models: no register outputs found in {path}")
+                raise ModelError(f"no register outputs found in {path}")
 
         base = os.path.basename(path)[:-2]
         for vt in VT_SUFFIXES:
@@ -58,8 +61,3 @@ def output_pins():
             if line.startswith("endmodule"):
                 module = None
     return outputs
-
-
-if __name__ == "__main__":
-    for name in write_models(sys.argv[1]):
-        print(name)

@@ -120,7 +120,10 @@ def main():
             fail(f"the netlist has no port {port}")
 
     # Find each net's driver from the kit's cell models
-    outputs = cell_models.output_pins()
+    try:
+        outputs = cell_models.output_pins()
+    except cell_models.ModelError as error:
+        fail(f"cell models: {error}")
     drivers = netlist.drivers(lambda master: outputs.get(base_name(master), ()))
     scan_flops = [name for name, (master, _) in netlist.instances.items() if base_name(master).startswith("SDFH")]
     total = len(scan_flops)
@@ -161,7 +164,10 @@ def main():
 
     # Write the cell models and the file list
     say("writing cell models")
-    models = cell_models.write_models(os.path.join(args.work, "cells"))
+    try:
+        models = cell_models.write_models(os.path.join(args.work, "cells"))
+    except (cell_models.ModelError, OSError) as error:
+        fail(f"cell models: {error}")
     macros = sorted(os.path.join(ROOT, "rtl", "macros", name) for name in os.listdir(os.path.join(ROOT, "rtl", "macros")))
     files = models + [os.path.join(ROOT, "scripts", "models", "TAPCELL_ASAP7_75t_L.v")] + macros + [
         os.path.abspath(args.netlist), os.path.join(ROOT, "scripts", "scan_shift", "scan_shift_tb.sv")]
