@@ -1,7 +1,5 @@
 #!/bin/sh
 # Simulation of a check's testbench
-# Runs four-state from X, or for netlist-random two-state from a random state
-# of the design under test. Netlists run with the cell models' timing paths off.
 set -eu
 
 if [ $# -lt 4 ]; then
@@ -14,6 +12,9 @@ top=$3
 seed=$4
 shift 4
 
+# Choose the start state and timing
+# A netlist-random run starts the design two-state from random values, so that
+# logic behind clock gates with unknown enables can be judged from real states.
 case $kind in
     rtl) options="--threads 1" ;;
     netlist) options="-nospecify --threads 2" ;;
