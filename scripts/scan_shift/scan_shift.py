@@ -136,23 +136,23 @@ def main():
 
     # Trace each chain back from its output
     faults = []
-    placed = {}
+    chain_of = {}
     rows = []
     for chain in range(CHAINS):
         flops, inverters, chain_faults = trace(netlist, chain, drivers)
         faults += chain_faults
         for flop in flops:
-            if flop in placed:
-                faults.append(f"{flop} is on chains {placed[flop]} and {chain}")
-            placed[flop] = chain
+            if flop in chain_of:
+                faults.append(f"{flop} is on chains {chain_of[flop]} and {chain}")
+            chain_of[flop] = chain
         if not chain_faults and len(flops) != expected[chain]:
             faults.append(f"chain {chain} has {len(flops)} flops, expected {expected[chain]}")
         # Each flop inverts through QN, and so does each inverter on the chain
         invert = (expected[chain] + inverters) % 2
         rows.append((chain, expected[chain], len(flops), inverters, invert))
-    unplaced = total - len(placed)
-    if unplaced:
-        faults.append(f"{unplaced} scan flops are on no chain")
+    unchained = total - len(chain_of)
+    if unchained:
+        faults.append(f"{unchained} scan flops are on no chain")
 
     with open(os.path.join(args.work, "chains.txt"), "w") as table:
         table.write("chain  expected  traced  inverters  inverting\n")
@@ -160,7 +160,7 @@ def main():
             table.write(f"{chain:5d}  {length:8d}  {traced:6d}  {inverters:9d}  {'yes' if invert else 'no':>9}\n")
     for fault in faults:
         say(f"trace: {fault}")
-    say(f"traced {len(placed)} of {total} scan flops, chain lengths {min(expected)} to {max(expected)}")
+    say(f"traced {len(chain_of)} of {total} scan flops, chain lengths {min(expected)} to {max(expected)}")
 
     # Write the cell models and the file list
     say("writing cell models")
