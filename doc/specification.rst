@@ -136,10 +136,13 @@ Lookup (IS)        all eight banks of half *h*          no fill beat or victim r
 
 A waiting fill beat or victim read stops all issue, so it gets its slot once the
 stores in flight have written, at most three cycles later. When both ports
-want the same half, port 0 issues, except in the cycle after port 1 lost the
-half to port 0, in which port 1 goes first. The tag writer owns the tag slots
-that it uses: its read takes copy 1 (port 1 does not issue), and its write
-takes both copies (neither port issues).
+want the same half, port 0 takes it, except in the cycle after port 1 lost it,
+when port 1 takes it. The owner of a half is chosen from what the ports want,
+before the ordering checks below, so that those checks stay off the RAM
+address pins. A port that owns a half but is held back by its checks still
+reads the RAMs, nothing takes that result, and it loses its turn. The tag
+writer owns the tag slots that it uses: its read takes copy 1 (port 1 does
+not issue), and its write takes both copies (neither port issues).
 
 Ordering
 ~~~~~~~~
@@ -227,9 +230,10 @@ Held loads
 
 A miss entry holds up to eight loads, each with its port, ID, doubleword and
 error flag. A held load becomes ready when its chunk arrives, or at once when
-it is held after its chunk has arrived. Each port has a replay register,
-loaded from the ready held loads of that port, and a replay takes priority
-over the queue in IS. A replay that hits frees its slot. A replay that misses
+it is held after its chunk has arrived. Each port has a replay register. The
+lowest ready slot of that port is picked one cycle ahead into a pick register
+and marked as issued, and the replay register is loaded from the pick. A
+replay takes priority over the queue in IS. A replay that hits frees its slot. A replay that misses
 joins or allocates an entry like a new miss, or stays ready in its slot when
 neither is possible.
 
@@ -283,23 +287,30 @@ back.
 Tag writer
 ----------
 
-The tag writer is the only writer of tag rows. It runs a four-stage pipeline
+The tag writer is the only writer of tag rows. It runs a five-stage pipeline
 and starts at most one operation per cycle.
 
 =====  ========================================================================
 Stage  Work
 =====  ========================================================================
 W0     choose an operation, read its set from tag copy 1
-W1     register the row, or the row written at this edge if it is the same set
-W2     take the row written at the end of this cycle if it is the same set,
-       then modify the row, choose a victim and report results
-W3     write both tag copies from the row register, which also feeds the
-       lookups' forwarding and the store check in SE
+W1     wait for the row
+W2     register the row, check parity and tags, prepare every change that
+       needs no victim, read the pseudo-LRU bits of the set
+W3     choose the victim against the stores, dirty bits and miss entries of
+       this cycle, and register the results
+W4     write both tag copies from the row register, which also feeds the
+       lookups' forwarding and the store check in SE. The results reach the
+       miss table and the configuration unit at the same edge
 =====  ========================================================================
 
-A new operation does not start in a cycle in which W3 writes. Operations are
-chosen in this order: initialization, configuration, dirty bit, fill state,
-parity repair, allocation.
+A new operation does not start in a cycle in which W4 writes, nor while an
+older operation on the same set is in W1, W2 or W3. The writer therefore
+always reads a row that holds every earlier change, and it needs no
+forwarding of its own. Operations are chosen in this order: initialization,
+configuration, dirty bit, fill state, parity repair, allocation. When the
+chosen operation has to wait for an older one on its set, nothing starts in
+that cycle.
 
 ======================  ======================================================================
 Operation               Row change
@@ -318,17 +329,22 @@ lookup finds it.
 Victim choice
 ~~~~~~~~~~~~~
 
-The victim is taken from the row as of the end of W2 and never from these ways:
+The victim is chosen in W3 and never from these ways:
 
 * ways disabled by configuration,
 * ways owned by a miss entry that is not free,
 * ways hit by a store in SE or RS of either port, in the same set,
-* ways with a dirty bit waiting in the dirty queue or in W1, until the dirty
-  bit is in the row,
+* ways with a dirty bit waiting in the dirty queue, until the dirty bit is in
+  the row (an operation on the same set cannot be in flight, see above),
 * ways with ``pending`` set.
 
 Among the ways left, an invalid way or one with a parity error is taken first,
-and the pseudo-LRU tree decides between the rest. With no way left, the
+and the pseudo-LRU tree decides between the rest. Each allowed way is ranked
+by the number of tree levels that point at it, then by the tree path from the
+root down, and the highest rank is taken. With no way excluded this is the
+tree's own victim. A plain walk that only turns away from empty subtrees
+would, with several ways excluded, often end in a half that holds only fresh
+lines. The new line's way is touched in the tree one cycle after W3. With no way left, the
 allocation returns to the allocate state and is tried again later. A victim
 that is valid, dirty and has good parity is written back, and its line address
 is kept in the entry.
@@ -344,7 +360,10 @@ one chunk per cycle, into a line register. The entry then goes to the request
 state, because the victim has left the banks. From the line register the line
 goes straight to the write-back channel when the channel is free, or else into
 the eviction buffer, which holds eight lines of eight doublewords. Lines in
-the buffer go out ahead of the line register. Each line leaves as four beats,
+the buffer go out ahead of the line register. A line stays in the line
+register or in its buffer line from the start of its victim read until L2 has
+accepted its last beat, also when its first chunks went straight to the
+channel. Each line leaves as four beats,
 chunks 0 to 3, and when L2 takes the last one the owning entry clears its
 write-back flag. A miss to a line that waits for write-back rewinds until
 then, so L2 always receives the write-back before the new miss request.
@@ -371,7 +390,8 @@ inject parity error         invert ``parity`` of the way in both copies
 ==========================  ====================================================================
 
 A clean completes when L2 has accepted the last beat of its write-back. A way
-with a parity error is left unchanged by clean.
+with a parity error is left unchanged by clean, invalidate and clean and
+invalidate, so the next lookup of the set finds the error.
 
 Parity
 ------
@@ -390,8 +410,8 @@ drives the synchronous resets of the units. Every ready, valid and credit
 output comes from a register whose input is cleared by ``rst_n`` directly, so
 these outputs are low from the first edge that samples ``rst_n`` low. They stay
 low until the link is up, which is set once both reset stages are high and the
-tag writer has written all 64 rows of both copies with zeros. This takes 68
-cycles after the end of reset, and ``core_reqN_ready`` rises one cycle later.
+tag writer has written all 64 rows of both copies with zeros. Ready rises 68
+cycles after the end of reset (testbench run ``+test=reset``).
 The eight fill credits are returned in the eight cycles after that. The data
 banks and the eviction buffer are not cleared. Every unit clock gate is
 enabled while the unit is in reset.

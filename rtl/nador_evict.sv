@@ -180,11 +180,13 @@ module nador_evict (
   end
 
   // Copy a full line into the buffer while the channel is busy
+  // These choices look at the registered valid only, to keep the L2 ready
+  // input off the buffer bookkeeping.
   logic copy_start;
   logic direct_start;
   assign copy_start   = line_busy && chunk_valid == 4'hf && !copy_active && !(send_active && !send_buffer) &&
-                        buffer_count != 4'd8 && (send_active || !wb_free || buffer_count != '0);
-  assign direct_start = !send_active && buffer_count == '0 && line_busy && !copy_active && !copy_start && wb_free;
+                        buffer_count != 4'd8 && (send_active || l2_wb_valid || buffer_count != '0);
+  assign direct_start = !send_active && buffer_count == '0 && line_busy && !copy_active && !copy_start && !l2_wb_valid;
 
   always_ff @(posedge evict_clock) begin
     if (reset) begin

@@ -391,18 +391,28 @@ module nador_miss_table #(
   logic [2:0] replay_pick_slot  [2];
   logic       replay_load  [2];
 
+  logic [8*N-1:0] replay_ready [2];
+  logic [8*N-1:0] replay_grant [2];
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      replay_found[p]      = 1'b0;
+      for (int e = 0; e < N; e++) begin
+        for (int s = 0; s < 8; s++) begin
+          replay_ready[p][8*e + s] = held_valid[e][s] && held_ready[e][s] && !held_issued[e][s] &&
+                                     held_port[e][s] == 1'(p);
+        end
+      end
+
+      // Grant the lowest ready slot as a one-hot vector
+      replay_grant[p] = replay_ready[p] & ~(replay_ready[p] - 1'b1);
+      replay_found[p] = |replay_ready[p];
+
       replay_pick_entry[p] = '0;
       replay_pick_slot[p]  = '0;
-      for (int e = N - 1; e >= 0; e--) begin
-        for (int s = 7; s >= 0; s--) begin
-          if (held_valid[e][s] && held_ready[e][s] && !held_issued[e][s] && held_port[e][s] == 1'(p)) begin
-            replay_found[p]      = 1'b1;
-            replay_pick_entry[p] = 5'(e);
-            replay_pick_slot[p]  = 3'(s);
-          end
+      for (int i = 0; i < 8 * N; i++) begin
+        if (replay_grant[p][i]) begin
+          replay_pick_entry[p] = 5'(i / 8);
+          replay_pick_slot[p]  = 3'(i % 8);
         end
       end
       replay_load[p] = pick_valid[p] && (!replay_valid[p] || replay_take[p]);
@@ -600,8 +610,7 @@ module nador_miss_table #(
           if (rearm_here) begin
             held_issued[e][s] <= 1'b0;
             held_ready[e][s]  <= 1'b1;
-          end else if (pick_load[held_port[e][s]] && replay_pick_entry[held_port[e][s]] == 5'(e) &&
-                       replay_pick_slot[held_port[e][s]] == 3'(s)) begin
+          end else if (!pick_valid[held_port[e][s]] && replay_grant[held_port[e][s]][8*e + s]) begin
             held_issued[e][s] <= 1'b1;
           end
           if (arrives || (alloc_result && alloc_refused && alloc_result_entry == 5'(e))) begin

@@ -81,6 +81,17 @@ module nador_request_port #(
   logic                    accept;
   logic                    ready_q;
   logic [1:0]              decoded_kind;
+  logic [POINTER_BITS-1:0] issued;
+  logic [POINTER_BITS-1:0] issue_next;
+  logic                    advance;
+  logic [POINTER_BITS-1:0] choice_index [3];
+  logic [1:0]              choice_kind     [3];
+  logic [3:0]              choice_op       [3];
+  logic [35:3]             choice_addr     [3];
+  logic [5:0]              choice_id       [3];
+  logic [7:0]              choice_sequence [3];
+  logic [63:0]             choice_data     [3];
+  logic [1:0]              choice;
 
   // Decode the operation class at acceptance
   always_comb begin
@@ -162,7 +173,6 @@ module nador_request_port #(
   end
 
   // Offer the entry at the issue pointer
-  logic [POINTER_BITS-1:0] issued;
   assign issued             = issue - head;
   assign unissued           = count - {1'b0, issued};
   assign candidate_valid    = (unissued != '0) && !entry_wait[issue];
@@ -174,16 +184,6 @@ module nador_request_port #(
   // that IS starts from flops and not from the queue's read multiplexer.
   // The three possible next entries are read first, and the late issue and
   // rewind decisions only choose between them.
-  logic [POINTER_BITS-1:0] issue_next;
-  logic                    advance;
-  logic [POINTER_BITS-1:0] choice_index [3];
-  logic [1:0]              choice_kind     [3];
-  logic [3:0]              choice_op       [3];
-  logic [35:3]             choice_addr     [3];
-  logic [5:0]              choice_id       [3];
-  logic [7:0]              choice_sequence [3];
-  logic [63:0]             choice_data     [3];
-  logic [1:0]              choice;
 
   assign advance = (retire && issue == head) || (issue_take && candidate_kind != KIND_CONFIG);
 
