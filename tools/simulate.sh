@@ -3,7 +3,7 @@
 set -eu
 
 if [ $# -lt 4 ]; then
-    echo "simulate.sh: usage: simulate.sh rtl|netlist|netlist-random FILES.f TOP SEED [PLUSARGS...]"
+    echo "simulate.sh: usage: simulate.sh rtl|rtl-random|netlist|netlist-random FILES.f TOP SEED [PLUSARGS...]"
     exit 2
 fi
 kind=$1
@@ -13,10 +13,11 @@ seed=$4
 shift 4
 
 # Choose the start state and timing
-# A netlist-random run starts the design two-state from random values, so that
-# logic behind clock gates with unknown enables can be judged from real states.
+# A -random run starts the design two-state from random values, so that logic
+# behind clock gates with unknown enables can be judged from real states.
 case $kind in
     rtl) options="--threads 1" ;;
+    rtl-random) options="--threads 1 --two-state=random:$seed --two-state-module nador_l1d" ;;
     netlist) options="-nospecify --threads 2" ;;
     netlist-random) options="-nospecify --threads 2 --two-state=random:$seed --two-state-module nador_l1d" ;;
     *) echo "simulate.sh: unknown kind $kind"; exit 2 ;;
