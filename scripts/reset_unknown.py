@@ -70,11 +70,13 @@ def main():
     # From X, a netlist's clock gates stay unknown until the unit resets open
     # them, because each gate's enable holds the output that it clocks. The
     # first two reset edges are therefore judged from random starts instead.
+    # Random starts also show registers that reset leaves at their old value.
+    seeds = range(args.seed, args.seed + RANDOM_STARTS)
     if args.netlist:
         runs = [("netlist", args.seed, [f"+low_from_edge={UNIT_RESET_EDGES}"])]
-        runs += [("netlist-random", seed, []) for seed in range(args.seed, args.seed + RANDOM_STARTS)]
+        runs += [("netlist-random", seed, []) for seed in seeds]
     else:
-        runs = [("rtl", args.seed, [])]
+        runs = [("rtl", args.seed, [])] + [("rtl-random", seed, []) for seed in seeds]
 
     # Simulate reset, initialization and a few requests
     problems = []

@@ -7,7 +7,8 @@ module reset_unknown_tb;
   localparam int UNIT_RESET_EDGES = 3;
   localparam int READY_LIMIT = 80;
   localparam int FILL_CREDITS = 8;
-  localparam int WATCHDOG_CYCLES = 3000;
+  localparam int SETS = 64;
+  localparam int WATCHDOG_CYCLES = 6000;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -127,6 +128,7 @@ module reset_unknown_tb;
   // L2: takes every miss request and answers it with four beats under credits
   int credits = 0;
   int credit_pulses = 0;
+  int miss_requests = 0;
   logic [29:0] fill_addr [$];
   logic [4:0] fill_id [$];
   int beat = 0;
@@ -142,7 +144,9 @@ module reset_unknown_tb;
     if (l2_req_valid === 1'b1 && l2_req_ready === 1'b1) begin
       fill_addr.push_back(l2_req_addr);
       fill_id.push_back(l2_req_id);
-      $display("reset_unknown_tb: cycle %0d: miss request for line %h, entry %0d", cycle, l2_req_addr, l2_req_id);
+      miss_requests++;
+      if (miss_requests <= 2)
+        $display("reset_unknown_tb: cycle %0d: miss request for line %h, entry %0d", cycle, l2_req_addr, l2_req_id);
     end
     l2_fill_valid <= 1'b0;
     if (fill_id.size() > 0 && credits > 0) begin
@@ -198,10 +202,11 @@ module reset_unknown_tb;
     end
   endtask
 
-  task automatic await_response(input int port, input logic [5:0] id, input bit err);
+  task automatic await_response(input int port, input logic [5:0] id, input bit err, input bit quiet = 1'b0);
     while (responses[port][id] == 0) @(negedge clk);
-    $display("reset_unknown_tb: cycle %0d: port %0d response id %0d, err %b, data %h",
-             cycle, port, id, response_err[port][id], response_data[port][id]);
+    if (!quiet)
+      $display("reset_unknown_tb: cycle %0d: port %0d response id %0d, err %b, data %h",
+               cycle, port, id, response_err[port][id], response_data[port][id]);
     if (response_err[port][id] !== err)
       complain($sformatf("port %0d id %0d: err %b, expected %b", port, id, response_err[port][id], err));
   endtask
@@ -235,7 +240,7 @@ module reset_unknown_tb;
     if (credit_pulses != FILL_CREDITS)
       complain($sformatf("%0d credit pulses after initialization, expected %0d", credit_pulses, FILL_CREDITS));
 
-    // A load miss, a store miss on the other half, a hit, a configuration packet and a rejected request
+    // Send a load miss, a store miss on the other half, a hit, a configuration packet and a rejected request
     offer(0, 4'b0000, 36'h000001040, '0, 8'h00, 6'd5);
     await_response(0, 6'd5, 1'b0);
     offer(1, 4'b0001, 36'h000002088, 64'h1122334455667788, 8'hff, 6'd9);
@@ -250,9 +255,29 @@ module reset_unknown_tb;
     await_response(0, 6'd40, 1'b0);
     offer(0, 4'b0111, '0, '0, 8'h00, 6'd41);
     await_response(0, 6'd41, 1'b1);
+
+    // Load once from every set, each from a line that no request has touched
+    // A tag row that reset left wrong shows as a hit, a parity error or wrong data.
+    for (int set = 0; set < SETS; set++) begin
+      int port;
+      logic [35:0] address;
+      logic [63:0] expected;
+      port = set % 2;
+      address = {24'h0005a5, 6'(set), 2'(set % 4), 1'(port), 3'b000};
+      expected = {address[35:6], 6'(address[5:4]), port ? 28'h0c0ffee : 28'h0fab1e0};
+      responses[port][set] = 0;
+      offer(port, 4'b0000, address, '0, 8'h00, 6'(set));
+      await_response(port, 6'(set), 1'b0, 1'b1);
+      if (response_data[port][set] !== expected)
+        complain($sformatf("set %0d: load returned %h, expected %h", set, response_data[port][set], expected));
+      if (set % 16 == 15)
+        $display("reset_unknown_tb: cycle %0d: loads from sets 0 to %0d answered", cycle, set);
+    end
     repeat (8) @(negedge clk);
-    if (response_count != 6)
-      complain($sformatf("%0d responses for 6 requests", response_count));
+    if (response_count != 6 + SETS)
+      complain($sformatf("%0d responses for %0d requests", response_count, 6 + SETS));
+    if (miss_requests != 2 + SETS)
+      complain($sformatf("%0d miss requests, expected %0d", miss_requests, 2 + SETS));
 
     $display("reset_unknown_tb: control outputs checked in %0d cycles", checked_cycles);
     if (failures != 0) begin
