@@ -275,6 +275,16 @@
     if (l2.request_count != 0 && l2.last_request_cycle > cycle - 1500)
       bench_error("workload: L2 traffic during the idle window");
 
+    // Hold the figures to the timing table of the interface
+    if (latency_min != 4 || latency_max != 4)
+      bench_error($sformatf("workload: load hit latency %0d to %0d cycles, the interface states 4 for every bank",
+                            latency_min, latency_max));
+    if (hit_rate < 100)
+      bench_error($sformatf("workload: %0d%% of two hits per cycle with the ports in different halves", hit_rate));
+    if (fill_cycles > 4 || dirty_fill_cycles > 4)
+      bench_error($sformatf("workload: lines took up to %0d cycles to land (%0d with dirty victims), the interface states 4",
+                            fill_cycles, dirty_fill_cycles));
+
     $display("FIGURE hit_latency_min %0d", latency_min);
     $display("FIGURE hit_latency_max %0d", latency_max);
     $display("FIGURE hit_rate_pct %0d", hit_rate);
