@@ -51,8 +51,7 @@ def main():
         fail(f"cell models: {error}")
     if args.netlist:
         say(f"netlist {args.netlist}")
-        taps = os.path.join(ROOT, "scripts", "models", "TAPCELL_ASAP7_75t_L.v")
-        files = cells + [taps] + macros + [os.path.abspath(args.netlist)]
+        files = cells + macros + [os.path.abspath(args.netlist)]
         kind = "netlist"
     else:
         # The RTL instantiates the kit's clock gate

@@ -15,10 +15,16 @@ def kit_model_files():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise ModelError("FLOW_HOME is not set")
-    files = sorted(glob.glob(f"{flow_home}/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v"))
+    folder = f"{flow_home}/platforms/asap7/verilog/stdcell"
+    files = sorted(glob.glob(f"{folder}/asap7sc7p5t_*_RVT_*.v"))
     if len(files) < 5:
         raise ModelError(f"expected five ASAP7 model files under {flow_home}, found {len(files)}")
-    return files
+
+    # Add the empty taps, fillers and decaps that routed netlists hold
+    physical = f"{folder}/empty.v"
+    if not os.path.isfile(physical):
+        raise ModelError(f"no {physical}")
+    return files + [physical]
 
 
 def write_models(folder):

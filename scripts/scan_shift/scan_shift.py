@@ -169,7 +169,7 @@ def main():
     except (cell_models.ModelError, OSError) as error:
         fail(f"cell models: {error}")
     macros = sorted(os.path.join(ROOT, "rtl", "macros", name) for name in os.listdir(os.path.join(ROOT, "rtl", "macros")))
-    files = models + [os.path.join(ROOT, "scripts", "models", "TAPCELL_ASAP7_75t_L.v")] + macros + [
+    files = models + macros + [
         os.path.abspath(args.netlist), os.path.join(ROOT, "scripts", "scan_shift", "scan_shift_tb.sv")]
     for name in files:
         if not os.path.isfile(name):
