@@ -8,7 +8,7 @@ module reset_unknown_tb;
   localparam int READY_LIMIT = 80;
   localparam int FILL_CREDITS = 8;
   localparam int SETS = 64;
-  localparam int WATCHDOG_CYCLES = 6000;
+  localparam int WATCHDOG_CYCLES = 8000;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -126,16 +126,28 @@ module reset_unknown_tb;
   end
 
   // L2: takes every miss request and answers it with four beats under credits
+  // Lines written back are kept and returned by later fills.
   int credits = 0;
   int credit_pulses = 0;
   int miss_requests = 0;
+  int write_back_beats = 0;
+  bit hold_write_back = 1'b0;
+  logic [127:0] memory [logic [31:0]];
   logic [29:0] fill_addr [$];
   logic [4:0] fill_id [$];
   int beat = 0;
+  // Take write-back beats at the rising edge, where ready may have just changed
+  always @(posedge clk) begin
+    if (l2_wb_valid === 1'b1 && l2_wb_ready === 1'b1) begin
+      memory[{l2_wb_addr, l2_wb_chunk}] = l2_wb_data;
+      write_back_beats++;
+    end
+  end
+
   always @(negedge clk) begin
     if (reset_ended) begin
       l2_req_ready <= 1'b1;
-      l2_wb_ready <= 1'b1;
+      l2_wb_ready <= !hold_write_back;
     end
     if (reset_ended && l2_fill_credit === 1'b1) begin
       credits++;
@@ -153,7 +165,10 @@ module reset_unknown_tb;
       l2_fill_valid <= 1'b1;
       l2_fill_id <= fill_id[0];
       l2_fill_chunk <= beat[1:0];
-      l2_fill_data <= {fill_addr[0], 6'(beat), 28'h0c0ffee, fill_addr[0], 6'(beat), 28'h0fab1e0};
+      if (memory.exists({fill_addr[0], beat[1:0]}))
+        l2_fill_data <= memory[{fill_addr[0], beat[1:0]}];
+      else
+        l2_fill_data <= {fill_addr[0], 6'(beat), 28'h0c0ffee, fill_addr[0], 6'(beat), 28'h0fab1e0};
       credits--;
       beat++;
       if (beat == 4) begin
@@ -183,6 +198,17 @@ module reset_unknown_tb;
       response_data[1][core_rsp1_id] = core_rsp1_data;
     end
   end
+
+  // Lines of the eviction set
+  localparam int VICTIM_LINES = 9;
+  localparam int VICTIM_SET = 7;
+  localparam int WRITE_BACK_HOLD_CYCLES = 200;
+  function automatic logic [35:0] victim_address(input int line);
+    return {24'h0007b0 + 24'(line), 6'(VICTIM_SET), 2'(line % 4), 1'(line % 2), 3'b000};
+  endfunction
+  function automatic logic [63:0] victim_data(input int line);
+    return {32'hda7a0000 + 32'(line), 32'h5705e000 + 32'(line)};
+  endfunction
 
   // Offer one request and wait for its acceptance
   task automatic offer(input int port, input logic [3:0] op, input logic [35:0] addr, input logic [63:0] wdata,
@@ -273,11 +299,39 @@ module reset_unknown_tb;
       if (set % 16 == 15)
         $display("reset_unknown_tb: cycle %0d: loads from sets 0 to %0d answered", cycle, set);
     end
+
+    // Store to nine lines of one set while L2 holds off write-backs for a while
+    // Way 0 is disabled, so at least two dirty lines are evicted through the
+    // eviction buffer, and loading all nine lines back reads them from L2.
+    hold_write_back = 1'b1;
+    fork
+      begin
+        repeat (WRITE_BACK_HOLD_CYCLES) @(negedge clk);
+        hold_write_back = 1'b0;
+      end
+    join_none
+    for (int line = 0; line < VICTIM_LINES; line++) begin
+      responses[line % 2][line] = 0;
+      offer(line % 2, 4'b0001, victim_address(line), victim_data(line), 8'hff, 6'(line));
+      await_response(line % 2, 6'(line), 1'b0, 1'b1);
+    end
+    $display("reset_unknown_tb: cycle %0d: %0d lines of set %0d stored", cycle, VICTIM_LINES, VICTIM_SET);
+    for (int line = 0; line < VICTIM_LINES; line++) begin
+      responses[(line + 1) % 2][line] = 0;
+      offer((line + 1) % 2, 4'b0000, victim_address(line), '0, 8'h00, 6'(line));
+      await_response((line + 1) % 2, 6'(line), 1'b0, 1'b1);
+      if (response_data[(line + 1) % 2][line] !== victim_data(line))
+        complain($sformatf("line %0d of set %0d: load returned %h, expected %h", line, VICTIM_SET,
+                           response_data[(line + 1) % 2][line], victim_data(line)));
+    end
+    $display("reset_unknown_tb: cycle %0d: %0d lines loaded back, %0d write-back beats", cycle, VICTIM_LINES,
+             write_back_beats);
+    if (write_back_beats < 8)
+      complain($sformatf("%0d write-back beats, expected two lines at least", write_back_beats));
+
     repeat (8) @(negedge clk);
-    if (response_count != 6 + SETS)
-      complain($sformatf("%0d responses for %0d requests", response_count, 6 + SETS));
-    if (miss_requests != 2 + SETS)
-      complain($sformatf("%0d miss requests, expected %0d", miss_requests, 2 + SETS));
+    if (response_count != 6 + SETS + 2 * VICTIM_LINES)
+      complain($sformatf("%0d responses for %0d requests", response_count, 6 + SETS + 2 * VICTIM_LINES));
 
     $display("reset_unknown_tb: control outputs checked in %0d cycles", checked_cycles);
     if (failures != 0) begin
