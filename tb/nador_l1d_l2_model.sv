@@ -33,6 +33,7 @@ module nador_l1d_l2_model
   bit sequential_chunks;
   bit hold_fills;
   bit hold_line_valid;
+  bit quiet;
   logic [29:0] hold_line;
   int miss_limit;
 
@@ -108,6 +109,7 @@ module nador_l1d_l2_model
     hold_fills = 0;
     hold_line_valid = 0;
     hold_line = 0;
+    quiet = 0;
     miss_limit = MISS_ENTRIES;
     reset_seen = 0;
     in_reset = 0;
@@ -156,6 +158,8 @@ module nador_l1d_l2_model
 
   function automatic void idle_fill_outputs();
     l2_fill_valid = 0;
+    if (quiet)
+      return;
     l2_fill_data = {random.word(), random.word()};
     l2_fill_chunk = 2'(random.below(4));
     l2_fill_id = 5'(random.below(32));

@@ -16,6 +16,7 @@
   bit        accepted_now[2];
   int        churn_pct;
   bit        drive_enable;
+  bit        quiet_inputs;
 
   // Scoreboard
   expected_t expected[2][64];
@@ -45,6 +46,7 @@
     max_cycles = 400000;
     churn_pct = 0;
     drive_enable = 1;
+    quiet_inputs = 0;
     reset_acted = 0;
     in_reset = 0;
     reset_end_cycle = 0;
@@ -134,9 +136,12 @@
       port_queue1.push_back(request);
   endfunction
 
-  // Drive idle ports with junk, which the cache must ignore
+  // Drive idle ports with junk, which the cache must ignore, except in the idle
+  // window, where the buses hold still as they would with the core asleep
   function automatic void drive_idle(int p);
     req_valid[p] = 0;
+    if (quiet_inputs)
+      return;
     req_addr[p] = 36'(random.next());
     req_op[p] = 4'(random.below(16));
     req_wdata[p] = random.word();

@@ -267,11 +267,15 @@
     wait_l2_quiet();
     l2_fast();
 
-    // Idle: clock running, no traffic
+    // Idle: clock running, no traffic, inputs still
+    quiet_inputs = 1;
+    l2.quiet = 1;
     wait_cycles(20);
     idle_start = $realtime;
     wait_cycles(1500);
     idle_end = $realtime;
+    quiet_inputs = 0;
+    l2.quiet = 0;
     if (l2.request_count != 0 && l2.last_request_cycle > cycle - 1500)
       bench_error("workload: L2 traffic during the idle window");
 
