@@ -41,3 +41,32 @@ Not checked
 The proof is in functional mode only. Shift mode, the scan chains and the
 inferred clock gates' test enables are not compared, and no scan shift
 simulation has been run yet.
+
+Reads past the end of an array
+------------------------------
+
+Two RTL commits later the same job stopped finishing. For RTL bc3325b the
+proof of the synthesized netlist gave no answer in 14 minutes, and for RTL
+4e5fa29 none in the 4 minutes it was let run. Synthesis warned of seven reads
+past the end of an array (``SV-276``) at both commits, against three at
+a2be5b7. Each reads a 16-entry array of the miss table, or the 64-bit
+``chunk_arrived``, at an index that can reach past its end, so the RTL gives x
+there and the netlist any value.
+
+In a scratch copy of 4e5fa29 whose seven indices were cut to the array's
+range, synthesis warned of none, and the proof passed::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+=====================  ======================  ===================
+RTL                    Reads past the end      Proof of synthesis
+=====================  ======================  ===================
+a2be5b7                3                       equivalent, 42 s
+bc3325b                7                       no answer, 14 min
+4e5fa29                7                       no answer, 4 min (stopped)
+4e5fa29, cut indices   0                       equivalent, 2 min
+=====================  ======================  ===================
+
+The scratch copy was not kept. The indices belong to the RTL, which is to
+stay in range for every MISS_ENTRIES value. Until it does, ``make ci-flow``
+fails at the equivalence step.

@@ -2,3 +2,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-20,outline-180,place,-104.8,-12418.7,20.3,0.099,not run,23240,50614,cd72d38 (outline 225 x 180)
 2026-12-20,outline-195,place,-76.1,-8259.3,20.4,0.099,not run,23248,50614,cd72d38
 2026-12-20,idle-power,place,,,,,not run,23248,50614,7ef76bb (idle 26.3% of full load)
+2026-12-20,rtl-bc3325b,place,0.0,0.0,20.5,0.100,not run,23268,50094,f77fd0c
+2026-12-20,rtl-4e5fa29,place,-35.6,-169.3,20.7,0.099,not run,23080,48169,4e5fa29
