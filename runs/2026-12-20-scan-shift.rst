@@ -1,17 +1,18 @@
 Scan shift simulation
 =====================
 
-``make scan-shift`` (commit f351d5a, reader message fixed in 59c0bcc) flushes
-the sixteen scan chains of a stitched netlist. It reads the placed netlist by
-default. With ``CHECK_STAGE=cts`` it reads the clock-tree DEF, from which
-OpenROAD writes a netlist without taps.
+``make scan-shift`` flushes the sixteen scan chains of a stitched netlist. It
+reads the placed netlist by default. With ``CHECK_STAGE=cts`` it reads the
+clock-tree DEF, from which OpenROAD writes a netlist without taps, and
+``CHECK_NETLIST`` names any other netlist, such as the routed one.
 
 The script traces each chain back from ``scan_out[k]`` through buffers,
 inverters and SDFH flops to ``scan_in[k]``. It expects sixteen chains of equal
 length, cut in order from the netlist's scan flops, so chain k holds
 floor((k+1)N/16) - floor(kN/16) of the N flops. Each flop inverts through QN,
 and so does each inverter on a chain. The simulator then runs the netlist
-four-state from X with the kit's cell models and the project's RAM models,
+four-state from X with the kit's cell models (fill and taps as empty cells) and
+the project's RAM models,
 ``scan_en`` high and a 10 ns clock. Each chain gets a lone one and a lone zero
 at an offset of its own number, then random bits, for its length plus 256
 cycles. Every bit that leaves ``scan_out`` after the chain's length is
@@ -25,12 +26,14 @@ Netlist                                       Flops    Chain lengths  Bits check
 ============================================  =======  =============  ============  ======  ========
 Placed, ``build/place`` (RTL of bc3325b)      10,202   637 and 638    4,102         PASS    6 s
 Clock tree, ``build/cts`` DEF of 16:10 UTC    10,202   637 and 638    4,102         PASS    14 s
+Routed, ``build/final`` netlist of 16:18 UTC  10,202   637 and 638    4,102         PASS    9 s
 ============================================  =======  =============  ============  ======  ========
 
 The placed netlist was written at 15:20 UTC. Its registers (such as the tag
 writer's ``w4_row``) are those of the RTL of commit bc3325b, but the build does
 not record its commit. The clock-tree run includes writing its netlist from
-the DEF (65,406 components). From the placed run::
+the DEF (65,406 components). The routed netlist holds 161,592 instances with
+its fill. From the placed run::
 
     chain 0: length 637, inverting, first known output at cycle 636, 257 bits checked, 0 wrong
     chain 1: length 638, not inverting, first known output at cycle 637, 256 bits checked, 0 wrong
@@ -74,4 +77,3 @@ Not checked
 - Capture (``scan_en`` low between shifts) and timing. The simulation has no
   delays, and shift timing is sign-off's.
 - The chain order by location, which the floorplan check holds.
-- The routed netlist, which did not exist at the time of these runs.

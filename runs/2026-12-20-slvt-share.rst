@@ -1,7 +1,7 @@
 SLVT share
 ==========
 
-``make slvt-share`` (commit e1c1c7e) counts the cells of a DEF by threshold
+``make slvt-share`` counts the cells of a DEF by threshold
 and holds the SLVT share to the specification's limit of 32% of cells. Cells
 are the logic cells, clock gates, ties and buffers included. Macros, taps and
 fillers have no threshold of their own and are left out, which makes the
@@ -17,10 +17,13 @@ DEF                                        Logic cells  RVT     LVT     SLVT    
 =========================================  ===========  ======  ======  ======  ======
 Placed, ``build/place`` (RTL of bc3325b)   52,365       2.2%    80.6%   17.2%   PASS
 Clock tree, ``build/cts`` of 16:10 UTC     59,589       2.0%    85.5%   12.6%   PASS
+Routed, ``build/final`` of 16:18 UTC       61,418       1.9%    80.9%   17.2%   PASS
 =========================================  ===========  ======  ======  ======  ======
 
 Each run takes about a second. The RVT cells are the 1,167 clock gates
-(``ICGx1_ASAP7_75t_R``). From the placed run::
+(``ICGx1_ASAP7_75t_R``). The routed DEF also holds 100,155 tap, filler and
+decap cells, which are left out by name (``TAPCELL*``, ``FILLER*``,
+``DECAP*``). From the placed run::
 
     slvt_share: 58182 components: 52365 logic cells, 5798 tap and filler cells, 19 macros (...)
     slvt_share: PASS: SLVT is 17.2% of 52365 cells, limit 32%
@@ -41,10 +44,3 @@ An empty file                                                        ``FAIL: ...
 ===================================================================  =====================================================
 
 Both exited 1.
-
-Not checked
------------
-
-The routed DEF did not exist at the time of these runs. Filler and decap
-cells added by routing will be left out of the count by name (``FILLER*``,
-``DECAP*``).
