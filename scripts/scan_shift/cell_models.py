@@ -67,3 +67,15 @@ def output_pins():
             if line.startswith("endmodule"):
                 module = None
     return outputs
+
+
+def repeaters():
+    """Buffers and inverters of the kit, by cell name without threshold: 'buf' or 'not'."""
+    kinds = {}
+    for path in kit_model_files():
+        text = open(path).read()
+        for name, body in re.findall(r"^module (\w+)_ASAP7_75t_R \(Y, A\);(.*?)^endmodule", text, re.M | re.S):
+            gates = re.findall(r"^\s*(buf|not|and|or|nand|nor|xor|xnor)\b", body, re.M)
+            if gates in (["buf"], ["not"]) and re.search(rf"^\s*{gates[0]} \(Y, A\);", body, re.M):
+                kinds[name] = gates[0]
+    return kinds

@@ -28,8 +28,8 @@ def base_name(master):
     return re.sub(r"_ASAP7_75t_(R|L|SL)$", "", master)
 
 
-def trace(netlist, chain, drivers):
-    """Walk back from scan_out[chain] to a scan input; return flops, inverters, start and faults."""
+def trace(netlist, chain, drivers, repeaters):
+    """Walk back from scan_out[chain] to a scan input; return flops, inverters and faults."""
     net = f"scan_out[{chain}]"
     flops = []
     inverters = 0
@@ -53,9 +53,9 @@ def trace(netlist, chain, drivers):
         seen.add(instance)
         master, pins = netlist.instances[instance]
         cell = base_name(master)
-        if cell.startswith("BUF") and pin == "Y":
+        if repeaters.get(cell) == "buf" and pin == "Y":
             net = pins.get("A")
-        elif cell.startswith("INV") and pin == "Y":
+        elif repeaters.get(cell) == "not" and pin == "Y":
             inverters += 1
             net = pins.get("A")
         elif cell.startswith("SDFH") and pin == "QN":
@@ -122,6 +122,7 @@ def main():
     # Find each net's driver from the kit's cell models
     try:
         outputs = cell_models.output_pins()
+        repeaters = cell_models.repeaters()
     except cell_models.ModelError as error:
         fail(f"cell models: {error}")
     drivers = netlist.drivers(lambda master: outputs.get(base_name(master), ()))
@@ -139,7 +140,7 @@ def main():
     chain_of = {}
     rows = []
     for chain in range(CHAINS):
-        flops, inverters, chain_faults = trace(netlist, chain, drivers)
+        flops, inverters, chain_faults = trace(netlist, chain, drivers, repeaters)
         faults += chain_faults
         for flop in flops:
             if flop in chain_of:
