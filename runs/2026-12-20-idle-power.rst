@@ -38,13 +38,29 @@ is 0.226 mW. The rest has two sources:
   idle, such as the 1,123 register bits that synthesis found in groups too
   small for a gate, and any unit gate that stays open.
 
-Follow-up
----------
+Fix
+---
 
-The testbench's idle window should hold the buses as a core in
-wait-for-interrupt does, or the figure should be read with that stimulus
-added as a second window. The registers that stay clocked in idle go back to
-the RTL. The script is unchanged until then.
+The testbench now holds the input buses still in its idle window, as a core
+in wait-for-interrupt does (testbench commit 34242a0), and the RTL moved on
+to 4e5fa29. ``make idle-power`` on a clean export of a796ad3 gave::
+
+    idle_power: standard cells 0.235 mW idle, 6.675 mW at full load, 3.5% (limit 15%)
+    idle_power: PASS
+
+===================  ===============  ===============
+Standard cells (mW)  a2be5b7, before  4e5fa29, after
+===================  ===============  ===============
+Full load            6.773            6.675
+Idle                 1.780            0.235
+Idle, leakage        0.226            0.194
+Ratio                26.3%            3.5%
+===================  ===============  ===============
+
+In the new idle window no combinational net switches, and the flip-flops'
+internal power falls from 0.561 to 0.036 mW. The RTL changed between the two
+runs as well, so the table does not split the gain between the stimulus and
+the RTL.
 
 Not checked
 -----------
