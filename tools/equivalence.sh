@@ -63,7 +63,7 @@ constants: {scan_en: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
 hints: ['in/stages']
 threads: 8
-budget_wall_s: 1200
+budget_wall_s: 600
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 YAML
