@@ -10,10 +10,11 @@ run east through the center band to the L2 channels on the east edge.
 Outline
 -------
 
-The plan's first outline was 225 x 180 um. Placed, the first netlist filled
-58.4% of that core, so the outline was frozen again at 225 x 195.12 um
-(aspect 1.15), which gives the 53% utilization target, counted as standard
-cells, taps and RAMs over the core (run 2026-12-20-outline). The core is a
+The plan's first outline was 225 x 180 um. Placed, the first complete RTL
+filled 58.9% of that core, so the outline was frozen again at
+225 x 195.12 um (aspect 1.15), where the same RTL places at 54.3% against the
+53% target, counted as standard cells, taps and RAMs over the core (run
+2026-12-20-outline). The core is a
 whole number of rows and sites, 4128 sites of 0.054 um and 712 rows of
 0.270 um, which gives 222.912 x 192.240 um. Its height is a multiple of
 2.16 um, and its lower edge lies on the 0.048 um M4 track grid to which the
@@ -33,9 +34,9 @@ Four pair channels (10 each)                 40.00
 Row                                          221.01
 ===========================================  =========
 
-The core must therefore stay at least 221.01 um wide. The core width
-leaves 1.90 um, which goes to the tag inset (15.90 um). The row
-therefore sets the width, and you change the utilization through the height.
+The core must stay at least 221.01 um wide. The present core width leaves
+1.90 um, which goes to the tag inset (15.90 um). Since the row sets the width,
+you change the utilization through the height.
 With the aspect ratio held to 1.3 at most, a 225 um wide die cannot be lower
 than 173 um.
 
