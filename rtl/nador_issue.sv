@@ -167,43 +167,43 @@ module nador_issue #(
   localparam logic [1:0] KIND_REJECT = 2'd3;
 
   // Stage registers
-  logic        rd_stage_valid [2];
-  logic        rd_queued      [2];
-  logic [1:0]  rd_kind        [2];
-  logic [35:3] rd_addr        [2];
-  logic [5:0]  rd_id          [2];
-  logic        rd_error       [2];
-  logic        rd_held        [2];
-  logic [4:0]  rd_held_entry  [2];
-  logic [2:0]  rd_held_slot   [2];
-  logic        rd_waited      [2];
-  logic [4:0]  rd_waited_entry[2];
-  logic        rd_snapshot_owned   [2];
-  logic [2:0]  rd_snapshot_way     [2];
-  logic        rd_snapshot_arrived [2];
+  logic [1:0] rd_stage_valid;
+  logic [1:0] rd_queued;
+  logic [1:0][1:0] rd_kind;
+  logic [1:0][35:3] rd_addr;
+  logic [1:0][5:0] rd_id;
+  logic [1:0] rd_error;
+  logic [1:0] rd_held;
+  logic [1:0][4:0] rd_held_entry;
+  logic [1:0][2:0] rd_held_slot;
+  logic [1:0] rd_waited;
+  logic [1:0][4:0] rd_waited_entry;
+  logic [1:0] rd_snapshot_owned;
+  logic [1:0][2:0] rd_snapshot_way;
+  logic [1:0] rd_snapshot_arrived;
 
-  logic        se_valid       [2];
-  logic        se_queued      [2];
-  logic [1:0]  se_kind        [2];
-  logic [35:3] se_address     [2];
-  logic [5:0]  se_request_id  [2];
-  logic        se_request_error [2];
-  logic        se_from_held   [2];
-  logic [4:0]  se_from_entry  [2];
-  logic [2:0]  se_from_slot   [2];
-  logic        se_waited      [2];
-  logic [4:0]  se_waited_entry[2];
+  logic [1:0] se_valid;
+  logic [1:0] se_queued;
+  logic [1:0][1:0] se_kind;
+  logic [1:0][35:3] se_address;
+  logic [1:0][5:0] se_request_id;
+  logic [1:0] se_request_error;
+  logic [1:0] se_from_held;
+  logic [1:0][4:0] se_from_entry;
+  logic [1:0][2:0] se_from_slot;
+  logic [1:0] se_waited;
+  logic [1:0][4:0] se_waited_entry;
 
-  logic        rs_stage_valid [2];
-  logic        rs_stage_load  [2];
-  logic        rs_stage_write [2];
-  logic        rs_stage_half  [2];
-  logic [5:0]  rs_stage_id    [2];
-  logic        rs_stage_error [2];
-  logic [7:0]  rs_stage_way   [2];
-  logic [7:0]  rs_stage_bank_address [2];
-  logic [63:0] rs_stage_data  [2];
-  logic [7:0]  rs_stage_byte_enable [2];
+  logic [1:0] rs_stage_valid;
+  logic [1:0] rs_stage_load;
+  logic [1:0] rs_stage_write;
+  logic [1:0] rs_stage_half;
+  logic [1:0][5:0] rs_stage_id;
+  logic [1:0] rs_stage_error;
+  logic [1:0][7:0] rs_stage_way;
+  logic [1:0][7:0] rs_stage_bank_address;
+  logic [1:0][63:0] rs_stage_data;
+  logic [1:0][7:0] rs_stage_byte_enable;
 
   logic [7:0]  sequence_counter;
   logic        port1_first;
@@ -309,7 +309,7 @@ module nador_issue #(
   logic [1:0]  owner;
   logic [1:0]  go;
   logic [1:0]  go_queue;
-  logic [35:3] issue_address [2];
+  logic [1:0][35:3] issue_address;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -387,7 +387,7 @@ module nador_issue #(
   logic [1:0]  se_rewind;
   logic [1:0]  se_store_ok;
   logic [1:0]  se_dirty;
-  logic [2:0]  se_hit_index [2];
+  logic [1:0][2:0] se_hit_index;
 
   always_comb begin
     parity_valid = 1'b0;

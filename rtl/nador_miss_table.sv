@@ -130,10 +130,10 @@ module nador_miss_table #(
   logic        request_taken_valid;
   logic [4:0]  request_entry;
 
-  logic       pick_load    [2];
-  logic       pick_valid   [2];
-  logic [4:0] pick_entry   [2];
-  logic [2:0] pick_slot    [2];
+  logic [1:0] pick_load;
+  logic [1:0] pick_valid;
+  logic [1:0][4:0] pick_entry;
+  logic [1:0][2:0] pick_slot;
   logic [N-1:0] entry_busy;
   logic [N-1:0] entry_free;
   logic         any_busy;
@@ -197,20 +197,20 @@ module nador_miss_table #(
   end
 
   // Search again in SE and decide each miss
-  logic [N-1:0] se_match      [2];
-  logic         se_match_any  [2];
-  logic         se_done_match [2];
-  logic         se_victim     [2];
-  logic [4:0]   se_entry      [2];
-  logic [2:0]   se_slot       [2];
-  logic         se_slot_free  [2];
+  logic [1:0][N-1:0] se_match;
+  logic [1:0] se_match_any;
+  logic [1:0] se_done_match;
+  logic [1:0] se_victim;
+  logic [1:0][4:0] se_entry;
+  logic [1:0][2:0] se_slot;
+  logic [1:0] se_slot_free;
   logic [4:0]   free_entry;
   logic         free_found;
   logic [5:0]   used_count;
-  logic         se_act        [2];
-  logic         se_allocate   [2];
-  logic         se_hold_slot  [2];
-  logic         se_rearm      [2];
+  logic [1:0] se_act;
+  logic [1:0] se_allocate;
+  logic [1:0] se_hold_slot;
+  logic [1:0] se_rearm;
 
   always_comb begin
     free_found = 1'b0;
@@ -260,7 +260,7 @@ module nador_miss_table #(
   end
 
   // Port 0 first; a port 1 miss in a cycle where port 0 acts retries
-  logic can_allocate [2];
+  logic [1:0] can_allocate;
   logic port0_acts;
 
   always_comb begin
@@ -328,8 +328,20 @@ module nador_miss_table #(
     end
   end
 
-  logic request_load;
-  logic request_accept;
+  logic        request_load;
+  logic        request_accept;
+  logic [29:0] request_line;
+
+  // Read entry fields by matching every index, so no read can pass the end
+  always_comb begin
+    request_line = '0;
+    for (int e = 0; e < N; e++) begin
+      if (request_next == 5'(e)) begin
+        request_line = line[e];
+      end
+    end
+  end
+
   assign request_accept = l2_req_valid & l2_req_ready;
   assign request_load   = request_found && link_up && (!request_taken_valid || request_accept);
 
@@ -343,7 +355,7 @@ module nador_miss_table #(
     end
     if (request_load) begin
       request_entry <= request_next;
-      l2_req_addr   <= line[request_next[$clog2(N)-1:0]];
+      l2_req_addr   <= request_line;
       l2_req_id     <= request_next;
     end
   end
@@ -375,24 +387,69 @@ module nador_miss_table #(
         victim_entry = 5'(e);
       end
     end
-    alloc_line   = line[alloc_entry];
-    complete_set = line[complete_entry][5:0];
-    complete_way = way[complete_entry];
-    victim_set   = line[victim_entry][5:0];
-    victim_way   = way[victim_entry];
-    victim_line  = old_line[victim_entry];
-    beat_set     = line[beat_entry][5:0];
-    beat_way     = way[beat_entry];
+    alloc_line   = '0;
+    complete_set = '0;
+    complete_way = '0;
+    victim_set   = '0;
+    victim_way   = '0;
+    victim_line  = '0;
+    beat_set     = '0;
+    beat_way     = '0;
+    for (int e = 0; e < N; e++) begin
+      if (alloc_entry == 5'(e)) begin
+        alloc_line = line[e];
+      end
+      if (complete_entry == 5'(e)) begin
+        complete_set = line[e][5:0];
+        complete_way = way[e];
+      end
+      if (victim_entry == 5'(e)) begin
+        victim_set  = line[e][5:0];
+        victim_way  = way[e];
+        victim_line = old_line[e];
+      end
+      if (beat_entry == 5'(e)) begin
+        beat_set = line[e][5:0];
+        beat_way = way[e];
+      end
+    end
   end
 
   // Choose a ready held load for each port, one cycle ahead of its replay register
-  logic       replay_found [2];
-  logic [4:0] replay_pick_entry [2];
-  logic [2:0] replay_pick_slot  [2];
-  logic       replay_load  [2];
+  logic [1:0] replay_found;
+  logic [1:0][4:0] replay_pick_entry;
+  logic [1:0][2:0] replay_pick_slot;
+  logic [1:0] replay_load;
 
-  logic [8*N-1:0] replay_ready [2];
-  logic [8*N-1:0] replay_grant [2];
+  logic [1:0][8*N-1:0] replay_ready;
+  logic [1:0][29:0] pick_line;
+  logic [1:0][2:0] pick_dword;
+  logic [1:0][5:0] pick_id;
+  logic [1:0] pick_error;
+  logic [1:0] pick_owned;
+  logic [1:0][2:0] pick_way;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pick_line[p]  = '0;
+      pick_dword[p] = '0;
+      pick_id[p]    = '0;
+      pick_error[p] = 1'b0;
+      pick_owned[p] = 1'b0;
+      pick_way[p]   = '0;
+      for (int e = 0; e < N; e++) begin
+        if (pick_entry[p] == 5'(e)) begin
+          pick_line[p]  = line[e];
+          pick_owned[p] = owns[e];
+          pick_way[p]   = way[e];
+          pick_dword[p] = held_dword[e][pick_slot[p]];
+          pick_id[p]    = held_id[e][pick_slot[p]];
+          pick_error[p] = held_error[e][pick_slot[p]];
+        end
+      end
+    end
+  end
+  logic [1:0][8*N-1:0] replay_grant;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -444,11 +501,11 @@ module nador_miss_table #(
       if (replay_load[p]) begin
         replay_entry[5*p +: 5]  <= pick_entry[p];
         replay_slot[3*p +: 3]   <= pick_slot[p];
-        replay_addr[33*p +: 33] <= {line[pick_entry[p]], held_dword[pick_entry[p]][pick_slot[p]]};
-        replay_id[6*p +: 6]     <= held_id[pick_entry[p]][pick_slot[p]];
-        replay_error[p]         <= held_error[pick_entry[p]][pick_slot[p]];
-        replay_owned[p]         <= owns[pick_entry[p]];
-        replay_way[3*p +: 3]    <= way[pick_entry[p]];
+        replay_addr[33*p +: 33] <= {pick_line[p], pick_dword[p]};
+        replay_id[6*p +: 6]     <= pick_id[p];
+        replay_error[p]         <= pick_error[p];
+        replay_owned[p]         <= pick_owned[p];
+        replay_way[3*p +: 3]    <= pick_way[p];
       end
     end
   end

@@ -71,6 +71,7 @@ module nador_request_port #(
   logic [4:0]  entry_wait_entry [DEPTH];
   logic [1:0]  entry_wait_chunk [DEPTH];
   logic        entry_waited     [DEPTH];
+  logic        wait_over        [DEPTH];
 
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] issue;
@@ -84,13 +85,13 @@ module nador_request_port #(
   logic [POINTER_BITS-1:0] issued;
   logic [POINTER_BITS-1:0] issue_next;
   logic                    advance;
-  logic [POINTER_BITS-1:0] choice_index [3];
-  logic [1:0]              choice_kind     [3];
-  logic [3:0]              choice_op       [3];
-  logic [35:3]             choice_addr     [3];
-  logic [5:0]              choice_id       [3];
-  logic [7:0]              choice_sequence [3];
-  logic [63:0]             choice_data     [3];
+  logic [2:0][POINTER_BITS-1:0] choice_index;
+  logic [2:0][1:0] choice_kind;
+  logic [2:0][3:0] choice_op;
+  logic [2:0][35:3] choice_addr;
+  logic [2:0][5:0] choice_id;
+  logic [2:0][7:0] choice_sequence;
+  logic [2:0][63:0] choice_data;
   logic [1:0]              choice;
 
   // Decode the operation class at acceptance
@@ -153,6 +154,18 @@ module nador_request_port #(
     end
   end
 
+  // Look up the awaited chunk by matching every miss entry
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      wait_over[i] = 1'b0;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        if (entry_wait_entry[i] == 5'(e)) begin
+          wait_over[i] = chunk_arrived[4*e + entry_wait_chunk[i]];
+        end
+      end
+    end
+  end
+
   // Track the wait condition and sticky error of each entry
   always_ff @(posedge port_clock) begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -166,7 +179,7 @@ module nador_request_port #(
         entry_waited[i]     <= rewind_wait;
         entry_wait_entry[i] <= rewind_entry;
         entry_wait_chunk[i] <= rewind_chunk;
-      end else if (entry_wait[i] && chunk_arrived[4*entry_wait_entry[i] + entry_wait_chunk[i]]) begin
+      end else if (entry_wait[i] && wait_over[i]) begin
         entry_wait[i] <= 1'b0;
       end
     end
