@@ -360,7 +360,10 @@ one chunk per cycle, into a line register. The entry then goes to the request
 state, because the victim has left the banks. From the line register the line
 goes straight to the write-back channel when the channel is free, or else into
 the eviction buffer, which holds eight lines of eight doublewords. Lines in
-the buffer go out ahead of the line register. A line stays in the line
+the buffer go out ahead of the line register. If L2 stops taking beats while a
+line goes straight out and the buffer is empty, the whole line is copied into
+the buffer, which then sends it on from its next chunk, so that later victims
+can leave their banks while L2 holds ready low. A line stays in the line
 register or in its buffer line from the start of its victim read until L2 has
 accepted its last beat, also when its first chunks went straight to the
 channel. Each line leaves as four beats,

@@ -69,6 +69,7 @@ module nador_evict (
   logic [29:0]  slot_addr   [8];
   logic [4:0]   slot_entry  [8];
   logic         slot_config [8];
+  logic [1:0]   slot_first  [8];
   logic [2:0]   buffer_head;
   logic [2:0]   buffer_tail;
   logic [3:0]   buffer_count;
@@ -182,10 +183,18 @@ module nador_evict (
   // Copy a full line into the buffer while the channel is busy
   // These choices look at the registered valid only, to keep the L2 ready
   // input off the buffer bookkeeping.
-  logic copy_start;
-  logic direct_start;
-  assign copy_start   = line_busy && chunk_valid == 4'hf && !copy_active && !(send_active && !send_buffer) &&
-                        buffer_count != 4'd8 && (send_active || l2_wb_valid || buffer_count != '0);
+  // A line that stalls while it goes straight out moves into the empty
+  // buffer as a whole, and the buffer sends it on from its next chunk, so
+  // that later victims can leave the banks while L2 holds ready low.
+  logic       copy_start;
+  logic       copy_stuck;
+  logic       direct_start;
+  logic [1:0] copy_first;
+  assign copy_stuck   = line_busy && chunk_valid == 4'hf && !copy_active && send_active && !send_buffer &&
+                        l2_wb_valid && !l2_wb_ready && buffer_count == '0;
+  assign copy_start   = copy_stuck ||
+                        (line_busy && chunk_valid == 4'hf && !copy_active && !(send_active && !send_buffer) &&
+                         buffer_count != 4'd8 && (send_active || l2_wb_valid || buffer_count != '0));
   assign direct_start = !send_active && buffer_count == '0 && line_busy && !copy_active && !copy_start && !l2_wb_valid;
 
   always_ff @(posedge evict_clock) begin
@@ -200,6 +209,7 @@ module nador_evict (
     end else if (copy_start) begin
       copy_active <= 1'b1;
       copy_word   <= '0;
+      copy_first  <= copy_stuck ? send_chunk : 2'd0;
     end
   end
 
@@ -234,6 +244,7 @@ module nador_evict (
       slot_addr[buffer_tail]   <= line_addr;
       slot_entry[buffer_tail]  <= line_entry;
       slot_config[buffer_tail] <= line_config;
+      slot_first[buffer_tail]  <= copy_first;
     end
   end
 
@@ -260,7 +271,7 @@ module nador_evict (
       if (buffer_count != '0) begin
         send_active <= 1'b1;
         send_buffer <= 1'b1;
-        send_chunk  <= '0;
+        send_chunk  <= slot_first[buffer_head];
         send_phase  <= '0;
       end else if (direct_start) begin
         send_active <= 1'b1;
@@ -268,6 +279,8 @@ module nador_evict (
         send_chunk  <= '0;
         send_phase  <= '0;
       end
+    end else if (copy_stuck) begin
+      send_active <= 1'b0;
     end else begin
       if (send_buffer && send_phase != 2'd2) begin
         send_phase <= send_phase + 1'b1;

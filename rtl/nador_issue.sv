@@ -215,7 +215,7 @@ module nador_issue #(
   always_ff @(posedge clock) begin
     if (reset) begin
       sequence_counter <= '0;
-    end else begin
+    end else if (accepted != '0) begin
       sequence_counter <= sequence_counter + 8'(accepted[0]) + 8'(accepted[1]);
     end
   end
@@ -655,20 +655,30 @@ module nador_issue #(
   end
 
   // Select the hit way, or the victim way two cycles after its read
-  always_comb begin
+  // The port that selects in each half is registered at the end of RD, so
+  // that only a two-way multiplexer stands between the hit registers and
+  // the row's AND-OR select. A request cancelled on its way into SE still
+  // selects, and nothing takes the result.
+  logic [1:0] select_owned;
+  logic [1:0] select_port;
+
+  always_ff @(posedge clock) begin
     for (int h = 0; h < 2; h++) begin
-      select_enable[h]     = 1'b0;
-      select_way[8*h +: 8] = '0;
-      if (victim_select) begin
-        select_enable[h]     = 1'b1;
-        select_way[8*h +: 8] = 8'd1 << victim_select_way;
-      end
+      select_owned[h] <= 1'b0;
+      select_port[h]  <= 1'b0;
       for (int p = 0; p < 2; p++) begin
-        if (se_valid[p] && se_kind[p] != KIND_REJECT && se_address[p][3] == 1'(h)) begin
-          select_enable[h]     = 1'b1;
-          select_way[8*h +: 8] = hit_way[8*p +: 8];
+        if (rd_stage_valid[p] && rd_kind[p] != KIND_REJECT && rd_addr[p][3] == 1'(h)) begin
+          select_owned[h] <= 1'b1;
+          select_port[h]  <= 1'(p);
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      select_enable[h]     = victim_select | select_owned[h];
+      select_way[8*h +: 8] = victim_select ? (8'd1 << victim_select_way) : hit_way[8*select_port[h] +: 8];
     end
   end
 
