@@ -161,7 +161,9 @@ request in IS waits while any of these holds:
 * It is on port 1, and port 0 holds an older configuration packet.
 
 A store in RS needs no check, because its bank write takes the half at the
-edge where the waiting request would read. A request never waits for a younger
+edge where the waiting request would read. Together these rules keep a store
+behind every older load to its doubleword, also one that is held in a miss
+entry, waits in a queue to replay, or is on its way through RD and SE. A request never waits for a younger
 one, so waits cannot form a loop. Requests that conflict are thereby performed
 in acceptance order, and requests that do not conflict may pass each other.
 
@@ -456,28 +458,29 @@ plain enables.
 Sizes and margins
 -----------------
 
-The flop count is derived from the units above at MISS_ENTRIES = 16.
+The register count follows from the units above at MISS_ENTRIES = 16. The
+right column is the count of the synthesis of commit 6b6e4e8 with the
+project's synthesis script at 1.111 ns.
 
-=====================================  =======
-Group                                  Flops
-=====================================  =======
-request queues (2 x 4 x 134)           1,072
-stage registers and responses          1,000
-bank output and select registers       1,152
-miss table (16 entries, 8 held each)   2,800
-fill buffer                            1,100
-eviction line and write-back register    680
-tag writer rows and dirty queue          600
-pseudo-LRU                               448
-total                                  8,850
-=====================================  =======
+==================================================================  =======  ==========
+Unit and content                                                    Derived  Synthesis
+==================================================================  =======  ==========
+miss table: 16 x (line, victim line, state, way, arrival, 8 held)     3,150       3,158
+tag writer: rows of W2, W3 (old and new) and W4, dirty queue          1,340       1,341
+eviction: line register (512), write-back register, buffer lines      1,130       1,132
+fill buffer: 8 x 135                                                  1,100       1,095
+request ports: 4 x 134 and the candidate copy, each                     600     611, 583
+bank rows: 8 x 64 output registers and the 64-bit select, each          584    584, 584
+issue: RD, SE and RS stage registers of both ports                      460         457
+pseudo-LRU: 64 x 7                                                      448         448
+responses, configuration, tag hit registers, reset                      240         251
+total                                                                10,160      10,224
+==================================================================  =======  ==========
 
-With about 2.5 logic cells per flop for the queues' muxes, the miss table's
-searches, the way compare and the victim choice, the estimate is 31,000 cells
-before scan and repair. Scan, the clock tree and timing repair add about a
-third, which gives about 41,000 cells, inside the planned 48,000 and the
-specification's limit of 96,000. The count of a synthesis run replaces this
-estimate in the project's run records.
+That synthesis gives 48,032 cells, which is the planned 48,000 and half the
+specification's limit of 96,000. The miss table grows by about 190 registers
+for each further entry. Scan, the clock tree and repair add to
+this count in the flow, and the flow's run records give those figures.
 
 The stage budgets at the slow corner, with a 1,111 ps period, are below. Both
 include the 33 ps uncertainty and a 5% derate.
