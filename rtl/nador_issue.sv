@@ -299,11 +299,12 @@ module nador_issue #(
 
   // Choose a held-load replay, else the queue
   // The owner of each half and the RAM addresses depend only on what the
-  // ports want, not on the ordering checks, to keep those checks off the
-  // RAM address pins. A lookup that its checks then hold back still reads
-  // the RAMs, and nothing takes that result.
+  // ports want, not on the ordering checks or the writer's use of tag copy
+  // 1, to keep those off the RAM address pins. A lookup that its checks then
+  // hold back still reads the RAMs, and nothing takes that result.
   logic [1:0]  choose_replay;
   logic [1:0]  target;
+  logic [1:0]  tag_free;
   logic [1:0]  want_half;
   logic [1:0]  reject_go;
   logic [1:0]  owner;
@@ -313,14 +314,13 @@ module nador_issue #(
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic tag_free;
       logic load_or_store;
       choose_replay[p] = replay_valid[p];
       issue_address[p] = choose_replay[p] ? replay_addr[33*p +: 33] : candidate_addr[33*p +: 33];
       want_half[p]     = issue_address[p][3];
-      tag_free         = !writer_write && !(p == 1 && writer_read);
+      tag_free[p]      = !writer_write && !(p == 1 && writer_read);
       load_or_store    = candidate_kind[2*p +: 2] == KIND_LOAD || candidate_kind[2*p +: 2] == KIND_STORE;
-      target[p]        = link_up && !lookups_blocked && tag_free && !store_writes[want_half[p]] &&
+      target[p]        = link_up && !lookups_blocked && !store_writes[want_half[p]] &&
                          (choose_replay[p] || (candidate_valid[p] && load_or_store));
       reject_go[p]     = link_up && !lookups_blocked && !choose_replay[p] && candidate_valid[p] &&
                          candidate_kind[2*p +: 2] == KIND_REJECT;
@@ -333,7 +333,7 @@ module nador_issue #(
       owner[h] = second && (!first || port1_first);
     end
     for (int p = 0; p < 2; p++) begin
-      lookup_read[p]       = target[p] && owner[want_half[p]] == 1'(p);
+      lookup_read[p]       = target[p] && tag_free[p] && owner[want_half[p]] == 1'(p);
       lookup_set[6*p +: 6] = issue_address[p][11:6];
       go[p]                = (lookup_read[p] && (choose_replay[p] || !candidate_blocked[p])) || reject_go[p];
       go_queue[p]          = go[p] && !choose_replay[p];
@@ -397,6 +397,7 @@ module nador_issue #(
       logic       is_reject;
       logic       moved;
       logic [31:0] forwarded;
+      logic [7:0]  way_changed;
       is_store  = se_kind[p] == KIND_STORE;
       is_reject = se_kind[p] == KIND_REJECT;
       se_hit_index[p] = '0;
@@ -407,9 +408,11 @@ module nador_issue #(
       end
 
       // A store hit stands only if the row written now still holds its line in that way
-      forwarded = writer_write_row[32*se_hit_index[p] +: 32];
-      moved     = writer_write && writer_write_set == se_address[p][11:6] &&
-                  (!forwarded[24] || forwarded[23:0] != se_address[p][35:12]);
+      for (int w = 0; w < 8; w++) begin
+        forwarded       = writer_write_row[32*w +: 32];
+        way_changed[w]  = !forwarded[24] || forwarded[23:0] != se_address[p][35:12];
+      end
+      moved = writer_write && writer_write_set == se_address[p][11:6] && |(way_changed & hit_way[8*p +: 8]);
 
       se_hit[p]      = se_valid[p] && !is_reject && hit[p];
       se_store_ok[p] = !is_store || (!moved && (hit_dirty[p] || dirty_space));

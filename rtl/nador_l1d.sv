@@ -277,6 +277,7 @@ module nador_l1d #(
   logic [4:0]   alloc_entry;
   logic [29:0]  alloc_line;
   logic         alloc_take;
+  logic [4:0]   alloc_take_entry;
   logic         alloc_result;
   logic [4:0]   alloc_result_entry;
   logic         alloc_refused;
@@ -289,6 +290,7 @@ module nador_l1d #(
   logic [5:0]   complete_set;
   logic [2:0]   complete_way;
   logic         complete_take;
+  logic [4:0]   complete_take_entry;
   logic         complete_result;
   logic [4:0]   complete_result_entry;
   logic [1:0]   dirty_valid;
@@ -612,6 +614,7 @@ module nador_l1d #(
     .alloc_entry           (alloc_entry),
     .alloc_line            (alloc_line),
     .alloc_take            (alloc_take),
+    .alloc_take_entry      (alloc_take_entry),
     .alloc_result          (alloc_result),
     .alloc_result_entry    (alloc_result_entry),
     .alloc_refused         (alloc_refused),
@@ -624,6 +627,7 @@ module nador_l1d #(
     .complete_set          (complete_set),
     .complete_way          (complete_way),
     .complete_take         (complete_take),
+    .complete_take_entry   (complete_take_entry),
     .complete_result       (complete_result),
     .complete_result_entry (complete_result_entry),
     .dirty_valid           (dirty_valid),
@@ -719,6 +723,7 @@ module nador_l1d #(
     .alloc_entry            (alloc_entry),
     .alloc_line             (alloc_line),
     .alloc_take             (alloc_take),
+    .alloc_take_entry       (alloc_take_entry),
     .alloc_result           (alloc_result),
     .alloc_result_entry     (alloc_result_entry),
     .alloc_refused          (alloc_refused),
@@ -731,6 +736,7 @@ module nador_l1d #(
     .complete_set           (complete_set),
     .complete_way           (complete_way),
     .complete_take          (complete_take),
+    .complete_take_entry    (complete_take_entry),
     .complete_result        (complete_result),
     .complete_result_entry  (complete_result_entry),
     .victim_valid           (victim_valid),

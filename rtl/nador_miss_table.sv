@@ -49,6 +49,7 @@ module nador_miss_table #(
   output logic [4:0]                  alloc_entry,
   output logic [29:0]                 alloc_line,
   input  logic                        alloc_take,
+  input  logic [4:0]                  alloc_take_entry,
   input  logic                        alloc_result,
   input  logic [4:0]                  alloc_result_entry,
   input  logic                        alloc_refused,
@@ -61,6 +62,7 @@ module nador_miss_table #(
   output logic [5:0]                  complete_set,
   output logic [2:0]                  complete_way,
   input  logic                        complete_take,
+  input  logic [4:0]                  complete_take_entry,
   input  logic                        complete_result,
   input  logic [4:0]                  complete_result_entry,
 
@@ -202,9 +204,11 @@ module nador_miss_table #(
   logic [1:0] se_done_match;
   logic [1:0] se_victim;
   logic [1:0][4:0] se_entry;
-  logic [1:0][2:0] se_slot;
   logic [1:0] se_slot_free;
   logic [4:0]   free_entry;
+  logic [N-1:0] free_onehot;
+  logic [N-1:0][7:0] free_slot;
+  logic [1:0][N-1:0] hold_target;
   logic         free_found;
   logic [5:0]   used_count;
   logic [1:0] se_act;
@@ -225,6 +229,12 @@ module nador_miss_table #(
     for (int e = 0; e < N; e++) begin
       used_count = used_count + (entry_busy[e] ? 6'd1 : 6'd0);
     end
+
+    // Keep the lowest free entry and each entry's lowest free slot one-hot
+    free_onehot = entry_free & ~(entry_free - 1'b1);
+    for (int e = 0; e < N; e++) begin
+      free_slot[e] = ~held_valid[e] & ~(~held_valid[e] - 1'b1);
+    end
   end
 
   always_comb begin
@@ -235,19 +245,13 @@ module nador_miss_table #(
       se_done_match[p]  = 1'b0;
       se_victim[p]      = 1'b0;
       se_entry[p]       = '0;
-      se_slot[p]        = '0;
       se_slot_free[p]   = 1'b0;
       for (int e = 0; e < N; e++) begin
         se_match[p][e] = entry_busy[e] && state[e] != DONE && line[e] == address[35:6];
         if (se_match[p][e]) begin
           se_match_any[p] = 1'b1;
           se_entry[p]     = 5'(e);
-          for (int s = 7; s >= 0; s--) begin
-            if (!held_valid[e][s]) begin
-              se_slot_free[p] = 1'b1;
-              se_slot[p]      = 3'(s);
-            end
-          end
+          se_slot_free[p] = se_slot_free[p] | (free_slot[e] != '0);
         end
         if (entry_busy[e] && state[e] == DONE && owns[e] && line[e] == address[35:6]) begin
           se_done_match[p] = 1'b1;
@@ -310,6 +314,13 @@ module nador_miss_table #(
           se_hold[p]  = se_held[p];
         end
       end
+    end
+  end
+
+  // Name the entry that each port holds into, one-hot
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      hold_target[p] = se_allocate[p] ? free_onehot : se_match[p];
     end
   end
 
@@ -450,6 +461,8 @@ module nador_miss_table #(
     end
   end
   logic [1:0][8*N-1:0] replay_grant;
+  logic [1:0][N-1:0]   entry_ready;
+  logic [1:0][N-1:0]   entry_grant;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -460,9 +473,17 @@ module nador_miss_table #(
         end
       end
 
-      // Grant the lowest ready slot as a one-hot vector
-      replay_grant[p] = replay_ready[p] & ~(replay_ready[p] - 1'b1);
-      replay_found[p] = |replay_ready[p];
+      // Grant the lowest ready slot of the lowest entry that has one, one-hot
+      for (int e = 0; e < N; e++) begin
+        entry_ready[p][e] = |replay_ready[p][8*e +: 8];
+      end
+      entry_grant[p]  = entry_ready[p] & ~(entry_ready[p] - 1'b1);
+      for (int e = 0; e < N; e++) begin
+        logic [7:0] slots;
+        slots                      = replay_ready[p][8*e +: 8];
+        replay_grant[p][8*e +: 8]  = entry_grant[p][e] ? (slots & ~(slots - 1'b1)) : 8'd0;
+      end
+      replay_found[p] = |entry_ready[p];
 
       replay_pick_entry[p] = '0;
       replay_pick_slot[p]  = '0;
@@ -526,7 +547,7 @@ module nador_miss_table #(
         if (se_store_release[p] && se_store_release_entry[5*p +: 5] == 5'(e)) begin
           waiting_next = waiting_next - 1'b1;
         end
-        if (se_wait[p] && se_store[p] && se_wait_entry[5*p +: 5] == 5'(e)) begin
+        if (se_wait[p] && se_store[p] && hold_target[p][e]) begin
           waiting_next = waiting_next + 1'b1;
         end
       end
@@ -538,7 +559,7 @@ module nador_miss_table #(
         wb_pending[e] <= 1'b0;
         arrived[e]    <= '0;
         waiting[e]    <= '0;
-      end else if ((se_allocate[0] && free_entry == 5'(e)) || (se_allocate[1] && free_entry == 5'(e))) begin
+      end else if ((se_allocate[0] || se_allocate[1]) && free_onehot[e]) begin
         state[e]      <= ALLOCATE;
         taken[e]      <= 1'b0;
         line[e]       <= se_allocate[0] ? se_addr[33*0+3 +: 30] : se_addr[33*1+3 +: 30];
@@ -554,7 +575,7 @@ module nador_miss_table #(
         end
         case (state[e])
           ALLOCATE: begin
-            if (alloc_take && alloc_entry == 5'(e)) begin
+            if (alloc_take && alloc_take_entry == 5'(e)) begin
               taken[e] <= 1'b1;
             end
             if (alloc_result && alloc_result_entry == 5'(e)) begin
@@ -595,7 +616,7 @@ module nador_miss_table #(
             end
           end
           COMPLETE: begin
-            if (complete_take && complete_entry == 5'(e)) begin
+            if (complete_take && complete_take_entry == 5'(e)) begin
               taken[e] <= 1'b1;
             end
             if (complete_result && complete_result_entry == 5'(e)) begin
@@ -630,8 +651,7 @@ module nador_miss_table #(
         release_here = 1'b0;
         rearm_here   = 1'b0;
         for (int p = 0; p < 2; p++) begin
-          if (se_hold_slot[p] && (se_allocate[p] ? free_entry : se_entry[p]) == 5'(e) &&
-              (se_allocate[p] ? 3'd0 : se_slot[p]) == 3'(s)) begin
+          if (se_hold_slot[p] && hold_target[p][e] && free_slot[e][s]) begin
             hold_here = 1'b1;
             hold_port = 1'(p);
           end

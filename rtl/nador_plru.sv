@@ -18,14 +18,28 @@ module nador_plru (
 
   logic       plru_clock;
   logic [6:0] tree [64];
+  logic [2:0] touch_valid_q;
+  logic [17:0] touch_set_q;
+  logic [8:0] touch_way_q;
 
   // Gate the tree while nothing is touched
   nador_clock_gate u_plru_gate (
     .clock       (clock),
-    .enable      (reset | (|touch_valid)),
+    .enable      (reset | (|touch_valid) | (|touch_valid_q)),
     .scan_en     (scan_en),
     .gated_clock (plru_clock)
   );
+
+  // Register the touches, so that the hit vectors reach only flops here
+  always_ff @(posedge plru_clock) begin
+    if (reset) begin
+      touch_valid_q <= '0;
+    end else begin
+      touch_valid_q <= touch_valid;
+    end
+    touch_set_q <= touch_set;
+    touch_way_q <= touch_way;
+  end
 
   // Point each node away from the touched way, the later touch last
   always_ff @(posedge plru_clock) begin
@@ -33,9 +47,9 @@ module nador_plru (
       logic [6:0] next;
       next = tree[s];
       for (int t = 0; t < 3; t++) begin
-        if (touch_valid[t] && touch_set[6*t +: 6] == 6'(s)) begin
+        if (touch_valid_q[t] && touch_set_q[6*t +: 6] == 6'(s)) begin
           logic [2:0] way;
-          way                   = touch_way[3*t +: 3];
+          way                   = touch_way_q[3*t +: 3];
           next[0]               = ~way[2];
           next[1 + way[2]]      = ~way[1];
           next[3 + way[2:1]]    = ~way[0];

@@ -18,6 +18,7 @@ module nador_tag_writer #(
   input  logic [4:0]                alloc_entry,
   input  logic [29:0]               alloc_line,
   output logic                      alloc_take,
+  output logic [4:0]                alloc_take_entry,
   output logic                      alloc_result,
   output logic [4:0]                alloc_result_entry,
   output logic                      alloc_refused,
@@ -31,6 +32,7 @@ module nador_tag_writer #(
   input  logic [5:0]                complete_set,
   input  logic [2:0]                complete_way,
   output logic                      complete_take,
+  output logic [4:0]                complete_take_entry,
   output logic                      complete_result,
   output logic [4:0]                complete_result_entry,
 
@@ -262,8 +264,14 @@ module nador_tag_writer #(
   assign read_set      = start_set;
   assign dirty_pop     = start && start_op == OP_DIRTY;
   assign config_take   = start && start_op == OP_CONFIG;
-  assign complete_take = start && start_op == OP_COMPLETE;
-  assign alloc_take    = start && start_op == OP_ALLOCATE;
+
+  // Mark allocations and fill-state writes taken from W1, a cycle after the
+  // start. The same entry cannot start twice meanwhile, because an older
+  // operation on its set holds it back.
+  assign complete_take       = w1_valid && w1_op == OP_COMPLETE;
+  assign complete_take_entry = w1_entry;
+  assign alloc_take          = w1_valid && w1_op == OP_ALLOCATE;
+  assign alloc_take_entry    = w1_entry;
 
   // W1 waits for the row, W2 registers it from tag copy 1
   always_ff @(posedge writer_clock) begin
