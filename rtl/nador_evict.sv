@@ -65,7 +65,6 @@ module nador_evict (
   logic [1:0]   read_stage_chunk [3];
 
   // Buffer of eight lines
-  logic [7:0]   slot_valid;
   logic [29:0]  slot_addr   [8];
   logic [4:0]   slot_entry  [8];
   logic         slot_config [8];
@@ -235,7 +234,7 @@ module nador_evict (
       if (buffer_pop) begin
         buffer_head <= buffer_head + 1'b1;
       end
-      buffer_count <= buffer_count + (buffer_push ? 1'b1 : 1'b0) - (buffer_pop ? 1'b1 : 1'b0);
+      buffer_count <= buffer_count + (buffer_push ? 4'd1 : 4'd0) - (buffer_pop ? 4'd1 : 4'd0);
     end
   end
 

@@ -60,7 +60,7 @@ module nador_fill (
       if (beat_grant) begin
         head <= head + 1'b1;
       end
-      count <= count + (l2_fill_valid ? 1'b1 : 1'b0) - (beat_grant ? 1'b1 : 1'b0);
+      count <= count + (l2_fill_valid ? 4'd1 : 4'd0) - (beat_grant ? 4'd1 : 4'd0);
     end
   end
 
@@ -78,7 +78,7 @@ module nador_fill (
     if (reset) begin
       owed <= 4'd8;
     end else begin
-      owed <= owed + (beat_grant ? 1'b1 : 1'b0) - (return_credit ? 1'b1 : 1'b0);
+      owed <= owed + (beat_grant ? 4'd1 : 4'd0) - (return_credit ? 4'd1 : 4'd0);
     end
   end
 

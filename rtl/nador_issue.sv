@@ -1,7 +1,6 @@
 // Issue, ordering and pipeline control
 module nador_issue #(
-  parameter int MISS_ENTRIES = 16,
-  parameter int DEPTH        = 4
+  parameter int DEPTH = 4
 ) (
   input  logic                  clock,
   input  logic [1:0]            port_clock,
@@ -70,7 +69,6 @@ module nador_issue #(
   input  logic [1:0]            se_hold,
   input  logic [1:0]            se_wait,
   input  logic [9:0]            se_wait_entry,
-  input  logic [1:0]            se_retry,
   input  logic                  table_drained,
 
   // Tag lookups

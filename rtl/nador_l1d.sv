@@ -250,7 +250,6 @@ module nador_l1d #(
   logic [1:0]   se_hold;
   logic [1:0]   se_wait;
   logic [9:0]   se_wait_entry;
-  logic [1:0]   se_retry;
   logic [1:0]   replay_valid;
   logic [9:0]   replay_entry;
   logic [5:0]   replay_slot;
@@ -330,8 +329,6 @@ module nador_l1d #(
   logic [15:0]  hit_way;
   logic [1:0]   hit_dirty;
   logic [1:0]   parity_error;
-  logic [15:0]  parity_error_way;
-  logic [255:0] lookup0_raw_row;
 
   // Fill, eviction and configuration signals
   logic         beat_valid;
@@ -406,8 +403,7 @@ module nador_l1d #(
   logic [1:0]   rs_error;
 
   nador_issue #(
-    .MISS_ENTRIES (MISS_ENTRIES),
-    .DEPTH        (DEPTH)
+    .DEPTH (DEPTH)
   ) u_issue (
     .clock                  (clk),
     .port_clock             (port_clock),
@@ -470,7 +466,6 @@ module nador_l1d #(
     .se_hold                (se_hold),
     .se_wait                (se_wait),
     .se_wait_entry          (se_wait_entry),
-    .se_retry               (se_retry),
     .table_drained          (table_drained),
     .lookup_read            (lookup_read),
     .lookup_set             (lookup_set),
@@ -557,7 +552,7 @@ module nador_l1d #(
     .writer_write     (writer_write),
     .writer_write_set (writer_write_set),
     .writer_write_row (writer_write_row),
-    .raw_row          (lookup0_raw_row),
+    .raw_row          (),
     .rd_valid         (rd_valid[0]),
     .rd_set           (rd_set[5:0]),
     .rd_tag           (rd_tag[23:0]),
@@ -567,8 +562,7 @@ module nador_l1d #(
     .hit              (hit[0]),
     .hit_way          (hit_way[7:0]),
     .hit_dirty        (hit_dirty[0]),
-    .parity_error     (parity_error[0]),
-    .parity_error_way (parity_error_way[7:0])
+    .parity_error     (parity_error[0])
   );
 
   nador_tag_lookup #(
@@ -593,8 +587,7 @@ module nador_l1d #(
     .hit              (hit[1]),
     .hit_way          (hit_way[15:8]),
     .hit_dirty        (hit_dirty[1]),
-    .parity_error     (parity_error[1]),
-    .parity_error_way (parity_error_way[15:8])
+    .parity_error     (parity_error[1])
   );
 
   nador_tag_writer #(
@@ -709,7 +702,6 @@ module nador_l1d #(
     .se_hold                (se_hold),
     .se_wait                (se_wait),
     .se_wait_entry          (se_wait_entry),
-    .se_retry               (se_retry),
     .replay_valid           (replay_valid),
     .replay_entry           (replay_entry),
     .replay_slot            (replay_slot),

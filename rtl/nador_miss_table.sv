@@ -31,7 +31,6 @@ module nador_miss_table #(
   output logic [1:0]                  se_hold,
   output logic [1:0]                  se_wait,
   output logic [9:0]                  se_wait_entry,
-  output logic [1:0]                  se_retry,
 
   // Held-load replays, one register per port
   output logic [1:0]                  replay_valid,
@@ -211,7 +210,6 @@ module nador_miss_table #(
   logic [1:0][N-1:0] hold_target;
   logic         free_found;
   logic [5:0]   used_count;
-  logic [1:0] se_act;
   logic [1:0] se_allocate;
   logic [1:0] se_hold_slot;
   logic [1:0] se_rearm;
@@ -278,21 +276,17 @@ module nador_miss_table #(
     for (int p = 0; p < 2; p++) begin
       logic blocked;
       blocked        = (p == 1) && port0_acts;
-      se_act[p]      = 1'b0;
       se_allocate[p] = 1'b0;
       se_hold_slot[p] = 1'b0;
       se_rearm[p]    = 1'b0;
       se_hold[p]     = 1'b0;
       se_wait[p]     = 1'b0;
-      se_retry[p]    = 1'b0;
       se_wait_entry[5*p +: 5] = se_match_any[p] ? se_entry[p] : free_entry;
       if (se_miss[p]) begin
         if (blocked) begin
           se_rearm[p] = se_held[p];
-          se_retry[p] = !se_held[p];
           se_hold[p]  = se_held[p];
         end else if (se_match_any[p]) begin
-          se_act[p] = 1'b1;
           if (!se_store[p] && se_slot_free[p]) begin
             se_hold_slot[p] = 1'b1;
             se_hold[p]      = 1'b1;
@@ -303,14 +297,12 @@ module nador_miss_table #(
             se_wait[p] = 1'b1;
           end
         end else if (can_allocate[p]) begin
-          se_act[p]       = 1'b1;
           se_allocate[p]  = 1'b1;
           se_hold_slot[p] = !se_store[p];
           se_hold[p]      = !se_store[p];
           se_wait[p]      = se_store[p];
         end else begin
           se_rearm[p] = se_held[p];
-          se_retry[p] = !se_held[p];
           se_hold[p]  = se_held[p];
         end
       end

@@ -116,7 +116,7 @@ module nador_request_port #(
   assign accept     = core_valid & ready_q;
   assign accepted   = accept;
   assign core_ready = ready_q;
-  assign count_next = count + (accept ? 1'b1 : 1'b0) - (retire ? 1'b1 : 1'b0);
+  assign count_next = count + (accept ? 3'd1 : 3'd0) - (retire ? 3'd1 : 3'd0);
 
   // Keep ready a register output, low from the reset edge on
   always_ff @(posedge clock) begin

@@ -25,8 +25,7 @@ module nador_tag_lookup #(
   output logic         hit,
   output logic [7:0]   hit_way,
   output logic         hit_dirty,
-  output logic         parity_error,
-  output logic [7:0]   parity_error_way
+  output logic         parity_error
 );
 
   logic         ram_enable;
@@ -76,13 +75,11 @@ module nador_tag_lookup #(
       hit_way          <= '0;
       hit_dirty        <= 1'b0;
       parity_error     <= 1'b0;
-      parity_error_way <= '0;
     end else if (rd_valid) begin
       hit              <= |way_hit;
       hit_way          <= way_hit;
       hit_dirty        <= |(way_hit & way_dirty);
       parity_error     <= ~&way_ok;
-      parity_error_way <= ~way_ok;
     end
   end
 
