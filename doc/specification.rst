@@ -243,7 +243,8 @@ Stores that wait
 ~~~~~~~~~~~~~~~~
 
 A store that misses waits at the head of its port's queue, and the port issues
-nothing else until the store has replayed, because replays keep queue order.
+no younger request from its queue until the store has replayed, because
+replays keep queue order. Held-load replays of that port still issue.
 The entry counts its waiting stores, and the count drops when the store
 leaves SE again. The store's wait ends when its chunk has arrived, and the
 ordering check keeps it back while an older load to its doubleword is held.
@@ -351,8 +352,8 @@ allocation returns to the allocate state and is tried again later. A victim
 that is valid, dirty and has good parity is written back, and its line address
 is kept in the entry.
 
-The dirty queue holds four entries. A store hit on a clean line that finds the
-queue full rewinds.
+The dirty queue holds four entries and takes up to two a cycle. A store hit on
+a clean line rewinds when fewer than two places are free.
 
 Eviction and write-back
 -----------------------
