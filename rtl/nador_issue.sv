@@ -100,9 +100,8 @@ module nador_issue #(
   output logic [1:0]            store_se_valid,
   output logic [11:0]           store_se_set,
   output logic [15:0]           store_se_way,
-  output logic [1:0]            store_rs_valid,
-  output logic [11:0]           store_rs_set,
-  output logic [15:0]           store_rs_way,
+  output logic [1:0]            store_rd_valid,
+  output logic [11:0]           store_rd_set,
 
   // Pseudo-LRU
   output logic [1:0]            touch_valid,
@@ -458,12 +457,11 @@ module nador_issue #(
     end
   end
 
-  // Store writes for the writer's victim choice
+  // Stores in RD for the writer's victim choice
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      store_rs_valid[p]      = rs_stage_write[p];
-      store_rs_set[6*p +: 6] = rs_stage_bank_address[p][7:2];
-      store_rs_way[8*p +: 8] = rs_stage_way[p];
+      store_rd_valid[p]      = rd_stage_valid[p] && rd_kind[p] == KIND_STORE;
+      store_rd_set[6*p +: 6] = rd_addr[p][11:6];
     end
   end
 

@@ -301,9 +301,8 @@ module nador_l1d #(
   logic [1:0]   store_se_valid;
   logic [11:0]  store_se_set;
   logic [15:0]  store_se_way;
-  logic [1:0]   store_rs_valid;
-  logic [11:0]  store_rs_set;
-  logic [15:0]  store_rs_way;
+  logic [1:0]   store_rd_valid;
+  logic [11:0]  store_rd_set;
   logic [5:0]   plru_set;
   logic [6:0]   plru_bits;
   logic [6:0]   plru_rank_bits;
@@ -493,9 +492,8 @@ module nador_l1d #(
     .store_se_valid         (store_se_valid),
     .store_se_set           (store_se_set),
     .store_se_way           (store_se_way),
-    .store_rs_valid         (store_rs_valid),
-    .store_rs_set           (store_rs_set),
-    .store_rs_way           (store_rs_way),
+    .store_rd_valid         (store_rd_valid),
+    .store_rd_set           (store_rd_set),
     .touch_valid            (touch_valid),
     .touch_set              (touch_set),
     .touch_way              (touch_way),
@@ -643,9 +641,9 @@ module nador_l1d #(
     .store_se_valid        (store_se_valid),
     .store_se_set          (store_se_set),
     .store_se_way          (store_se_way),
-    .store_rs_valid        (store_rs_valid),
-    .store_rs_set          (store_rs_set),
-    .store_rs_way          (store_rs_way),
+    .store_rd_valid        (store_rd_valid),
+    .store_rd_set          (store_rd_set),
+    .hit_way               (hit_way),
     .way_owned             (way_owned),
     .owned_set             (owned_set),
     .owned_way             (owned_way),

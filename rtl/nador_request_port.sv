@@ -236,14 +236,12 @@ module nador_request_port #(
   end
 
   always_ff @(posedge port_clock) begin
-    if (accept || rewind || advance) begin
-      candidate_kind     <= choice_kind[choice];
-      candidate_op       <= choice_op[choice];
-      candidate_addr     <= choice_addr[choice];
-      candidate_id       <= choice_id[choice];
-      candidate_sequence <= choice_sequence[choice];
-      candidate_data     <= choice_data[choice];
-    end
+    candidate_kind     <= choice_kind[choice];
+    candidate_op       <= choice_op[choice];
+    candidate_addr     <= choice_addr[choice];
+    candidate_id       <= choice_id[choice];
+    candidate_sequence <= choice_sequence[choice];
+    candidate_data     <= choice_data[choice];
   end
 
   assign head_data          = entry_data[head];

@@ -59,9 +59,9 @@ module nador_tag_writer #(
   input  logic [1:0]                store_se_valid,
   input  logic [11:0]               store_se_set,
   input  logic [15:0]               store_se_way,
-  input  logic [1:0]                store_rs_valid,
-  input  logic [11:0]               store_rs_set,
-  input  logic [15:0]               store_rs_way,
+  input  logic [1:0]                store_rd_valid,
+  input  logic [11:0]               store_rd_set,
+  input  logic [15:0]               hit_way,
   input  logic [MISS_ENTRIES-1:0]   way_owned,
   input  logic [MISS_ENTRIES*6-1:0] owned_set,
   input  logic [MISS_ENTRIES*3-1:0] owned_way,
@@ -142,9 +142,10 @@ module nador_tag_writer #(
   logic [255:0] w3_new_row;
   logic [31:0] w3_alloc_word;
   logic [7:0]  w3_usable;
-  logic [7:0]  w3_pending;
   logic        w3_refuse;
-  logic [6:0]  w3_bits;
+  logic [7:0]  w3_excluded;
+  logic [1:0]  w3_store_in_se;
+  logic [6:0]  w3_rank_bits;
 
   logic        w4_valid;
   logic [5:0]  w4_set;
@@ -369,6 +370,34 @@ module nador_tag_writer #(
 
   assign plru_set = w2_set;
 
+  // Collect in W2 what W3 must not take. No other operation on this set is
+  // in flight, so owned ways, pending ways and queued dirty bits of the set
+  // cannot change before W3 in a way that frees a way too early. A store hit
+  // in SE now is in RS during W3, and a store to the set in RD now is in SE
+  // during W3, where its hit vector is ANDed in.
+  logic [7:0] slow_excluded;
+  logic [1:0] store_entering_se;
+
+  always_comb begin
+    slow_excluded = way_disable | way_pending;
+    for (int p = 0; p < 2; p++) begin
+      store_entering_se[p] = store_rd_valid[p] && store_rd_set[6*p +: 6] == w2_set;
+      if (store_se_valid[p] && store_se_set[6*p +: 6] == w2_set) begin
+        slow_excluded = slow_excluded | store_se_way[8*p +: 8];
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (dirty_queue_valid[q] && dirty_queue_set[q] == w2_set) begin
+        slow_excluded[dirty_queue_way[q]] = 1'b1;
+      end
+    end
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (way_owned[e] && owned_set[6*e +: 6] == w2_set) begin
+        slow_excluded[owned_way[3*e +: 3]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge writer_clock) begin
     if (w2_valid) begin
       w3_op         <= w2_op;
@@ -379,9 +408,10 @@ module nador_tag_writer #(
       w3_new_row    <= new_row;
       w3_alloc_word <= alloc_word;
       w3_usable     <= way_usable;
-      w3_pending    <= way_pending;
       w3_refuse     <= |holds_tag;
-      w3_bits       <= plru_bits;
+      w3_excluded   <= slow_excluded;
+      w3_store_in_se <= store_entering_se;
+      w3_rank_bits  <= plru_bits;
     end
   end
 
@@ -396,30 +426,17 @@ module nador_tag_writer #(
   logic [255:0] final_row;
 
   always_comb begin
-    excluded = way_disable | w3_pending;
+    excluded = w3_excluded;
     for (int p = 0; p < 2; p++) begin
-      if (store_se_valid[p] && store_se_set[6*p +: 6] == w3_set) begin
-        excluded = excluded | store_se_way[8*p +: 8];
-      end
-      if (store_rs_valid[p] && store_rs_set[6*p +: 6] == w3_set) begin
-        excluded = excluded | store_rs_way[8*p +: 8];
-      end
-    end
-    for (int q = 0; q < 4; q++) begin
-      if (dirty_queue_valid[q] && dirty_queue_set[q] == w3_set) begin
-        excluded[dirty_queue_way[q]] = 1'b1;
-      end
-    end
-    for (int e = 0; e < MISS_ENTRIES; e++) begin
-      if (way_owned[e] && owned_set[6*e +: 6] == w3_set) begin
-        excluded[owned_way[3*e +: 3]] = 1'b1;
+      if (w3_store_in_se[p]) begin
+        excluded = excluded | hit_way[8*p +: 8];
       end
     end
     allowed       = ~excluded;
     empty_allowed = allowed & ~w3_usable;
   end
 
-  assign plru_rank_bits = w3_bits;
+  assign plru_rank_bits = w3_rank_bits;
   assign plru_allowed   = (empty_allowed != '0) ? empty_allowed : allowed;
   assign victim         = plru_victim;
   assign no_way         = (allowed == '0);
