@@ -299,9 +299,10 @@ Stage  Work
 W0     choose an operation, read its set from tag copy 1
 W1     wait for the row
 W2     register the row, check parity and tags, prepare every change that
-       needs no victim, read the pseudo-LRU bits of the set
-W3     choose the victim against the stores, dirty bits and miss entries of
-       this cycle, and register the results
+       needs no victim, read the pseudo-LRU bits of the set, and collect the
+       ways that victim choice must not take
+W3     add the hit of a store that is now in SE to the set, choose the victim,
+       and register the results
 W4     write both tag copies from the row register, which also feeds the
        lookups' forwarding and the store check in SE. The results reach the
        miss table and the configuration unit at the same edge
@@ -310,7 +311,11 @@ W4     write both tag copies from the row register, which also feeds the
 A new operation does not start in a cycle in which W4 writes, nor while an
 older operation on the same set is in W1, W2 or W3. The writer therefore
 always reads a row that holds every earlier change, and it needs no
-forwarding of its own. Operations are chosen in this order: initialization,
+forwarding of its own. For the same reason the owned, pending and queued
+dirty ways of the set cannot change between W2 and W3 in a way that frees a
+way. A store hit in SE during W2 is in RS during W3, and a store to the set
+in RD during W2 is in SE during W3, so W2 takes the first and W3 ANDs in the
+hit vector of the second. Operations are chosen in this order: initialization,
 configuration, dirty bit, fill state, parity repair, allocation. When the
 chosen operation has to wait for an older one on its set, nothing starts in
 that cycle.
