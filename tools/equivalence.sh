@@ -3,9 +3,10 @@
 set -eu
 
 netlist=$1
-file_list=$2
-hints=$3
-work=$(realpath -m "$4")
+synthesized=$2
+file_list=$3
+hints=$4
+work=$(realpath -m "$5")
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # Gather the libraries
@@ -34,9 +35,11 @@ echo "equivalence: writing the reference of the RTL"
 gatesyn ref --top nador_l1d $lib_args --remove-port scan_out --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" $(cat "$file_list") > "$work/ref.log" 2>&1
 
-# Copy the netlist with scan_out turned into a wire
-echo "equivalence: copying $netlist without scan_out"
-python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+# Copy the netlists with scan_out turned into a wire
+for pair in "$synthesized synthesized.v" "$netlist netlist.v"; do
+    set -- $pair
+    echo "equivalence: copying $1 without scan_out"
+    python3 - "$1" "$work/in/$2" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, sep, body = text.partition(");")
@@ -44,13 +47,16 @@ head = re.sub(r",\s*scan_out\b", "", head)
 body = re.sub(r"\boutput\s+(\[15:0\]\s*)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
 open(sys.argv[2], "w").write(head + sep + body)
 PY
+done
 cp -r "$hints" "$work/in/stages"
 
-# Run the proof in functional mode
-cat > "$work/job.yaml" <<YAML
+# Prove the synthesized netlist against the RTL
+# The hints of synthesis name the clock gates it inferred. An x of the RTL
+# may take any value, as the netlist's choice for it is free.
+cat > "$work/rtl.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/netlist.v', 'in/ref.v.boxes']
+  - ['in/synthesized.v', 'in/ref.v.boxes']
 verilog_design1_top: 'nador_l1d'
 verilog_design2_top: 'nador_l1d'
 liberty_files: [$lib_yaml]
@@ -60,13 +66,38 @@ coarse_cells: true
 clock_gates: as_enables
 clock: ['clk']
 constants: {scan_en: 0}
-ignored_cells: ['TAPCELL_ASAP7_75t_L']
 hints: ['in/stages']
 threads: 8
 budget_wall_s: 600
-report_json: 'report.json'
-log_file: 'eqcheck.log'
+report_json: 'rtl.json'
+log_file: 'rtl.log'
 YAML
-echo "equivalence: proving in $work"
+
+# Prove the layout netlist against the synthesized one, register by register
+# The control rule is off in this step only: it takes the scan path from a
+# flop's QN to the next SI, which the synthesized netlist lacks, for a new
+# clock or reset reader. With one clock and scan_en held low no pulse can
+# arise there.
+cat > "$work/layout.yaml" <<YAML
+input_paths:
+  - ['in/synthesized.v']
+  - ['in/netlist.v']
+verilog_design1_top: 'nador_l1d'
+verilog_design2_top: 'nador_l1d'
+liberty_files: [$lib_yaml]
+registers: paired
+clock: ['clk']
+constants: {scan_en: 0}
+control_rule: off
+ignored_cells: ['TAPCELL_ASAP7_75t_L']
+threads: 8
+budget_wall_s: 300
+report_json: 'layout.json'
+log_file: 'layout.log'
+YAML
+
 cd "$work"
-eqcheck --config job.yaml
+echo "equivalence: proving the synthesized netlist against the RTL in $work"
+eqcheck --config rtl.yaml
+echo "equivalence: proving $netlist against the synthesized netlist"
+eqcheck --config layout.yaml
