@@ -66,7 +66,7 @@ build/place/nador_l1d.png: build/place/nador_l1d.odb flow/picture.tcl
 equivalence: build/equivalence/passed
 
 build/equivalence/passed: build/place/nador_l1d.odb build/synth/files.f
-	$(PROVE_EQUIVALENCE) build/place/nador_l1d.v build/synth/files.f build/synth/hints build/equivalence/run
+	$(PROVE_EQUIVALENCE) build/place/nador_l1d.v build/synth/nador_l1d.v build/synth/files.f build/synth/hints build/equivalence/run
 	touch $@
 
 # Constraints and taps before routing
