@@ -629,6 +629,20 @@ module nador_miss_table #(
     end
   end
 
+  // Find, for each port's SE address, whether its chunk is in each entry
+  logic [1:0][N-1:0] chunk_in;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < N; e++) begin
+        logic [1:0] chunk;
+        chunk          = se_addr[33*p + 1 +: 2];
+        chunk_in[p][e] = (state[e] != FREE && arrived[e][chunk]) ||
+                         (beat_grant && beat_entry == 5'(e) && beat_chunk == chunk);
+      end
+    end
+  end
+
   // Update the held loads
   always_ff @(posedge table_clock) begin
     for (int e = 0; e < N; e++) begin
@@ -661,17 +675,12 @@ module nador_miss_table #(
         if (reset) begin
           held_valid[e][s] <= 1'b0;
         end else if (hold_here) begin
-          logic [35:3] address;
-          logic        chunk_in;
-          address                = se_addr[33*hold_port +: 33];
-          chunk_in               = (state[e] != FREE && arrived[e][address[5:4]]) ||
-                                   (beat_grant && beat_entry == 5'(e) && beat_chunk == address[5:4]);
           held_valid[e][s]       <= 1'b1;
-          held_ready[e][s]       <= chunk_in && !(se_allocate[hold_port]);
+          held_ready[e][s]       <= chunk_in[hold_port][e];
           held_issued[e][s]      <= 1'b0;
           held_port[e][s]        <= hold_port;
           held_id[e][s]          <= se_id[6*hold_port +: 6];
-          held_dword[e][s]       <= address[5:3];
+          held_dword[e][s]       <= se_addr[33*hold_port +: 3];
           held_error[e][s]       <= se_error[hold_port];
         end else if (release_here) begin
           held_valid[e][s] <= 1'b0;
