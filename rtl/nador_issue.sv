@@ -199,10 +199,12 @@ module nador_issue #(
   logic [1:0] rs_stage_error;
   logic [1:0][7:0] rs_stage_way;
   logic [1:0][7:0] rs_stage_bank_address;
-  logic [1:0][63:0] rs_stage_data;
-  logic [1:0][7:0] rs_stage_byte_enable;
 
   logic [7:0]  sequence_counter;
+  logic [1:0]  select_owned;
+  logic [1:0]  select_port;
+  logic [1:0][63:0] half_store_data;
+  logic [1:0][7:0]  half_store_byte_enable;
   logic        port1_first;
 
   // Sequence numbers in acceptance order, port 0 first
@@ -500,8 +502,6 @@ module nador_issue #(
     logic rs_stage_error_q;
     logic [7:0] rs_stage_way_q;
     logic [7:0] rs_stage_bank_address_q;
-    logic [63:0] rs_stage_data_q;
-    logic [7:0] rs_stage_byte_enable_q;
 
     always_ff @(posedge port_clock[p]) begin
       if (reset) begin
@@ -552,8 +552,6 @@ module nador_issue #(
         rs_stage_error_q        <= se_request_error[p] | parity_error[p] | (se_kind[p] == KIND_REJECT);
         rs_stage_way_q          <= hit_way[8*p +: 8];
         rs_stage_bank_address_q <= se_address[p][11:4];
-        rs_stage_data_q         <= head_data[64*p +: 64];
-        rs_stage_byte_enable_q  <= head_byte_enable[8*p +: 8];
       end
     end
 
@@ -590,8 +588,6 @@ module nador_issue #(
     assign rs_stage_error[p] = rs_stage_error_q;
     assign rs_stage_way[p] = rs_stage_way_q;
     assign rs_stage_bank_address[p] = rs_stage_bank_address_q;
-    assign rs_stage_data[p] = rs_stage_data_q;
-    assign rs_stage_byte_enable[p] = rs_stage_byte_enable_q;
 
     assign rd_valid[p]           = rd_stage_valid[p];
     assign rd_set[6*p +: 6]      = rd_addr[p][11:6];
@@ -622,14 +618,8 @@ module nador_issue #(
       bank_address[8*h +: 8]      = issue_address[owner[h]][11:4];
       fill_write[h]               = 1'b0;
       fill_data[64*h +: 64]       = beat_data[64*h +: 64];
-      store_data[64*h +: 64]      = rs_stage_data[0];
-      store_byte_enable[8*h +: 8] = rs_stage_byte_enable[0];
-      for (int p = 0; p < 2; p++) begin
-        if (rs_stage_write[p] && rs_stage_half[p] == 1'(h)) begin
-          store_data[64*h +: 64]      = rs_stage_data[p];
-          store_byte_enable[8*h +: 8] = rs_stage_byte_enable[p];
-        end
-      end
+      store_data[64*h +: 64]      = half_store_data[h];
+      store_byte_enable[8*h +: 8] = half_store_byte_enable[h];
       if (store_writes[h]) begin
         for (int p = 0; p < 2; p++) begin
           if (rs_stage_write[p] && rs_stage_half[p] == 1'(h)) begin
@@ -658,8 +648,17 @@ module nador_issue #(
   // that only a two-way multiplexer stands between the hit registers and
   // the row's AND-OR select. A request cancelled on its way into SE still
   // selects, and nothing takes the result.
-  logic [1:0] select_owned;
-  logic [1:0] select_port;
+
+  // Register the store data of each half at the end of SE, from the port
+  // that selects there, so that RS needs no port multiplexer.
+  always_ff @(posedge clock) begin
+    for (int h = 0; h < 2; h++) begin
+      if (select_owned[h]) begin
+        half_store_data[h]        <= head_data[64*select_port[h] +: 64];
+        half_store_byte_enable[h] <= head_byte_enable[8*select_port[h] +: 8];
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     for (int h = 0; h < 2; h++) begin
