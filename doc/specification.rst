@@ -465,26 +465,26 @@ Sizes and margins
 -----------------
 
 The register count follows from the units above at MISS_ENTRIES = 16. The
-right column is the count of the synthesis of commit 6b6e4e8 with the
+right column is the count of the synthesis of commit 85219b9 with the
 project's synthesis script at 1.111 ns.
 
 ==================================================================  =======  ==========
 Unit and content                                                    Derived  Synthesis
 ==================================================================  =======  ==========
 miss table: 16 x (line, victim line, state, way, arrival, 8 held)     3,150       3,158
-tag writer: rows of W2, W3 (old and new) and W4, dirty queue          1,340       1,341
+tag writer: rows of W2, W3 (old and new) and W4, dirty queue          1,340       1,343
 eviction: line register (512), write-back register, buffer lines      1,130       1,132
 fill buffer: 8 x 135                                                  1,100       1,095
 request ports: 4 x 134 and the candidate copy, each                     600     611, 583
 bank rows: 8 x 64 output registers and the 64-bit select, each          584    584, 584
+pseudo-LRU: 64 x 7 and the registered touches                           478         478
 issue: RD, SE and RS stage registers of both ports                      460         457
-pseudo-LRU: 64 x 7                                                      448         448
-responses, configuration, tag hit registers, reset                      240         251
-total                                                                10,160      10,224
+responses, configuration, tag hit registers, reset                      240         231
+total                                                                10,266      10,256
 ==================================================================  =======  ==========
 
-That synthesis gives 48,032 cells, which is the planned 48,000 and half the
-specification's limit of 96,000. The miss table grows by about 190 registers
+That synthesis gives 46,024 cells, close to the planned 48,000 and under half
+the specification's limit of 96,000. The miss table grows by about 190 registers
 for each further entry. Scan, the clock tree and repair add to
 this count in the flow, and the flow's run records give those figures.
 
