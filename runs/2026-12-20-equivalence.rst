@@ -70,3 +70,37 @@ bc3325b                7                       no answer, 14 min
 The scratch copy was not kept. The indices belong to the RTL, which is to
 stay in range for every MISS_ENTRIES value. Until it does, ``make ci-flow``
 fails at the equivalence step.
+
+Two steps
+---------
+
+RTL a1fccd2 keeps every index in range, and at RTL 6b6e4e8 synthesis warns
+of no read past an end. The synthesized netlist then proved against the RTL
+in 72 s, but the placed netlist still gave no answer in its 10 minutes::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 519 s
+    diagnosis: 7036 registers have no partner
+
+Placement buffers, resizes and swaps the flops, and the synthesis hints no
+longer lead the checker through it. The proof is now split: the synthesized
+netlist against the RTL with the hints, then the placed netlist against the
+synthesized one, register by register. The second step first stopped at
+the control rule, which takes each scan connection from a flop's QN to the
+next flop's SI for a reader that the synthesized netlist lacks::
+
+    Verdict: INCONCLUSIVE (exit 2): control-hazard u_row_even.bank_data[0][63]$_DFFE_PP_:q has a reader that the golden lacks
+
+The rule is off in that step only. The design has one clock and the proof
+holds ``scan_en`` low, so the scan connections cannot pulse a clock or a
+reset there. The first step keeps the rule.
+
+===========================  =========================  ===================
+Proof (RTL 6b6e4e8)          One step                   Two steps
+===========================  =========================  ===================
+RTL to synthesized netlist   equivalent, 72 s           equivalent, 72 s
+Placed netlist               no answer, 10 min          equivalent, 4 s
+``make equivalence``         fails after 10 min         passes in 83 s
+===========================  =========================  ===================
+
+The second step proves nothing about glitches on clocks and resets. That
+guard rests on the first step only.
