@@ -47,8 +47,8 @@ views: build/final/nador_l1d.gds build/final/nador_l1d_slow.lib build/final/nado
 # Routed layout picture
 route-picture: build/final/nador_l1d.png
 
-build/final/nador_l1d.png: build/final/nador_l1d.def flow/picture.tcl
-	PICTURE_DEF=build/final/nador_l1d.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > build/final/picture.log 2>&1
+build/final/nador_l1d.png: build/final/nador_l1d.def flow/route_picture.tcl flow/views.tcl
+	PICTURE_DEF=build/final/nador_l1d.def PICTURE_PNG=$@ $(OPENROAD) flow/route_picture.tcl > build/final/picture.log 2>&1
 	convert $@ -colors 16 PNG8:$@
 
 # Sign-off of the routed design

@@ -73,7 +73,7 @@ proc add_clock_buffer {master location input_net} {
     global block
     set name ram_clock_buffer_[incr ::ram_clock_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $net
