@@ -651,11 +651,13 @@ module nador_miss_table #(
         logic hold_port;
         logic release_here;
         logic rearm_here;
+        logic rearm_error;
         logic arrives;
         hold_here    = 1'b0;
         hold_port    = 1'b0;
         release_here = 1'b0;
         rearm_here   = 1'b0;
+        rearm_error  = 1'b0;
         for (int p = 0; p < 2; p++) begin
           if (se_hold_slot[p] && hold_target[p][e] && free_slot[e][s]) begin
             hold_here = 1'b1;
@@ -666,7 +668,8 @@ module nador_miss_table #(
               release_here = 1'b1;
             end
             if (se_rearm[p]) begin
-              rearm_here = 1'b1;
+              rearm_here  = 1'b1;
+              rearm_error = se_error[p];
             end
           end
         end
@@ -688,6 +691,7 @@ module nador_miss_table #(
           if (rearm_here) begin
             held_issued[e][s] <= 1'b0;
             held_ready[e][s]  <= 1'b1;
+            held_error[e][s]  <= held_error[e][s] | rearm_error;
           end else if (!pick_valid[held_port[e][s]] && replay_grant[held_port[e][s]][8*e + s]) begin
             held_issued[e][s] <= 1'b1;
           end
