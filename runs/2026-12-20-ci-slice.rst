@@ -5,17 +5,17 @@ Flow slice on a clean checkout
 MISS_ENTRIES 16) with an empty environment apart from ``PATH``,
 ``FLOW_HOME`` and a ``HOME`` that does not exist. It passed in 4 min 54 s.
 
-=======================================  ===========  =========
-Step                                     Target       Time (s)
-=======================================  ===========  =========
-Synthesis                                synth        18
-Floorplan, RAMs, pins, grid, scan swap   floorplan    3
-Global placement, chains, port buffers   global       14
-Repair, legalization, timing at SS       place        6
-Equivalence in two steps                 equivalence  66
-Early sign-off run                       early        175
+=======================================  ===============  =========
+Step                                     Target           Time (s)
+=======================================  ===============  =========
+Synthesis                                synth            18
+Floorplan, RAMs, pins, grid, scan swap   floorplan        3
+Global placement, chains, port buffers   global           14
+Repair, legalization, timing at SS       place            6
+Equivalence in two steps                 equivalence      66
+Early sign-off run                       early            175
 Floorplan and scan check                 check-floorplan  11
-=======================================  ===========  =========
+=======================================  ===============  =========
 
 Results
 -------
