@@ -21,11 +21,9 @@ Results
 -------
 
 Synthesis gave 46,024 cells with 10,256 registers. Placed at SS with ideal
-clocks, the design meets setup with 56.1 ps to spare and hold with 22.7 ps::
+clocks, the design meets setup with 56.1 ps to spare (no negative slack) and
+hold with 22.7 ps::
 
-    wns max 0.00
-    tns max 0.00
-    worst slack min 22.74
     check_floorplan: utilization 53.3% (cells 8269 um2, macros 14582 um2, core 42853 um2)
     check_floorplan: chain lengths 641 641 641 641 641 641 641 641 641 641 641 641 641 641 641 641, 10256 of 10256 scan flops stitched
     SIGNOFF PARTIAL nador_l1d (not signed off): 4 passed; not applicable: lock

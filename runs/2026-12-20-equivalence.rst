@@ -9,13 +9,8 @@ Cause
 -----
 
 The first proof of the placed netlist of the first RTL ran for 15 minutes and
-ended without an answer::
-
-    Verdict: INCONCLUSIVE (exit 2): golden-x no relation between the registers was found
-    diagnosis: 5516 registers have no partner
-    diagnosis: registers without partner (clock gates): candidate clockgate$_1, ...
-
-The same job on the synthesized netlist said the two differ, at the same
+ended without an answer, with 5,516 registers left unpaired, the inferred
+clock gates among them. The same job on the synthesized netlist said the two differ, at the same
 clock gates. The job gave the checker the synthesis stages but not the clock
 gates that synthesis had inferred, and it held every x of the RTL to the
 netlist, while the RTL has reads past the end of three arrays.
@@ -23,10 +18,10 @@ netlist, while the RTL has reads past the end of three arrays.
 Fix
 ---
 
-Synthesis now writes its hints, which name the inferred clock gates, the job
-reads the gates as enables (``clock_gates: as_enables``) and lets an x of the
-RTL take any value (``golden_x: dont_care``), as the reference's findings and
-the hints ask.
+Synthesis now writes its hints, which name the inferred clock gates, and the
+job reads each gate as the enable of its flip-flops and lets an x of the RTL
+take any value, as the reference's findings and the hints ask. The checker's
+own lines are kept in ``tools/logs/2026-12-20-equivalence.txt``.
 
 ==================================  ==================  ==============
 Job                                 Before              After
@@ -48,15 +43,12 @@ Reads past the end of an array
 Two RTL commits later the same job stopped finishing. For RTL bc3325b the
 proof of the synthesized netlist gave no answer in 14 minutes, and for RTL
 4e5fa29 none in the 4 minutes it was let run. Synthesis warned of seven reads
-past the end of an array (``SV-276``) at both commits, against three at
-a2be5b7. Each reads a 16-entry array of the miss table, or the 64-bit
+past the end of an array at both commits, against three at a2be5b7. Each reads a 16-entry array of the miss table, or the 64-bit
 ``chunk_arrived``, at an index that can reach past its end, so the RTL gives x
 there and the netlist any value.
 
 In a scratch copy of 4e5fa29 whose seven indices were cut to the array's
-range, synthesis warned of none, and the proof passed::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+range, synthesis warned of none, and the proof passed.
 
 =====================  ======================  ===================
 RTL                    Reads past the end      Proof of synthesis
@@ -76,23 +68,18 @@ Two steps
 
 RTL a1fccd2 keeps every index in range, and at RTL 6b6e4e8 synthesis warns
 of no read past an end. The synthesized netlist then proved against the RTL
-in 72 s, but the placed netlist still gave no answer in its 10 minutes::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 519 s
-    diagnosis: 7036 registers have no partner
+in 72 s, but the placed netlist still gave no answer in its 10 minutes, with 7,036
+registers unpaired.
 
 Placement buffers, resizes and swaps the flops, and the synthesis hints no
 longer lead the checker through it. The proof is now split: the synthesized
 netlist against the RTL with the hints, then the placed netlist against the
 synthesized one, register by register. The second step first stopped at
-the control rule, which takes each scan connection from a flop's QN to the
-next flop's SI for a reader that the synthesized netlist lacks::
-
-    Verdict: INCONCLUSIVE (exit 2): control-hazard u_row_even.bank_data[0][63]$_DFFE_PP_:q has a reader that the golden lacks
-
-The rule is off in that step only. The design has one clock and the proof
+the checker's guard against new clock and reset readers, which takes each
+scan connection from a flop's QN to the next flop's SI for a reader that the
+synthesized netlist lacks. The guard is off in that step only. The design has one clock and the proof
 holds ``scan_en`` low, so the scan connections cannot pulse a clock or a
-reset there. The first step keeps the rule.
+reset there. The first step keeps the guard.
 
 ===========================  =========================  ===================
 Proof (RTL 6b6e4e8)          One step                   Two steps

@@ -26,7 +26,7 @@ of one flop held by case analysis. It stopped the stage with::
     checks.tcl: unconstrained endpoints, see /tmp/unconstrained.rpt
 
 The stage log check stopped a stage whose script named a port that does not
-exist (``[WARNING STA-0366] port 'nonexistent_port*' not found.``).
+exist (the log line is kept in ``tools/logs/2026-12-20-equivalence.txt``).
 
 The macro check also failed
 while the floorplan script was first brought up: the placer snaps a RAM's y
