@@ -6,7 +6,8 @@ synthesis, the floorplan, global and detailed placement from a clean export of
 commit cd72d38, once with the plan's outline of 225 x 180 um and once with the
 outline that the run froze. Timing is at SS with ideal clocks, 5% OCV, 33 ps
 uncertainty, scan flops and clock gates. Synthesis gave 50,614 cells (9,598
-registers, 10.5% SLVT).
+registers, 10.5% SLVT). The very first synthesis, of the RTL work tree at
+14:45 before that commit, had given 46,287 cells and 9,402 registers.
 
 Cause
 -----
