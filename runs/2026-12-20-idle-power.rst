@@ -62,6 +62,9 @@ internal power falls from 0.561 to 0.036 mW. The RTL changed between the two
 runs as well, so the table does not split the gain between the stimulus and
 the RTL.
 
+On the flow slice run of RTL 85219b9 (run 2026-12-20-ci-slice) the figure
+is 0.201 mW against 6.084 mW, 3.3%.
+
 Not checked
 -----------
 
