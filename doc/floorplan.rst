@@ -58,11 +58,15 @@ Tag copy 1         south-west, inset 15.90 um                N            the po
 Eviction buffer    east end of the center band, 14 um in     N            the fill and write-back logic
 =================  ========================================  ===========  =========================
 
-The banks of a pair face each other across a 10 um channel that holds their
-output registers and the pair's AND-OR way select. The backs of neighbouring
-pairs abut, and the east bank of each row is flush with the east core edge.
-Each channel carries a partial placement blockage of 60% because about 280 RAM
-pins meet there. Rows are cut 1.5 um from every RAM. A RAM either touches a
+The banks of a pair face each other across a 10 um channel, which the plan
+gives to their output registers and the pair's AND-OR way select. The backs
+of neighbouring pairs abut, and the east bank of each row is flush with the
+east core edge. Each channel carries a partial placement blockage of 60%
+because about 280 RAM pins meet there. Note that the placer has so far put
+the bank output registers under the inner edge of each bank row, toward the
+center, and left the channels nearly empty (runs 2026-12-20-outline and
+2026-12-20-ci-slice). Timing met at placement without them in the channels,
+so no fence holds them there. Rows are cut 1.5 um from every RAM. A RAM either touches a
 core edge or stands at least 14 um from it, so no row strip without taps is
 left between a RAM and the edge.
 
