@@ -638,7 +638,8 @@ module nador_miss_table #(
         logic [1:0] chunk;
         chunk          = se_addr[33*p + 1 +: 2];
         chunk_in[p][e] = (state[e] != FREE && arrived[e][chunk]) ||
-                         (beat_grant && beat_entry == 5'(e) && beat_chunk == chunk);
+                         (beat_grant && beat_entry == 5'(e) && beat_chunk == chunk) ||
+                         (alloc_result && alloc_refused && alloc_result_entry == 5'(e));
       end
     end
   end
