@@ -7,9 +7,9 @@ miss entries open towards L2, and answers every load hit in exactly four cycles
 on either port and from any of its sixteen data banks. It runs on one 900 MHz
 clock (``clk``) with a synchronous reset (``rst_n``) and is implemented flat in
 ASAP7 around 19 macros. What is seen at the ports is stated in the Nador-L1D
-interface document, which this specification does not repeat. This document
-describes the pipeline and the units behind the ports, and it is the reference
-for the RTL under ``rtl/``.
+interface document, which this specification does not repeat. Here you find
+the pipeline and the units behind the ports, and this document is the
+reference for the RTL under ``rtl/``.
 
 Organization
 ------------
@@ -487,9 +487,8 @@ That synthesis gives 46,024 cells, close to the planned 48,000 and under half
 the specification's limit of 96,000. The miss table grows by about 190 registers
 for each further entry. Scan, the clock tree and repair add to
 this count in the flow, and the flow's run records give those figures.
-MISS_ENTRIES may be set from 8 to 24, and every entry index stays in range
-for any value. With MISS_ENTRIES = 17 (and the testbench's constant set to
-match) the workload, hazards, random (seed 1), config, tables and dirty runs
+You can set MISS_ENTRIES from 8 to 24, and every entry index stays in range
+for any value. Set the testbench's constant to match. With MISS_ENTRIES = 17 the workload, hazards, random (seed 1), config, tables and dirty runs
 pass in the four-state simulator at commit 7b3e722; other values were not
 simulated.
 
