@@ -488,9 +488,9 @@ the specification's limit of 96,000. The miss table grows by about 190 registers
 for each further entry. Scan, the clock tree and repair add to
 this count in the flow, and the flow's run records give those figures.
 You can set MISS_ENTRIES from 8 to 24, and every entry index stays in range
-for any value. Set the testbench's constant to match. With MISS_ENTRIES = 17 the workload, hazards, random (seed 1), config, tables and dirty runs
-pass in the four-state simulator at commit 7b3e722; other values were not
-simulated.
+for any value. Set the testbench's constant to match. With MISS_ENTRIES = 17
+the workload, hazards, random (seed 1), config, tables and dirty runs pass in
+the four-state simulator at commit 7b3e722. Other values were not simulated.
 
 The stage budgets at the slow corner, with a 1,111 ps period, are below. Both
 include the 33 ps uncertainty and a 5% derate.
