@@ -272,7 +272,11 @@ taken away from the requests that wait for it.
 
 If the writer finds the line already in the row (valid, good parity, same
 tag), it refuses the allocation: the entry goes to done with every chunk
-marked arrived and owns no way, and its requests replay and hit.
+marked arrived and owns no way, and its requests replay and hit. By the
+timing above an entry cannot go from a missing chunk to free between a
+request's IS and SE, so this refusal, and a held load's replay that misses
+again, are safety nets that no run of the testbench reaches (a count in the
+hazards, tables and random runs at commit 3f12ce9 found none).
 
 Fills
 -----
