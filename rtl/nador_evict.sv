@@ -143,8 +143,10 @@ module nador_evict (
 
   // Capture chunks from the rows' west-end registers
   always_ff @(posedge evict_clock) begin
-    if (read_stage[2]) begin
-      line_data[read_stage_chunk[2]] <= {odd_data, even_data};
+    for (int c = 0; c < 4; c++) begin
+      if (read_stage[2] && read_stage_chunk[2] == 2'(c)) begin
+        line_data[c] <= {odd_data, even_data};
+      end
     end
   end
 
@@ -173,7 +175,7 @@ module nador_evict (
           reads_issued <= reads_issued + 1'b1;
         end
         if (read_stage[2]) begin
-          chunk_valid[read_stage_chunk[2]] <= 1'b1;
+          chunk_valid <= chunk_valid | (4'd1 << read_stage_chunk[2]);
         end
       end
     end

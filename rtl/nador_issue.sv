@@ -247,7 +247,7 @@ module nador_issue #(
     store_writes = '0;
     for (int p = 0; p < 2; p++) begin
       if (rs_stage_write[p]) begin
-        store_writes[rs_stage_half[p]] = 1'b1;
+        store_writes = store_writes | (2'd1 << rs_stage_half[p]);
       end
     end
   end

@@ -530,7 +530,7 @@ module nador_miss_table #(
       logic [1:0] waiting_next;
       arrived_next = arrived[e];
       if (beat_grant && beat_entry == 5'(e)) begin
-        arrived_next[beat_chunk] = 1'b1;
+        arrived_next = arrived_next | (4'd1 << beat_chunk);
       end
 
       // Count stores that wait for this entry

@@ -182,26 +182,28 @@ module nador_tag_writer #(
   logic [1:0] dirty_push_count;
 
   always_ff @(posedge writer_clock) begin
-    logic [1:0] slot;
     if (reset) begin
       dirty_queue_valid <= '0;
       dirty_head        <= '0;
       dirty_tail        <= '0;
       dirty_count       <= '0;
     end else begin
-      slot = dirty_tail;
-      for (int p = 0; p < 2; p++) begin
-        if (dirty_valid[p]) begin
-          dirty_queue_valid[slot] <= 1'b1;
-          dirty_queue_set[slot]   <= dirty_set[6*p +: 6];
-          dirty_queue_way[slot]   <= dirty_way[3*p +: 3];
-          slot = slot + 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        if (dirty_valid[0] && 2'(q) == dirty_tail) begin
+          dirty_queue_valid[q] <= 1'b1;
+          dirty_queue_set[q]   <= dirty_set[5:0];
+          dirty_queue_way[q]   <= dirty_way[2:0];
+        end else if (dirty_valid[1] && 2'(q) == dirty_tail + 2'(dirty_valid[0])) begin
+          dirty_queue_valid[q] <= 1'b1;
+          dirty_queue_set[q]   <= dirty_set[11:6];
+          dirty_queue_way[q]   <= dirty_way[5:3];
+        end else if (dirty_pop && 2'(q) == dirty_head) begin
+          dirty_queue_valid[q] <= 1'b0;
         end
       end
-      dirty_tail <= slot;
+      dirty_tail <= dirty_tail + dirty_push_count;
       if (dirty_pop) begin
-        dirty_queue_valid[dirty_head] <= 1'b0;
-        dirty_head                    <= dirty_head + 1'b1;
+        dirty_head <= dirty_head + 1'b1;
       end
       dirty_count <= dirty_count + 3'(dirty_push_count) - (dirty_pop ? 3'd1 : 3'd0);
     end
@@ -324,47 +326,54 @@ module nador_tag_writer #(
     alloc_word = {^w2_tag, 1'b1, 4'h0, 1'b0, 1'b1, w2_tag};
   end
 
+  // Change the row way by way, with constant part-selects only
   always_comb begin
     new_row = w2_row;
-    case (w2_op)
-      OP_DIRTY: begin
-        if (way_good[w2_way]) begin
-          new_row[32*w2_way + TAG_DIRTY] = 1'b1;
-        end
-      end
-      OP_COMPLETE: begin
-        new_row[32*w2_way + 26 +: 4]     = 4'hf;
-        new_row[32*w2_way + TAG_PENDING] = 1'b0;
-      end
-      OP_PARITY: begin
-        for (int w = 0; w < 8; w++) begin
-          if (!way_good[w]) begin
-            new_row[32*w + TAG_VALID] = 1'b0;
-          end
-        end
-      end
-      OP_CONFIG: begin
-        if (w2_config == 2'd3) begin
-          new_row[32*w2_way + TAG_PARITY] = ~w2_row[32*w2_way + TAG_PARITY];
-        end else if (way_good[w2_way]) begin
-          new_row[32*w2_way + TAG_DIRTY] = 1'b0;
-          if (w2_config != 2'd0) begin
-            new_row[32*w2_way + TAG_VALID] = 1'b0;
-          end
-        end
-      end
-      default: begin
-      end
-    endcase
     for (int w = 0; w < 8; w++) begin
-      logic changed;
-      changed = (w2_op == OP_PARITY) ? !way_good[w] :
-                (w2_op == OP_CONFIG) ? (3'(w) == w2_way && w2_config != 2'd3 && way_good[w]) :
-                (w2_op == OP_DIRTY) ? (3'(w) == w2_way && way_good[w]) :
-                (w2_op == OP_COMPLETE) ? (3'(w) == w2_way) : 1'b0;
+      logic       selected;
+      logic       changed;
+      logic [31:0] entry;
+      selected = 3'(w) == w2_way;
+      entry    = w2_row[32*w +: 32];
+      changed  = 1'b0;
+      case (w2_op)
+        OP_DIRTY: begin
+          if (selected && way_good[w]) begin
+            entry[TAG_DIRTY] = 1'b1;
+            changed          = 1'b1;
+          end
+        end
+        OP_COMPLETE: begin
+          if (selected) begin
+            entry[29:26]       = 4'hf;
+            entry[TAG_PENDING] = 1'b0;
+            changed            = 1'b1;
+          end
+        end
+        OP_PARITY: begin
+          if (!way_good[w]) begin
+            entry[TAG_VALID] = 1'b0;
+            changed          = 1'b1;
+          end
+        end
+        OP_CONFIG: begin
+          if (selected && w2_config == 2'd3) begin
+            entry[TAG_PARITY] = ~entry[TAG_PARITY];
+          end else if (selected && way_good[w]) begin
+            entry[TAG_DIRTY] = 1'b0;
+            if (w2_config != 2'd0) begin
+              entry[TAG_VALID] = 1'b0;
+            end
+            changed = 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
       if (changed) begin
-        new_row[32*w + TAG_PARITY] = ^new_row[32*w +: 31];
+        entry[TAG_PARITY] = ^entry[30:0];
       end
+      new_row[32*w +: 32] = entry;
     end
   end
 
@@ -388,12 +397,12 @@ module nador_tag_writer #(
     end
     for (int q = 0; q < 4; q++) begin
       if (dirty_queue_valid[q] && dirty_queue_set[q] == w2_set) begin
-        slow_excluded[dirty_queue_way[q]] = 1'b1;
+        slow_excluded = slow_excluded | (8'd1 << dirty_queue_way[q]);
       end
     end
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       if (way_owned[e] && owned_set[6*e +: 6] == w2_set) begin
-        slow_excluded[owned_way[3*e +: 3]] = 1'b1;
+        slow_excluded = slow_excluded | (8'd1 << owned_way[3*e +: 3]);
       end
     end
   end
@@ -445,8 +454,10 @@ module nador_tag_writer #(
 
   always_comb begin
     final_row = w3_new_row;
-    if (w3_op == OP_ALLOCATE) begin
-      final_row[32*victim +: 32] = w3_alloc_word;
+    for (int w = 0; w < 8; w++) begin
+      if (w3_op == OP_ALLOCATE && 3'(w) == victim) begin
+        final_row[32*w +: 32] = w3_alloc_word;
+      end
     end
   end
 
