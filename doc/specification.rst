@@ -469,7 +469,7 @@ Sizes and margins
 -----------------
 
 The register count follows from the units above at MISS_ENTRIES = 16. The
-right column is the count of the synthesis of commit 85219b9 with the
+right column is the count of the synthesis of commit 8cf05ee with the
 project's synthesis script at 1.111 ns.
 
 ==================================================================  =======  ==========
@@ -487,8 +487,8 @@ responses, configuration, tag hit registers, reset                      240     
 total                                                                10,266      10,256
 ==================================================================  =======  ==========
 
-That synthesis gives 46,024 cells, close to the planned 48,000 and under half
-the specification's limit of 96,000. The miss table grows by about 190 registers
+That synthesis gives 47,898 cells, close to the planned 48,000 and half the
+specification's limit of 96,000. The miss table grows by about 190 registers
 for each further entry. Scan, the clock tree and repair add to
 this count in the flow, and the flow's run records give those figures.
 You can set MISS_ENTRIES from 8 to 24, and every entry index stays in range
