@@ -816,6 +816,28 @@
     end
   endtask
 
+  // Full held slots on several lines, replayed together when the fills come back to back
+  task automatic case_many_replays_at_once();
+    logic [35:0] lines[$];
+    $display("case: held loads of several lines replay at once");
+    for (int round = 0; round < 4; round++) begin
+      lines.delete();
+      for (int i = 0; i < 4; i++)
+        lines.push_back(address_of(fresh_tag(), round % 2 ? 7 : random.below(64), 0));
+      l2.hold_fills = 1;
+      for (int k = 0; k < 8; k++)
+        foreach (lines[i])
+          load((i + k + round) % 2, lines[i] | 36'(8 * random.below(8)));
+      if (round >= 2)
+        foreach (lines[i])
+          store(i % 2, lines[i] | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)));
+      wait_cycles(40);
+      release_fills();
+      wait_idle("many replays");
+      load_all(lines);
+    end
+  endtask
+
   // Store misses back to back while every miss entry is busy
   task automatic case_store_misses_entries_busy();
     logic [35:0] stores[$];
@@ -943,6 +965,7 @@
     case_store_after_last_beat();
     case_two_store_misses_one_port();
     case_load_store_load();
+    case_many_replays_at_once();
   endtask
 
   // Rows of the table of meeting cases
@@ -987,14 +1010,15 @@
     case_same_line_misses();
 
     $display("table: several requests held on one pending line");
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 32; round++) begin
       line = address_of(fresh_tag(), random.below(64), 0);
       l2.hold_fills = 1;
       for (int i = 0; i < 12; i++)
-        if (random.percent(30))
-          store(i % 2, line | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)), random.below(2));
+        if (random.percent(round < 16 ? 30 : 50))
+          store(round < 16 ? i % 2 : random.below(2), line | 36'(8 * random.below(8)), random.word(),
+                8'(random.below(256)), random.below(round < 16 ? 2 : 4));
         else
-          load(i % 2, line | 36'(8 * random.below(8)), random.below(2));
+          load(round < 16 ? i % 2 : random.below(2), line | 36'(8 * random.below(8)), random.below(round < 16 ? 2 : 4));
       wait_cycles(30);
       release_fills();
       wait_idle("held on one line");
