@@ -56,6 +56,10 @@ Area (cells and RAMs)             23,817 um2           \
 SLVT share of the logic           17.2%                \
 ================================  ===================  ======================
 
+Clock latency on the extracted wires of the flow (``report_clock_latency``,
+RAM pins included, derates included) runs from 186.1 to 384.6 ps at SS and
+from 115.6 to 215.8 ps at FF.
+
 The routed design has 9,053 more cells than the placed one: 1,843 tree
 buffers, 17 RAM clock buffers, 1,742 setup buffers and 7,084 hold buffers,
 less 1,633 buffers that setup repair removed.
@@ -63,9 +67,9 @@ less 1,633 buffers that setup repair removed.
 Sign-off verdict
 ----------------
 
-These checks passed: lock, placement, size, design, grid, equiv, crossings,
-lvs, parasitics, electrical, slack, corners, power, routing, ir and gatesim.
-These failed:
+The verdict was ``SIGNOFF FAIL``. These checks passed: lock, placement, size,
+design, grid, equiv, crossings, lvs, parasitics, electrical, slack, corners,
+power, routing, ir, gatesim and goals. These failed:
 
 - ``drc``: rule M6.W.2 (largest vertical width of M6, 640 nm), 155 markers
   in the 92 windows checked, all at the edges of the M8 straps and 5.4 um
@@ -84,14 +88,50 @@ These failed:
   RTL.
 - ``mutants``: the workload test fails on the RTL as it stood during the
   run (a watchdog at cycle 20096), which is an RTL matter.
+- ``clocks``, ``sdc``, ``constrained`` and ``exceptions``: not judged. They
+  share one OpenROAD session a mode at SS, which had not finished after 60
+  minutes (the time-out with ``patience = 3``)::
 
-RESULTS_PENDING
+      ERROR clocks       0 of 1 items passed, 4483 s
+              error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+  Its output showed it tracing the paths of each port in turn, at about
+  12 to 40 ports a minute, with 747 ports to trace twice. The port skew of
+  the registers on port paths is therefore not judged. A session outside
+  the flow, reading the routed database with the slow or fast libraries
+  alone, put the port registers at most 35.5 ps after the mean register
+  arrival at SS (``u_port0.entry_data[1][63]``, behind a leaf gate and two
+  buffers) and 17.1 ps at FF. That session is not part of the project, so
+  the figure is an estimate.
+- ``record``: ``runs/signoff.csv`` had no row yet.
+
+Two ideas for the port registers were judged on the global and detailed
+routes and not kept:
+
+==============================================  ============  ==========  ==========
+Try (SS, extracted in the flow)                 Port reg max  Hold (FF)   RAM lead
+==============================================  ============  ==========  ==========
+Committed flow (clock on M2 to M7)              +35.5 ps      +6.0 ps     rows 8..25, tags 14, 85
+Late port registers moved one stage up          +40.5 ps      +0.6 ps     \
+Clock wires on M4 to M7 only                    +31.6 ps      +7.3 ps     rows 0..18, tags -30, 61
+==============================================  ============  ==========  ==========
+
+Moving 1,762 port registers to their leaf buffers' inputs loaded those nets
+and made them later still. Routing the clock on M4 to M7 took 20 ps off the
+register latency, but the RAM trees did not follow, so tag copy 0 was then
+clocked 30 ps after its flops. Neither brings them within 30 ps, so neither was kept.
+
+The picture ``2026-12-20-route.png`` is drawn by ``make route-picture`` from
+this run's DEF, with the grid and the fill hidden. The port logic along the
+west edge is where the routing is densest.
 
 Run time and memory
 -------------------
 
 The layout stages took 29 s (clock tree), 34 s (routing), 18 s (final views)
-and 12 s (GDS), with at most 1.9 GB. The sign-off run took SIGNOFF_TIME.
+and 12 s (GDS), with at most 1.9 GB. The sign-off run took 1 h 15 min with
+``-j 6`` and 10.5 GB in its largest process, while other jobs shared the machine. Its
+time was set by the SS timing audit described above.
 
 Not checked
 -----------
