@@ -356,7 +356,8 @@ by the number of tree levels that point at it, then by the tree path from the
 root down, and the highest rank is taken. With no way excluded this is the
 tree's own victim. A plain walk that only turns away from empty subtrees
 would, with several ways excluded, often end in a half that holds only fresh
-lines. The new line's way is touched in the tree one cycle after W3. With no way left, the
+lines. Every hit in SE touches its way in the tree one cycle after SE, and the
+new line's way is touched one cycle after W3. With no way left, the
 allocation returns to the allocate state and is tried again later. A victim
 that is valid, dirty and has good parity is written back, and its line address
 is kept in the entry.
