@@ -163,9 +163,10 @@ request in IS waits while any of these holds:
 A store in RS needs no check, because its bank write takes the half at the
 edge where the waiting request would read. Together these rules keep a store
 behind every older load to its doubleword, also one that is held in a miss
-entry, waits in a queue to replay, or is on its way through RD and SE. A request never waits for a younger
-one, so waits cannot form a loop. Requests that conflict are thereby performed
-in acceptance order, and requests that do not conflict may pass each other.
+entry, waits in a queue to replay, or is on its way through RD and SE. A
+request never waits for a younger one, so waits cannot form a loop. Requests
+that conflict are thereby performed in acceptance order, and requests that do
+not conflict may pass each other.
 
 To keep sequence numbers comparable, neither port accepts while any queued
 request is 64 or more acceptances old.
@@ -235,19 +236,19 @@ error flag. A held load becomes ready when its chunk arrives, or at once when
 it is held after its chunk has arrived. Each port has a replay register. The
 lowest ready slot of that port is picked one cycle ahead into a pick register
 and marked as issued, and the replay register is loaded from the pick. A
-replay takes priority over the queue in IS. A replay that hits frees its slot. A replay that misses
-joins or allocates an entry like a new miss, or stays ready in its slot when
-neither is possible.
+replay takes priority over the queue in IS. A replay that hits frees its slot.
+A replay that misses joins or allocates an entry like a new miss, or stays
+ready in its slot when neither is possible.
 
 Stores that wait
 ~~~~~~~~~~~~~~~~
 
 A store that misses waits at the head of its port's queue, and the port issues
 no younger request from its queue until the store has replayed, because
-replays keep queue order. Held-load replays of that port still issue.
-The entry counts its waiting stores, and the count drops when the store
-leaves SE again. The store's wait ends when its chunk has arrived, and the
-ordering check keeps it back while an older load to its doubleword is held.
+replays keep queue order. Held-load replays of that port still issue. The
+entry counts its waiting stores, and the count drops when the store leaves SE
+again. The store's wait ends when its chunk has arrived, and the ordering
+check keeps it back while an older load to its doubleword is held.
 
 Miss entries
 ~~~~~~~~~~~~
@@ -379,10 +380,10 @@ the buffer, which then sends it on from its next chunk, so that later victims
 can leave their banks while L2 holds ready low. A line stays in the line
 register or in its buffer line from the start of its victim read until L2 has
 accepted its last beat, also when its first chunks went straight to the
-channel. Each line leaves as four beats,
-chunks 0 to 3, and when L2 takes the last one the owning entry clears its
-write-back flag. A miss to a line that waits for write-back rewinds until
-then, so L2 always receives the write-back before the new miss request.
+channel. Each line leaves as four beats, chunks 0 to 3, and when L2 takes the
+last one the owning entry clears its write-back flag. A miss to a line that
+waits for write-back rewinds until then, so L2 always receives the write-back
+before the new miss request.
 
 Configuration packets
 ---------------------
