@@ -47,6 +47,12 @@ The gain came from the RTL: the held-load pick, the tag writer's row update
 and the reads past the end of arrays were rewritten there. The flow was not
 changed between the two runs but for the two-step equivalence proof.
 
+The last run of the day, on a clean export of 0a9458f (RTL 8cf05ee), passed
+the same slice in 5 min 39 s: 47,898 cells, setup met with 62.8 ps to spare,
+hold 20.5 ps, utilization 53.7%. At that RTL, MISS_ENTRIES of 15, 16 and 17
+synthesize to 46,512, 47,898 and 50,119 cells, so 16 lies nearest the planned
+48,000.
+
 Not checked
 -----------
 
