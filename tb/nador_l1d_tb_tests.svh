@@ -966,6 +966,31 @@
     case_two_store_misses_one_port();
     case_load_store_load();
     case_many_replays_at_once();
+    case_requests_during_fill(100);
+  endtask
+
+  // Loads and stores on both ports to lines whose fills arrive in any order and with gaps
+  task automatic case_requests_during_fill(int rounds);
+    logic [35:0] line;
+    $display("case: requests while a fill arrives, any beat order and gaps");
+    l2.gap_pct = 50;
+    l2.gap_max = 3;
+    for (int round = 0; round < rounds; round++) begin
+      int p;
+      line = address_of(fresh_tag(), random.below(64), 0);
+      load(round % 2, line);
+      for (int i = 0; i < 10; i++) begin
+        p = round < rounds / 2 ? i % 2 : random.below(2);
+        if (random.percent(30))
+          store(p, line | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)), random.below(3));
+        else
+          load(p, line | 36'(8 * random.below(8)), random.below(3));
+      end
+      l2.latency_min = random.range(1, 6);
+      l2.latency_max = l2.latency_min;
+      wait_idle("fill arriving");
+    end
+    l2_fast();
   endtask
 
   // Rows of the table of meeting cases
@@ -1024,21 +1049,7 @@
       wait_idle("held on one line");
     end
 
-    $display("table: requests while a fill arrives, any beat order and gaps");
-    l2.gap_pct = 50;
-    l2.gap_max = 3;
-    for (int round = 0; round < 30; round++) begin
-      line = address_of(fresh_tag(), random.below(64), 0);
-      load(0, line);
-      for (int i = 0; i < 10; i++)
-        if (random.percent(30))
-          store(i % 2, line | 36'(8 * random.below(8)), random.word(), 8'(random.below(256)), random.below(3));
-        else
-          load(i % 2, line | 36'(8 * random.below(8)), random.below(3));
-      l2.latency_min = random.range(1, 6);
-      l2.latency_max = l2.latency_min;
-      wait_idle("fill arriving");
-    end
+    case_requests_during_fill(60);
     case_critical_chunk();
     l2_fast();
 
@@ -1054,6 +1065,26 @@
       else
         pair(make_request(OP_LOAD, target), make_request(OP_LOAD, other), "same half");
       wait_idle("same half");
+    end
+
+    $display("table: both ports streaming into one half, port 1 backing up");
+    for (int round = 0; round < 4; round++) begin
+      logic [35:0] lines[$];
+      fill_set(random.below(64), 0, lines);
+      for (int i = 0; i < 120; i++) begin
+        target = lines[random.below(8)] | 36'(16 * random.below(4) + 8 * (round % 2));
+        if (random.percent(40))
+          store(0, target, random.word(), 8'(random.below(256)));
+        else
+          load(0, target);
+        target = lines[random.below(8)] | 36'(16 * random.below(4) + 8 * (round % 2));
+        if (random.percent(60))
+          store(1, target, random.word(), 8'(random.below(256)), random.percent(10) ? 1 : 0);
+        else
+          load(1, target, random.percent(10) ? 1 : 0);
+      end
+      wait_idle("same-half stream");
+      load_all(lines);
     end
 
     $display("table: configuration packets with traffic on both ports");
@@ -1557,6 +1588,7 @@
   task automatic test_dirty();
     l2_fast();
     case_store_while_victim_chosen();
+    case_requests_during_fill(100);
     case_miss_to_line_in_write_back();
     case_fill_over_dirty_victim();
     l2_random(20);
