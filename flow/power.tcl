@@ -16,10 +16,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 # Space the cuts of the upper vias
-# The default via arrays above M6 break the kit's cut spacing rules.
+# The default via arrays above M6 break the kit's cut spacing rules. The M5
+# to M8 stacks keep five cut rows, so that their M6 pads stay under the 640 nm
+# largest width of M6 (rule M6.W.2).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the RAMs' M4 pins to the straps
