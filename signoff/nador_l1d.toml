@@ -32,6 +32,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["core_req0_addr[0]", "core_req0_addr[1]", "core_req0_addr[2]",
+         "core_req1_addr[0]", "core_req1_addr[1]", "core_req1_addr[2]"]
+reason = "the interface ignores address bits [2:0]: a load returns the whole doubleword at addr[35:3] and a store writes the bytes its enables select (Nador-L1D interface, Ports)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
