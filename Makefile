@@ -12,7 +12,7 @@ SIGNOFF_CONFIG = signoff/nador_l1d.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_COMMON = flow/views.tcl constraints/nador_l1d.sdc
 
-.PHONY: ci all synth floorplan global place picture ci-flow equivalence early check-floorplan idle-power model bench clean tool-versions
+.PHONY: ci bench-mutants all synth floorplan global place picture ci-flow equivalence early check-floorplan idle-power model bench clean tool-versions
 
 all: place
 
@@ -98,10 +98,14 @@ model:
 -include scripts/checks.mk
 
 # Test command of the README
-ci: bench ci-flow
+ci: bench-mutants ci-flow
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Bench runs and mutants, as CI runs them
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 
 tool-versions:
 	$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(EQUIVALENCE_VERSION); $(SIMULATOR_VERSION)
