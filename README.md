@@ -1,0 +1,94 @@
+# Nador-L1D
+
+Nador-L1D is the 32 KB, 8-way, write-back level-one data cache of one core of
+a four-core embedded processor. It takes loads and stores on two ports, keeps
+up to 16 misses open towards L2, and answers every load hit in four cycles.
+Its sixteen data banks (fakeram_256x64), two tag copies (fakeram7_64x256) and
+eviction buffer (fakeregfile_64x64) are placed flat with about 50,000 standard
+cells in ASAP7, for a 900 MHz clock.
+
+![Routed layout](runs/2026-12-20-route.png)
+
+The picture is the routed design of run `route` (flow 3717012): even banks
+along the north edge, odd banks along the south edge, tag copies at the west
+ends of the rows, core ports on the west edge, L2 channels on the east edge.
+
+## Targets
+
+The layout figures come from the first full sign-off run, `signoff-full`, on
+the routed design of flow commit 3717012, whose netlist was synthesized from
+the RTL as it stood at 15:20 UTC, before RTL commit 8cf05ee. The bench
+figures come from the CI trial on commit b4d5b42 (RTL 8cf05ee), and the
+placed figures from run `ci-slice` on RTL 8cf05ee. Run records are in
+`runs/`. RAM timing and power rest on typical-only views and are estimates.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | +24.3 ps (TT +196 ps, FF +261 ps) | signoff-full |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.7 ps SS, +7.1 ps FF | signoff-full |
+| Scan shift at 100 MHz | slack >= 0 | setup +6.39 ns, hold +7.1 ps | signoff-full |
+| Load hit latency, every bank | at most 5, all equal | 4 on all 16 banks | bench, workload run |
+| Hits per cycle, ports in different halves | 2 (100%) | 100% | bench, workload run |
+| 64-byte fill | 4 cycles | 4 (dirty victims: 4) | bench, workload run |
+| Idle standard-cell power | at most 15% of full load | 3.3% (placed, no clock tree) | idle-power-85219b9 |
+| SLVT share of cells | at most 32% | 17.2% | slvt-share, routed |
+| Static IR drop per rail | at most 3% | VDD 2.23%, VSS 1.91% | signoff-full |
+| Utilization at RTL freeze | 53% | 53.3% placed (55.6% routed, with tree and hold buffers) | ci-slice, signoff-full |
+| Outline aspect | 1:1 to 1.3:1 | 225 x 195.12 um, 1.15 | ci-slice |
+| Size | about 48,000 cells | 47,898 at MISS_ENTRIES 16 | synthesis of 8cf05ee |
+| Signal layers | M1 to M7 | routing passed with M7 on top | signoff-full |
+| DRC, LVS | clean | LVS clean, 155 M6.W.2 markers | signoff-full |
+
+## Status
+
+The design is **not signed off**. The RTL, testbench, protocol models,
+constraints and flow through placement are in place and run in CI, and one
+routed design has been through the full sign-off once. Its verdict was
+SIGNOFF FAIL, and every miss stands in `signoff/pending`:
+
+- Closed: the bench (nine runs), coverage (99.0% of lines, 98.1% of
+  branches), gate simulation, equivalence of the final netlist with the
+  synthesized one, crossings, placement, macros, grid, routing, power, IR
+  drop, LVS, parasitics, electrical limits, slack in both modes at SS, TT and
+  FF, and the goals of the locked limits. The project's own checks pass: scan
+  shift through all sixteen chains, the four-state reset simulation, the SLVT
+  share, the idle-power estimate and the floorplan and scan check.
+- Open: mutants (23 of 30 caught, 26 needed), the `rtl` check (the routed
+  design is older than the RTL), DRC rule M6.W.2 at the grid's via stacks
+  (fixed in the grid script, not yet rechecked), the clock, SDC, constrained
+  and exception checks (their timing audit ran past its time-out on a loaded
+  machine), and the sign-off record. The RTL is not frozen yet, so coverage
+  is not in CI.
+
+The design review and its second round are in `doc/design_review.rst`, and
+the protocol models in `doc/models.rst`.
+
+## Using the repository
+
+You need the tools named in `tools/README.rst` (synthesis, layout,
+simulation and equivalence), OpenROAD, Verilator and the sign-off command
+`signoff`, which is the project's sign-off and is not part of this
+repository. The model checker Rumur is needed only for `make model`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: the bench on the RTL (`signoff --only lock,design,bench`), then synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design, and the floorplan and scan check |
+| `make bench` | the nine testbench runs on the RTL through `signoff` |
+| `make place` | synthesis, floorplan, global and detailed placement into `build/` |
+| `make picture` | the placed layout picture |
+| `make model` | the two protocol models (outside CI) |
+
+`build/` holds every generated file and is never committed.
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, floorplan, protocol models, design review, integration notes |
+| `rtl/` | the RTL, one module per file, and behavioural models of the three RAMs in `rtl/macros/` |
+| `tb/` | the self-checking testbench and its reference model |
+| `model/` | the Murphi models of the L2 channels and of the pipeline |
+| `constraints/` | the timing constraints of both modes |
+| `flow/` | the layout stages, one Tcl script each |
+| `scripts/` | the project's own checks |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `signoff/` | the sign-off configuration, the specification's locked limits, and the open items |
+| `runs/` | the table of runs and a record of each run that decided something |
