@@ -12,7 +12,7 @@ SIGNOFF_CONFIG = signoff/nador_l1d.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_COMMON = flow/views.tcl constraints/nador_l1d.sdc
 
-.PHONY: ci bench-mutants all synth floorplan global place picture ci-flow equivalence early check-floorplan idle-power model bench clean tool-versions
+.PHONY: ci bench-mutants signoff all synth floorplan global place picture ci-flow equivalence early check-floorplan idle-power model bench clean tool-versions
 
 all: place
 
@@ -96,6 +96,14 @@ model:
 
 # Own checks of scan, reset and the targets that sign-off does not measure
 -include scripts/checks.mk
+
+# Full rebuild and sign-off, outside CI
+# Every stage from synthesis to the GDS and the views is rebuilt where its
+# inputs changed, then the sign-off command and the project's own checks run.
+signoff: views
+	$(MAKE) signoff-full
+	$(MAKE) checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v
+	$(MAKE) idle-power
 
 # Test command of the README
 ci: bench-mutants ci-flow
