@@ -118,11 +118,15 @@ write-back. A configuration packet with a write-back completes, and gets its
 response, once L2 has accepted the last beat of that write-back.
 
 Parity injection inverts the stored parity bit of that set and way in both tag
-copies. The next lookup of that set finds the parity error. Every request whose
-lookup reads the set while the error stands gets ``err`` set in its response.
-The way with the error is invalidated without a write-back, and the request
-then completes as if the way had missed, with correct data for a load. To keep
-the data of a dirty line, clean the way before the injection.
+copies. The first request in acceptance order whose lookup reads that set after
+the packet has completed finds the error and gets ``err`` set in its response.
+A request on the other port that reads the set in the same cycle may find it
+too. The way with the error is invalidated without a write-back, and the
+request then completes as if the way had missed, with correct data for a load.
+To keep the data of a dirty line, clean the way before the injection.
+
+Bits of ``wdata`` and ``addr`` that a configuration packet does not use are
+ignored.
 
 Ordering
 --------
@@ -134,7 +138,8 @@ each byte of its doubleword, the value written by the last store before it in
 this order, or the L2 value of the byte if no store before it wrote it.
 Configuration packets take effect in the same order: a packet waits until every
 request accepted before it has completed, and no request accepted after it is
-performed until it has completed.
+performed until it has completed. A request accepted after a packet is
+therefore never answered before the packet's response.
 
 The order of responses is free. Responses of one port can return in any order,
 and a request accepted later, on either port, can be answered first. The
@@ -172,8 +177,8 @@ correct response arriving later is not an ordering fault.
 Figure                                                 Value
 =====================================================  =====================================================
 Load hit latency, uncontended, any of the 16 banks     4 cycles, from the accepting edge to the edge that
-                                                       registers the response (the response is seen in the
-                                                       fourth cycle after acceptance)
+                                                       registers the response (``core_rspN_valid`` is high
+                                                       in the cycle after that edge)
 Hits per cycle, port 0 and port 1 in different halves  2
 Fill of one 64-byte line, first beat to last           4 cycles, also back to back
 Request ready after reset ends                         at most 80 cycles
@@ -181,6 +186,11 @@ Request ready after reset ends                         at most 80 cycles
 
 L2 channels
 -----------
+
+A fill or write-back beat carries the 16-byte chunk of the line that its chunk
+index selects. The doubleword whose address bit 3 is clear is in bits [63:0],
+the other in bits [127:64]. Within a doubleword, the byte at address offset
+*i* is in bits [8i+7:8i], as on the core ports.
 
 Miss requests
 ~~~~~~~~~~~~~
