@@ -118,10 +118,11 @@ write-back. A configuration packet with a write-back completes, and gets its
 response, once L2 has accepted the last beat of that write-back.
 
 Parity injection inverts the stored parity bit of that set and way in both tag
-copies. The first request in acceptance order whose lookup reads that set after
-the packet has completed finds the error and gets ``err`` set in its response.
-A request on the other port that reads the set in the same cycle may find it
-too. The way with the error is invalidated without a write-back, and the
+copies. Every request whose lookup reads that set while the error stands gets ``err``
+set in its response. The first such lookup after the packet has completed ends
+the error, so one request, or one on each port in the same cycle, reports it.
+Lookups to different doublewords need not follow acceptance order, so which
+request that is is not fixed. The way with the error is invalidated without a write-back, and the
 request then completes as if the way had missed, with correct data for a load.
 To keep the data of a dirty line, clean the way before the injection.
 
