@@ -119,10 +119,11 @@ response, once L2 has accepted the last beat of that write-back.
 
 Parity injection inverts the stored parity bit of that set and way in both tag
 copies. Every request whose lookup reads that set while the error stands gets ``err``
-set in its response. The first such lookup after the packet has completed ends
-the error, so one request, or one on each port in the same cycle, reports it.
-Lookups to different doublewords need not follow acceptance order, so which
-request that is is not fixed. The way with the error is invalidated without a write-back, and the
+set in its response. The first such lookup asks for the way to be invalidated,
+which takes a few cycles, so the first request to the set after the packet
+reports the error and a few more can. Lookups to different doublewords need
+not follow acceptance order, so the first lookup is not always the request
+accepted first. The way with the error is invalidated without a write-back, and the
 request then completes as if the way had missed, with correct data for a load.
 To keep the data of a dirty line, clean the way before the injection.
 
