@@ -363,6 +363,19 @@ allocation returns to the allocate state and is tried again later. A victim
 that is valid, dirty and has good parity is written back, and its line address
 is kept in the entry.
 
+Each set has seven tree bits, which are zero after reset. Node 0 is the
+root, nodes 1 and 2 split ways 0 to 3 and 4 to 7, and nodes 3 to 6 split the
+way pairs 0-1, 2-3, 4-5 and 6-7. A node bit of 1 points to the upper half
+of its subtree. A touch of way *w* sets node 0 to the inverse of w[2], node
+1 + w[2] to the inverse of w[1] and node 3 + w[2:1] to the inverse of w[0],
+so that the three nodes on its path point away from it. Touches of one set
+in the same cycle are applied in the order port 0, port 1, allocation. The
+age of a way is the number of nodes on its path that point at it. The victim
+is the allowed way with the greatest age, ties going first to the way whose
+path bits (root, middle, leaf, each 1 where the node points at it) form the
+greater number, then to the higher way number. The tree bits are read when
+the operation enters W2.
+
 The dirty queue holds four entries and takes up to two a cycle. A store hit on
 a clean line rewinds when fewer than two places are free.
 
