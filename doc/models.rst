@@ -302,8 +302,7 @@ Tests from the counterexamples
 ------------------------------
 
 Every counterexample needs a directed case in the testbench. The table gives
-the case and its run. Where the run's present case does not yet reproduce the
-counterexample's timing, the row says what must be added.
+the case and its run, and says where the directed case is still missing.
 
 ====================================  =========================================================  ==================
 Counterexample                        Case                                                       Run
@@ -314,16 +313,15 @@ Counterexample                        Case                                      
 ``CHUNK_STATE_AT_BANK_READ``          load of the last chunk of a fill, swept from two edges     ``+test=hazards``
                                       before its beat to three after
 ``STORE_WAITS_FOR_HELD_LOAD``         held load on port 1, then a store to its doubleword on     ``+test=hazards``
-                                      port 0 up to 4 cycles after the last beat (to be added,
-                                      the present case stores before the fill)
+                                      port 0 up to 4 cycles after the last beat
 ``REQUEST_QUEUE``                     two store misses to one line on consecutive edges of       ``+test=hazards``
-                                      one port (to be added)
+                                      one port
 ``CONFIG_DRAIN``                      set/way operation behind a held load (present), and        ``+test=hazards``,
                                       clean and invalidate of a way whose fill has delivered     ``+test=config``
-                                      only the chunk that a store just wrote (to be added)
+                                      only the chunk that a store just wrote (not yet a
+                                      directed case)
 ``ORDER_ACROSS_PORTS``                port 0 load and port 1 store to one doubleword at one      ``+test=hazards``,
-                                      edge, then a port 0 load of it at the next edge (present   ``+test=tables``
-                                      only with random timing, directed case to be added)
+                                      edge, then a port 0 load of it at the next edge            ``+test=tables``
 ``DIRTY_EXCLUSION``                   store hits on clean lines, then a miss in the same set     ``+test=hazards``
                                       0 to 2 cycles later
 ====================================  =========================================================  ==================
