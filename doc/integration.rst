@@ -13,19 +13,19 @@ Views
 ``make views`` builds the views from the routed database. They are written to
 ``build/final``:
 
-========================  ====================  ==============================================
-View                      File                  Notes
-========================  ====================  ==============================================
-Layout                    ``nador_l1d.gds``     standard cells merged, RAMs empty (see below)
-Routed DEF                ``nador_l1d.def``     the database that sign-off reads
-Abstract                  ``nador_l1d.lef``     pins on their edges, every layer blocked
-Netlist                   ``nador_l1d.v``       flat, with fill and taps
-Netlist with supplies     ``nador_l1d_pg.v``    without fill, decap and taps
-Parasitics                ``nador_l1d.spef``    one extraction, the kit has a single RC set
-Constraints               ``nador_l1d.sdc``     mode func, port delays against the built tree
+========================  ======================  ==============================================
+View                      File                    Notes
+========================  ======================  ==============================================
+Layout                    ``nador_l1d.gds``       standard cells merged, RAMs empty (see below)
+Routed DEF                ``nador_l1d.def``       the database that sign-off reads
+Abstract                  ``nador_l1d.lef``       pins on their edges, every layer blocked
+Netlist                   ``nador_l1d.v``         flat, with fill and taps
+Netlist with supplies     ``nador_l1d_pg.v``      without fill, decap and taps
+Parasitics                ``nador_l1d.spef``      one extraction, the kit has a single RC set
+Constraints               ``nador_l1d.sdc``       mode func, port delays against the built tree
 Timing model, SS          ``nador_l1d_slow.lib``  0.63 V, 100 C
 Timing model, FF          ``nador_l1d_fast.lib``  fast corner
-========================  ====================  ==============================================
+========================  ======================  ==============================================
 
 The following views do not exist:
 
