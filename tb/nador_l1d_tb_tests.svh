@@ -1584,9 +1584,113 @@
     configure(OP_WAY_DISABLE, 0, 64'h00);
   endtask
 
+  // Tree pseudo-LRU reference of one set
+  function automatic void plru_touch(ref logic [6:0] tree, input int way);
+    logic [2:0] w;
+    w = 3'(way);
+    tree[0] = !w[2];
+    tree[1 + w[2]] = !w[1];
+    tree[3 + w[2:1]] = !w[0];
+  endfunction
+
+  // Rank allowed ways by age, path bits, way number
+  function automatic int plru_victim(logic [6:0] tree, logic [7:0] allowed);
+    logic [2:0] w;
+    logic [2:0] path;
+    int rank;
+    int best_rank;
+    int best;
+    best = -1;
+    best_rank = -1;
+    for (int way = 0; way < 8; way++)
+      if (allowed[way]) begin
+        w = 3'(way);
+        path = {tree[0] == w[2], tree[1 + w[2]] == w[1], tree[3 + w[2:1]] == w[0]};
+        rank = (int'(path[2]) + int'(path[1]) + int'(path[0])) * 64 + int'(path) * 8 + way;
+        if (rank > best_rank) begin
+          best_rank = rank;
+          best = way;
+        end
+      end
+    return best;
+  endfunction
+
+  task automatic settle_set(string what);
+    wait_idle(what);
+    wait_l2_quiet(10);
+  endtask
+
+  // Victims of one set from the tree pseudo-LRU
+  //
+  // Run this case first after reset, because it needs the set's tree bits at
+  // zero and all eight ways invalid. Requests go one at a time, so no two
+  // touches of the set share a cycle. The hit orders were picked so that a touch
+  // that writes any one of its three node bits inverted evicts another line
+  // within the first two rounds.
+  task automatic case_victim_order();
+    int set;
+    int way;
+    int requests_before;
+    int wb_before;
+    int victim_wb_before;
+    logic [6:0] tree;
+    logic [7:0] valid;
+    logic [35:0] line_in_way[8];
+    logic [35:0] newcomer;
+    int orders[4][8] = '{'{3, 6, 0, 5, 7, 1, 2, -1}, '{7, 0, 2, 1, 4, -1, -1, -1},
+                         '{5, 2, 6, 3, 0, 7, -1, -1}, '{1, 4, 3, 6, 5, 0, 2, 7}};
+    set = 45;
+    tree = '0;
+    valid = '0;
+    $display("case: victims of set %0d predicted from the tree pseudo-LRU", set);
+
+    // Allocate eight dirty lines, invalid ways first
+    wb_before = l2.wb_line_count;
+    for (int i = 0; i < 8; i++) begin
+      way = plru_victim(tree, ~valid);
+      line_in_way[way] = address_of(fresh_tag(), set, 0);
+      valid[way] = 1;
+      store(i % 2, line_in_way[way] | 36'(8 * random.below(8)), random.word(), 8'hFF);
+      settle_set("victim order, allocation");
+      plru_touch(tree, way);
+    end
+    if (l2.wb_line_count != wb_before)
+      bench_error("victim order: a line was written back while the set still had invalid ways");
+
+    foreach (orders[round]) begin
+      // Hit the resident lines in the chosen order
+      requests_before = l2.request_count;
+      foreach (orders[round][k])
+        if (orders[round][k] >= 0) begin
+          load(k % 2, line_in_way[orders[round][k]] | 36'(8 * random.below(8)));
+          settle_set("victim order, hits");
+          plru_touch(tree, orders[round][k]);
+        end
+      if (l2.request_count != requests_before)
+        bench_error($sformatf("victim order: round %0d, %0d of the resident lines missed", round,
+                              l2.request_count - requests_before));
+
+      // Miss a ninth line and check which line is written back
+      way = plru_victim(tree, 8'hFF);
+      newcomer = address_of(fresh_tag(), set, 0);
+      wb_before = l2.wb_line_count;
+      victim_wb_before = l2.wb_count_of(line_of(line_in_way[way]));
+      store(round % 2, newcomer | 36'(8 * random.below(8)), random.word(), 8'hFF);
+      settle_set("victim order, miss");
+      if (l2.wb_line_count != wb_before + 1 || l2.wb_count_of(line_of(line_in_way[way])) != victim_wb_before + 1)
+        bench_error($sformatf("victim order: round %0d, expected line %h of way %0d to be written back, saw %0d lines, last %h",
+                              round, line_of(line_in_way[way]), way, l2.wb_line_count - wb_before, l2.wb_line));
+      expect_l2_line(line_in_way[way], "victim order, write-back");
+      $display("victim order: round %0d, tree %b, predicted way %0d, line %h", round, tree, way, line_of(line_in_way[way]));
+      line_in_way[way] = newcomer;
+      plru_touch(tree, way);
+    end
+  endtask
+
   // Dirty run: a stream of dirty victims under write-back backpressure
   task automatic test_dirty();
     l2_fast();
+    case_victim_order();
     case_store_while_victim_chosen();
     case_requests_during_fill(100);
     case_miss_to_line_in_write_back();
