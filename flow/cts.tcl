@@ -49,7 +49,8 @@ estimate_parasitics -placement
 # buffer beside the gate, then buffers that halve the pin set down to two
 # pins. Joining them to nets of the built tree instead loaded its long wires
 # and delayed the gate's flops by 70 ps at the fast corner. The RAM trees
-# use SLVT buffers to reach the rows' far banks early enough.
+# use strong SLVT buffers (BUFx16f, then BUFx12f) to reach the rows' far
+# banks early enough; BUFx24 and BUFx16f loaded the gate more and came later.
 proc arrival_ps {pin} {
     get_property [get_pins $pin] arrival_max_rise
 }
@@ -98,7 +99,7 @@ proc build_ram_tree {iterms net} {
         return
     }
     foreach part [split_pins $iterms] {
-        set buffer [add_clock_buffer BUFx8_ASAP7_75t_SL [center $part] $net]
+        set buffer [add_clock_buffer BUFx12f_ASAP7_75t_SL [center $part] $net]
         build_ram_tree $part [[$buffer findITerm Y] getNet]
     }
 }
@@ -128,7 +129,7 @@ foreach entry $ram_clocks {
 }
 set roots {}
 dict for {gate iterms} $gate_pins {
-    set root [add_clock_buffer BUFx12f_ASAP7_75t_SL [$gate getLocation] [[$gate findITerm GCLK] getNet]]
+    set root [add_clock_buffer BUFx16f_ASAP7_75t_SL [$gate getLocation] [[$gate findITerm GCLK] getNet]]
     build_ram_tree $iterms [[$root findITerm Y] getNet]
     dict set roots $gate $root
 }
