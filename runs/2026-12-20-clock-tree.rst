@@ -104,10 +104,35 @@ the unit gates. The setup skew that ``report_clock_skew`` gives (335 ps at
 SS) is that of a clock gating check: the miss table's unit gate is clocked at
 76 ps, near the root, and its enable comes from registers at 387 ps.
 
+Stronger RAM tree buffers
+-------------------------
+
+After the first sign-off run, the RAM trees were built again with a BUFx16f
+root and BUFx12f buffers below it, both SLVT, in place of BUFx12f and BUFx8.
+A try with BUFx24 and BUFx16f loaded the gate output more and came out later
+(even row lead 22 to 25 ps), so the middle sizes were kept. The sign-off
+figures of the new layout come from ``signoff run --only slack,electrical``
+(7 min 27 s), in which both checks passed.
+
+======================  =====================  =====================
+Figure                  BUFx12f and BUFx8      BUFx16f and BUFx12f
+======================  =====================  =====================
+Even row lead (SS)      8 to 10 ps             28 to 31 ps
+Odd row lead (SS)       23 to 25 ps            43 to 44 ps
+Tag copy 0, 1 lead      14, 85 ps              13, 84 ps
+Hold buffers (CTS)      5,255                  5,378
+Hold buffers (routes)   1,829                  1,895
+Hold, FF, flow          +6.0 ps                +3.5 ps
+Setup, SS, flow         +15.1 ps               +13.6 ps
+Setup, SS, sign-off     +24.3 ps               +20.3 ps
+Hold, FF, sign-off      +7.1 ps                +6.8 ps
+======================  =====================  =====================
+
 Not checked
 -----------
 
-The port skew against signoff's bound was not measured here; the sign-off
-run of the routed design measures it. The 50 ps RAM lead is missed on the
-rows, and no attempt was made to move the rows' unit gates closer to their
-banks, which is a placement change.
+The port skew against sign-off's bound is not judged: the clocks check timed
+out in the full run (run ``2026-12-20-route``). The 50 ps RAM lead is still
+missed on the rows (28 to 44 ps), and the tag copies are 13 and 84 ps ahead.
+Placing the rows' unit gates nearer their banks, a placement change, would
+shorten the RAM trees.
