@@ -1644,15 +1644,28 @@
     valid = '0;
     $display("case: victims of set %0d predicted from the tree pseudo-LRU", set);
 
-    // Allocate eight dirty lines, invalid ways first
+    // Allocate eight lines with their fills held, invalid ways first
+    // Each allocation then reads the tree with only the allocations' own
+    // touches in it, because no held load can replay and hit before the
+    // fills are released.
     wb_before = l2.wb_line_count;
+    l2.hold_fills = 1;
     for (int i = 0; i < 8; i++) begin
       way = plru_victim(tree, ~valid);
       line_in_way[way] = address_of(fresh_tag(), set, 0);
       valid[way] = 1;
-      store(i % 2, line_in_way[way] | 36'(8 * random.below(8)), random.word(), 8'hFF);
-      settle_set("victim order, allocation");
+      load(i % 2, line_in_way[way] | 36'(8 * random.below(8)));
+      wait_line_requested(line_of(line_in_way[way]), "victim order, allocation");
       plru_touch(tree, way);
+    end
+    release_fills();
+    settle_set("victim order, fills");
+
+    // Store to every line in way order, which makes them dirty and fixes all seven tree bits
+    for (int w = 0; w < 8; w++) begin
+      store(w % 2, line_in_way[w] | 36'(8 * random.below(8)), random.word(), 8'hFF);
+      settle_set("victim order, stores");
+      plru_touch(tree, w);
     end
     if (l2.wb_line_count != wb_before)
       bench_error("victim order: a line was written back while the set still had invalid ways");
