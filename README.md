@@ -72,10 +72,12 @@ repository. The model checker Rumur is needed only for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench on the RTL (`signoff --only lock,design,bench`), then synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design, and the floorplan and scan check |
+| `make ci` | the test command: the bench and its mutants on the RTL (`signoff --only lock,design,bench,mutants`), then synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design, and the floorplan and scan check (about 12 minutes) |
 | `make bench` | the nine testbench runs on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, global and detailed placement into `build/` |
 | `make picture` | the placed layout picture |
+| `make gds views` | clock tree, routing, GDS, abstract, netlists, parasitics and timing models in `build/final/` |
+| `make signoff` | everything to the GDS, the full sign-off run, and the project's own checks (scan shift, reset, SLVT share, idle power) |
 | `make model` | the two protocol models (outside CI) |
 
 `build/` holds every generated file and is never committed.
