@@ -1,0 +1,67 @@
+Full sign-off of commit 1cef185
+===============================
+
+The design was rebuilt from a clean clone of commit 1cef185 (RTL 8cf05ee,
+MISS_ENTRIES 16) with ``make gds views``, which took 139 s from synthesis to
+the timing models. The whole sign-off then ran on it with ``signoff run
+signoff/nador_l1d.toml -j 10 --record`` on a machine with few other jobs.
+The clone has no lock folder beside it, so the lock check printed N/A there.
+
+Results
+-------
+
+Twenty checks passed: placement, size, structure, design, grid, crossings,
+equiv, lvs, bench, parasitics, corners, slack, macros, coverage, routing,
+gatesim, power, rtl (no register differs; 28 of 32,991 compare points rest
+on random cycles), drc (no marker outside the rules that stock blocks break,
+in the 92 windows that the deck ran on) and the goals. The first full run's
+M6.W.2 markers are gone with the five-row via stacks of the grid, and its
+``rtl`` failure is gone with a layout built from the committed RTL.
+
+=====================================  ===================  ===================
+Figure                                 Flow 3717012         Commit 1cef185
+=====================================  ===================  ===================
+Setup WNS, func, SS / TT / FF          +24.3 / +196 / +261  +54.7 / +199 / +273
+Hold, func, SS / TT / FF               +11.7 / +11.4 / +7.1 +18.0 / +10.8 / +6.8
+Setup WNS, shift, SS                   +6.39 ns             +6.39 ns
+Static drop VDD / VSS                  2.23% / 1.91%        3.16% / 2.72%
+DRC markers judged                     155 (M6.W.2)         0
+Global overflow, last round            0                    8 (0 after detailed routing)
+Router violations                      0                    0
+Cells at synthesis                     46,827               47,802
+=====================================  ===================  ===================
+
+Slack figures are in ps, read from the run's ``timing/MODE/CORNER``
+reports.
+
+Misses
+------
+
+These checks failed::
+
+    FAIL  electrical   11 of 13 items passed, 458 s
+            fail slew/func/SS: 7 pins over; worst hold10135/Y 0.3453 ns (at most 0.32), hold10106/Y 0.3402 ns (at most 0.32)
+    FAIL  ir           1 of 2 items passed, 1514 s
+            fail drop/VDD: 3.1604 % (at most 3), 22.1 mV at u_evict.u_buffer.u_ram (205.812, 97.668)
+    FAIL  mutants      1 of 3 items passed, 1585 s
+            fail all: 80 % (at least 85), 24 of 30 caught
+
+The slew misses are hold buffers that the route stage inserts on the global
+routes (1,756 in this run) with no slew repair after them. The fix is a
+``repair_design`` pass after the hold repair in the route stage. The drop
+rose from 2.23% because the grid's M5 to M8 via stacks now have five cut rows
+instead of fourteen. The worst point is the eviction buffer at the east end of
+the center band, where fewer M8 straps reach. More M5 straps over that RAM,
+or full via arrays where M6's width allows them, would bring it back. Neither
+fix has been run yet. The ``mutants`` and ``pending`` lines of the run also
+flagged the control row, which passes now and has been removed from the open
+items.
+
+Not judged
+----------
+
+The timing audit that serves the ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` checks was still running after 30 minutes, as it had run past
+its 60 minute time-out in the first full run. Clock latency, skew, port skew
+and the SDC audit are therefore not judged on any layout yet, and the run's
+record of figures was not written before this record.
