@@ -15,50 +15,51 @@ ends of the rows, core ports on the west edge, L2 channels on the east edge.
 
 ## Targets
 
-The layout figures come from the first full sign-off run, `signoff-full`, on
-the routed design of flow commit 3717012, whose netlist was synthesized from
-the RTL as it stood at 15:20 UTC, before RTL commit 8cf05ee. The bench
-figures come from the CI trial on commit b4d5b42 (RTL 8cf05ee), and the
-placed figures from run `ci-slice` on RTL 8cf05ee. Run records are in
-`runs/`. RAM timing and power rest on typical-only views and are estimates.
+The figures come from the full sign-off run `signoff-1cef185` on the design
+that `make gds views` built from a clean clone of commit 1cef185 (RTL
+8cf05ee, MISS_ENTRIES 16), except where the run column names another run.
+Run records are in `runs/`. RAM timing and power rest on typical-only views
+and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | +24.3 ps (TT +196 ps, FF +261 ps) | signoff-full |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.7 ps SS, +7.1 ps FF | signoff-full |
-| Scan shift at 100 MHz | slack >= 0 | setup +6.39 ns, hold +7.1 ps | signoff-full |
-| Load hit latency, every bank | at most 5, all equal | 4 on all 16 banks | bench, workload run |
-| Hits per cycle, ports in different halves | 2 (100%) | 100% | bench, workload run |
-| 64-byte fill | 4 cycles | 4 (dirty victims: 4) | bench, workload run |
+| Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | +54.7 ps (TT +199 ps, FF +273 ps) | signoff-1cef185 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +18.0 ps SS, +6.8 ps FF | signoff-1cef185 |
+| Scan shift at 100 MHz | slack >= 0 | setup +6.39 ns, hold as above | signoff-1cef185 |
+| Load hit latency, every bank | at most 5, all equal | 4 on all 16 banks | signoff-1cef185, bench |
+| Hits per cycle, ports in different halves | 2 (100%) | 100% | signoff-1cef185, bench |
+| 64-byte fill | 4 cycles | 4 (dirty victims: 4) | signoff-1cef185, bench |
 | Idle standard-cell power | at most 15% of full load | 3.3% (placed, no clock tree) | idle-power-85219b9 |
 | SLVT share of cells | at most 32% | 17.2% | slvt-share, routed |
-| Static IR drop per rail | at most 3% | VDD 2.23%, VSS 1.91% | signoff-full |
-| Utilization at RTL freeze | 53% | 53.3% placed (55.6% routed, with tree and hold buffers) | ci-slice, signoff-full |
+| Static IR drop per rail | at most 3% | VDD 3.16% (miss), VSS 2.72% | signoff-1cef185 |
+| Utilization at RTL freeze | 53% | 53.3% placed, 56% routed with tree and hold buffers | ci-slice, signoff-1cef185 |
 | Outline aspect | 1:1 to 1.3:1 | 225 x 195.12 um, 1.15 | ci-slice |
-| Size | about 48,000 cells | 47,898 at MISS_ENTRIES 16 | synthesis of 8cf05ee |
-| Signal layers | M1 to M7 | routing passed with M7 on top | signoff-full |
-| DRC, LVS | clean | LVS clean, 155 M6.W.2 markers | signoff-full |
+| Size | about 48,000 cells | 47,802 | signoff-1cef185 |
+| Signal layers | M1 to M7 | routing passed, M7 on top | signoff-1cef185 |
+| DRC, LVS | clean | both pass (DRC on 92 of 460 windows) | signoff-1cef185 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 7 pins over the slew limit at SS (miss) | signoff-1cef185 |
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and flow through placement are in place and run in CI, and one
-routed design has been through the full sign-off once. Its verdict was
-SIGNOFF FAIL, and every miss stands in `signoff/pending`:
+constraints and flow are in place, CI runs the bench with its mutants and
+the flow through placement, and the routed design of commit 1cef185 has been
+through the full sign-off. Its verdict was SIGNOFF FAIL, and every miss
+stands in `signoff/pending`:
 
-- Closed: the bench (nine runs), coverage (99.0% of lines, 98.1% of
-  branches), gate simulation, equivalence of the final netlist with the
-  synthesized one, crossings, placement, macros, grid, routing, power, IR
-  drop, LVS, parasitics, electrical limits, slack in both modes at SS, TT and
-  FF, and the goals of the locked limits. The project's own checks pass: scan
-  shift through all sixteen chains, the four-state reset simulation, the SLVT
-  share, the idle-power estimate and the floorplan and scan check.
-- Open: mutants (23 of 30 caught, 26 needed), the `rtl` check (the routed
-  design is older than the RTL), DRC rule M6.W.2 at the grid's via stacks
-  (fixed in the grid script, not yet rechecked), the clock, SDC, constrained
-  and exception checks (their timing audit ran past its time-out on a loaded
-  machine), and the sign-off record. The RTL is not frozen yet, so coverage
-  is not in CI.
+- Closed: lock, design, bench, coverage (99.0% of lines, 98.1% of branches
+  in the first full run), gate simulation, size, structure, equivalence with
+  the synthesized netlist and with the RTL, crossings, placement, macros,
+  grid, routing, power, LVS, DRC, parasitics, corners, slack in both modes at
+  SS, TT and FF, and the goals of the locked limits. The project's own checks
+  pass: scan shift through all sixteen chains, the four-state reset
+  simulation, the SLVT share, the idle-power estimate and the floorplan and
+  scan check.
+- Open: slew at SS on seven hold buffers, the VDD drop (3.16%), mutants (24
+  of 30 caught, 26 needed), and the clock, SDC, constrained and exception
+  checks, whose timing audit did not finish in either full run. The
+  sign-off record holds only the slack figures of the first run. The RTL is
+  not frozen yet, so coverage is not in CI.
 
 The design review and its second round are in `doc/design_review.rst`, and
 the protocol models in `doc/models.rst`.
