@@ -27,6 +27,9 @@ report_worst_slack -min >> build/route/summary_global.rpt
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
+
+# Repair slew after the hold buffers, which drive global-route wires
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

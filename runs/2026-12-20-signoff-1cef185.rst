@@ -65,3 +65,26 @@ The timing audit that serves the ``clocks``, ``sdc``, ``constrained`` and
 its 60 minute time-out in the first full run. Clock latency, skew, port skew
 and the SDC audit are therefore not judged on any layout yet, and the run's
 record of figures was not written before this record.
+
+Slew repair after the hold buffers
+----------------------------------
+
+``flow/route.tcl`` now runs ``repair_design`` with a 10% slew and
+capacitance margin after the hold repair on the global routes. On a clean
+export of commit 2e132ff with that change, it found 22 slew violations and
+resized 27 instances, and detailed routing again ended with no violation.
+``signoff run --only slack,electrical,routing`` on the result::
+
+    slew/func/SS pass 0 pins over; worst hold10106/Y 0.2952 ns (at most 0.32)
+    figures: wire_length_um=6.4334e+05 period_ns=1.111 setup_slack_ns=0.054697 hold_slack_ns=0.006788
+
+=====================================  ===================  ===================
+Figure                                 Commit 1cef185       With slew repair
+=====================================  ===================  ===================
+Pins over the slew limit at SS         7                    0
+Worst slew at SS                       0.345 ns             0.295 ns
+Setup WNS, func, SS / TT / FF          +54.7 / +199 / +273  +54.7 / +199 / +273
+Hold, func, SS / TT / FF               +18.0 / +10.8 / +6.8 +18.0 / +10.8 / +6.8
+=====================================  ===================  ===================
+
+The other checks of the full run were not repeated on this layout.
