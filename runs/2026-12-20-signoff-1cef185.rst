@@ -10,9 +10,9 @@ The clone has no lock folder beside it, so the lock check printed N/A there.
 Results
 -------
 
-Twenty checks passed: placement, size, structure, design, grid, crossings,
+These checks passed: placement, size, structure, design, grid, crossings,
 equiv, lvs, bench, parasitics, corners, slack, macros, coverage, routing,
-gatesim, power, rtl (no register differs; 28 of 32,991 compare points rest
+gatesim, power, clocks, sdc, constrained, exceptions, rtl (no register differs; 28 of 32,991 compare points rest
 on random cycles), drc (no marker outside the rules that stock blocks break,
 in the 92 windows that the deck ran on) and the goals. The first full run's
 M6.W.2 markers are gone with the five-row via stacks of the grid, and its
@@ -57,14 +57,22 @@ fix has been run yet. The ``mutants`` and ``pending`` lines of the run also
 flagged the control row, which passes now and has been removed from the open
 items.
 
-Not judged
-----------
+Timing audit
+------------
 
-The timing audit that serves the ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` checks was still running after 30 minutes, as it had run past
-its 60 minute time-out in the first full run. Clock latency, skew, port skew
-and the SDC audit are therefore not judged on any layout yet, and the run's
-record of figures was not written before this record.
+The timing audit behind the ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` checks ended 52 minutes into this run, where it had
+run past its time-out in the first full run on a loaded machine. All four
+checks passed (their only failures were the open-item rows for them, which
+have been removed)::
+
+    clocks port_skew/func/SS/clk pass 0.026799 ns (at most 0.05555), u_port0.entry_kind[0][0]$_DFFE_PP_/CLK at 0.3771, mean 0.3503; 0 of 2723 port registers over
+    clocks slew/func/TT pass 24.894 ps (at most 60), u_row_odd.bank_data[7][26]$_DFFE_PP_/CLK; 0 of 10256 pins over
+    sdc target/clk pass 1.111 ns (at most 1.111), the shortest period of any mode, against the design's target_ns
+
+Mean clock latency is 350 ps at SS and the skew over all registers 57.7 ps.
+The run took 53 minutes in all and wrote 22 figures to ``runs/signoff.csv``
+with ``--record``.
 
 Slew repair after the hold buffers
 ----------------------------------

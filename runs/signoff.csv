@@ -1,4 +1,23 @@
 name,figure,value
-nador_l1d,hold_slack_ns,0.006794
+nador_l1d,bench_dirty_fill_cycles,4
+nador_l1d,bench_fill_cycles,4
+nador_l1d,bench_full_end_ns,6877
+nador_l1d,bench_full_start_ns,4098
+nador_l1d,bench_hit_latency_max,4
+nador_l1d,bench_hit_latency_min,4
+nador_l1d,bench_hit_rate_pct,100
+nador_l1d,bench_idle_end_ns,8671
+nador_l1d,bench_idle_start_ns,7004
+nador_l1d,cell_area_um2,9154.75
+nador_l1d,core_area_um2,42852.6
+nador_l1d,die_area_um2,43902
+nador_l1d,excepted_endpoints,0
+nador_l1d,exceptions,2
+nador_l1d,hit_latency_spread,0
+nador_l1d,hold_slack_ns,0.006791
 nador_l1d,period_ns,1.111
-nador_l1d,setup_slack_ns,0.020336
+nador_l1d,power_mw,73.564
+nador_l1d,setup_slack_ns,0.054694
+nador_l1d,synth_cells,47879
+nador_l1d,timed_endpoints,47706
+nador_l1d,wire_length_um,643316
