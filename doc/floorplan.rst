@@ -107,8 +107,10 @@ Power grid
 The standard-cell rails are on M1 and M2. M5 straps, 0.12 um wide, run north
 to south in VDD/VSS pairs every 5.4 um over the whole core, the RAMs included,
 and pick up the RAMs' horizontal M4 supply pins through V4. Above them, an
-M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch carries the current, and
-the M9 straps are the block's supply pins. The vias from M5 up to M9 use a
+M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch carries the current, and
+the M9 straps are the block's supply pins. The pitch was halved from 21.6 um
+when the M5 to M8 via stacks were cut to five rows for M6's width rule, which
+had raised the VDD drop to 3.16% (run 2026-12-20-signoff-1cef185). The vias from M5 up to M9 use a
 cut pitch of 0.114 um because the default via arrays break the kit's cut
 spacing above M6. Signals use M2 to M7. M8 and M9 get a resistance of 8.4
 and 8.9 ohm per um in the flow, since the platform gives them none.
