@@ -124,6 +124,6 @@ DRC markers judged                     0                    0
 =====================================  ===================  ===================
 
 Slack, electrical limits, the timing audit and the function checks were not
-repeated on this layout. The grid change moves no cell, but the global and
-detailed routes around the new vias differ, so the slack figures above are
-those of the earlier layouts.
+repeated on this layout. M8 and M9 do not block cells, so placement should
+be unchanged, but the routes around the new vias differ, and the slack
+figures above are those of the earlier layouts.
