@@ -7,11 +7,12 @@ Its sixteen data banks (fakeram_256x64), two tag copies (fakeram7_64x256) and
 eviction buffer (fakeregfile_64x64) are placed flat with about 50,000 standard
 cells in ASAP7, for a 900 MHz clock.
 
-![Routed layout](runs/2026-12-20-route.png)
+![Routed layout](runs/2026-12-20-grid-10.8-routed.png)
 
-The picture is the routed design of run `route` (flow 3717012): even banks
-along the north edge, odd banks along the south edge, tag copies at the west
-ends of the rows, core ports on the west edge, L2 channels on the east edge.
+The picture is the routed design of run `grid-10.8` (`make route-picture`
+on commit 2e132ff with the flow of e6cf116): even banks along the north
+edge, odd banks along the south edge, tag copies at the west ends of the
+rows, core ports on the west edge, L2 channels on the east edge.
 
 ## Targets
 
