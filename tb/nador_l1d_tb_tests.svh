@@ -1622,13 +1622,13 @@
 
   // Victims of one set from the tree pseudo-LRU
   //
-  // Run this case first after reset, because it needs the set's tree bits at
-  // zero and all eight ways invalid. Requests go one at a time, so no two
+  // Run this case after reset on sets that nothing else has touched, because
+  // it needs the set's tree bits at zero and all eight ways invalid. Every set
+  // has its own tree registers, so the dirty run takes all 64. Requests go one at a time, so no two
   // touches of the set share a cycle. The hit orders were picked so that a touch
   // that writes any one of its three node bits inverted evicts another line
   // within the first two rounds.
-  task automatic case_victim_order();
-    int set;
+  task automatic case_victim_order(int set);
     int way;
     int requests_before;
     int wb_before;
@@ -1639,7 +1639,6 @@
     logic [35:0] newcomer;
     int orders[4][8] = '{'{3, 6, 0, 5, 7, 1, 2, -1}, '{7, 0, 2, 1, 4, -1, -1, -1},
                          '{5, 2, 6, 3, 0, 7, -1, -1}, '{1, 4, 3, 6, 5, 0, 2, 7}};
-    set = 45;
     tree = '0;
     valid = '0;
     $display("case: victims of set %0d predicted from the tree pseudo-LRU", set);
@@ -1703,7 +1702,8 @@
   // Dirty run: a stream of dirty victims under write-back backpressure
   task automatic test_dirty();
     l2_fast();
-    case_victim_order();
+    for (int set = 0; set < 64; set++)
+      case_victim_order(set);
     case_store_while_victim_chosen();
     case_requests_during_fill(100);
     case_miss_to_line_in_write_back();
