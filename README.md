@@ -53,12 +53,9 @@ through the whole sign-off. That run failed on three checks. Two were then
 fixed in the flow and pass on rebuilt layouts (slew and IR drop). One stays
 open in `signoff/pending`:
 
-- Open: mutants, 24 of 30 caught where 26 are needed. Five survivors leave
-  every run's output unchanged and look equivalent, which the check could
-  not prove on a design of this size. The sixth, a wrong way bit in the
-  allocation's touch of the pseudo-LRU tree, is caught by a hand-made copy of
-  the change in the dirty run, but not as the check draws it, for a reason
-  not yet found.
+- Open: mutants, 25 of 30 caught where 26 are needed (run on commit
+  ce11255). The five survivors leave every run's output unchanged and look
+  equivalent, which the check could not prove on a design of this size.
 - Closed in the run of 1cef185: lock, design, bench, coverage (98.9% of
   lines, 98.4% of branches), gate simulation, size, structure, equivalence
   with the synthesized netlist and with the RTL, crossings, placement,
