@@ -51,7 +51,11 @@ set test_inputs [get_ports {rst_n scan_en scan_in*}]
 set test_outputs [get_ports {scan_out*}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing models are written without drivers, because the model writer
+# adds the clock port's driver delay to every arc.
+if {![info exists ::env(NADOR_SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 if {$mode eq "shift"} {
     set_load 10 [all_outputs]
 } else {

@@ -4,7 +4,7 @@
 # clock-to-output of the RAMs and hides hold at the level above.
 set corner $::env(MODEL_CORNER)
 source flow/views.tcl
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach file $lib_files {
     if {[string match fake* [file tail $file]]} {
         read_liberty $file
@@ -14,6 +14,7 @@ foreach file $lib_files {
 }
 read_db build/final/nador_l1d.odb
 set ::env(NADOR_SDC_MODE) func
+set ::env(NADOR_SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc constraints/nador_l1d.sdc
 read_spef build/final/nador_l1d.spef
