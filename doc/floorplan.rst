@@ -11,16 +11,18 @@ Outline
 -------
 
 The plan's first outline was 225 x 180 um. Placed, the first complete RTL
-filled 58.9% of that core, so the outline was frozen again at
-225 x 195.12 um (aspect 1.15), where the same RTL places at 54.3% against the
-53% target, counted as standard cells, taps and RAMs over the core (run
-2026-12-20-outline). The core is a
+filled 58.9% of that core, so the outline grew to 225 x 195.12 um
+(aspect 1.15), where the same RTL placed at 54.3% against the 53% target,
+counted as standard cells, taps and RAMs over the core (run
+2026-12-20-outline). At RTL freeze the outline was derived again from the
+frozen netlist, which fills 52.7% of this core at the floorplan stage, and
+kept (Nador-L1D specification, RTL freeze and outline). The core is a
 whole number of rows and sites, 4128 sites of 0.054 um and 712 rows of
 0.270 um, which gives 222.912 x 192.240 um. Its height is a multiple of
 2.16 um, and its lower edge lies on the 0.048 um M4 track grid to which the
 RAMs are snapped, so that the RAMs can stand flush with the top and bottom
-core edges. You must freeze the outline again at RTL freeze if the placed
-utilization moves away from 53%.
+core edges. If the RTL changes after the freeze, run ``make outline`` to
+list the utilization at the nearby core heights.
 
 A bank row fixes the least core width:
 

@@ -538,3 +538,40 @@ total                                                  590
 
 The fifth cycle of the specification's latency limit stays in reserve and is
 not used.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 8cf05ee. Every later change to ``rtl/`` must have
+a reason from a report, a review or a failing test, and is then listed here.
+None has been made since the freeze.
+
+The outline is derived from the frozen netlist as placed at the floorplan
+stage, after the scan swap and with the taps in (``make outline``). The bank
+row fixes the core width at 222.912 um (4128 sites, see the Nador-L1D
+floorplan, Outline), so only the core height is free, in steps of eight rows
+(2.16 um) so that the RAMs stay on the M4 track grid.
+
+==================  ==========
+Item                Area (um2)
+==================  ==========
+standard cells      7,830.8
+taps                169.1
+RAMs (19)           14,582.1
+total               22,582.0
+==================  ==========
+
+At 53% this needs 42,608 um2 of core, which is 707.9 rows of 0.270 um. The
+two nearest whole steps are the following.
+
+==========  ===============  ====================  ======  ===========
+Core rows   Core height      Die                   Aspect  Utilization
+==========  ===============  ====================  ======  ===========
+704         190.08 um        225.00 x 192.96 um    1.166   53.30%
+712         192.24 um        225.00 x 195.12 um    1.153   52.70%
+==========  ===============  ====================  ======  ===========
+
+Both lie 0.3 points from 53%. The outline of 712 rows is kept, which is
+225 x 195.12 um, because the clock tree, hold buffers and repair add about
+three points after the floorplan (56% routed, sign-off run of commit
+1cef185). Its aspect ratio of 1.15 is inside the range of 1 to 1.3.

@@ -18,7 +18,7 @@ build/checks/%/nador_l1d.v: build/%/nador_l1d.def scripts/scan_shift/def_netlist
 	mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(OPENROAD) scripts/scan_shift/def_netlist.tcl 2>&1 | tee $(@D)/def_netlist.log
 
-.PHONY: checks scan-shift reset-unknown slvt-share
+.PHONY: checks scan-shift reset-unknown slvt-share outline
 
 checks: scan-shift reset-unknown slvt-share
 
@@ -42,3 +42,7 @@ reset-unknown: $(RESET_NETLIST)
 slvt-share: $(CHECK_LAYOUT)
 	mkdir -p build/checks/$(CHECK_STAGE)
 	python3 scripts/slvt_share.py $(CHECK_DEF) 2>&1 | tee build/checks/$(CHECK_STAGE)/slvt_share.log
+
+# Utilization of the floorplan's netlist at nearby core heights
+outline: build/floorplan/nador_l1d.odb scripts/outline.tcl
+	OUTLINE_DEF=build/floorplan/nador_l1d.def $(OPENROAD) scripts/outline.tcl 2>&1 | tee build/floorplan/outline.log
