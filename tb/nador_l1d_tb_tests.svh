@@ -838,6 +838,101 @@
     end
   endtask
 
+  // Wait until L2 holds the given number of misses
+  task automatic wait_misses_outstanding(int count, string what);
+    int waited;
+    waited = 0;
+    while (l2.outstanding != count) begin
+      step();
+      waited++;
+      if (waited > 3000) begin
+        bench_error($sformatf("%s: %0d misses outstanding at L2, expected %0d", what, l2.outstanding, count));
+        return;
+      end
+    end
+  endtask
+
+  // Every miss entry holding eight loads of one port. One port allocates the
+  // low half of the entries before the other port starts, and the ports swap
+  // in the second round, so that every held slot of every entry is used by
+  // both ports. A port has 64 IDs, which limits the loads per line when
+  // MISS_ENTRIES is above 16.
+  task automatic case_full_miss_table();
+    logic [35:0] lines[$];
+    int first;
+    int held;
+    $display("case: every miss entry with eight held loads");
+    held = 64 / (MISS_ENTRIES / 2);
+    if (held > 8)
+      held = 8;
+    for (int round = 0; round < 2; round++) begin
+      wait_idle("full miss table");
+      wait_cycles(10);
+      l2.hold_fills = 1;
+      lines.delete();
+      for (int i = 0; i < MISS_ENTRIES; i++)
+        lines.push_back(address_of(fresh_tag(), (4 * i + round) % 64, 0));
+      for (int half = 0; half < 2; half++) begin
+        first = half == 0 ? round : 1 - round;
+        for (int i = half * MISS_ENTRIES / 2; i < (half + 1) * MISS_ENTRIES / 2; i++)
+          for (int d = 0; d < held; d++)
+            load(first, lines[i] | 36'(8 * d));
+        wait_misses_outstanding((half + 1) * MISS_ENTRIES / 2, "full miss table");
+      end
+      wait_cycles(20);
+      if (outstanding[0] != held * (MISS_ENTRIES / 2) || outstanding[1] != held * (MISS_ENTRIES / 2))
+        bench_error($sformatf("full miss table: %0d and %0d loads held, expected %0d on each port", outstanding[0],
+                              outstanding[1], held * (MISS_ENTRIES / 2)));
+      release_fills();
+      wait_idle("full miss table");
+      expect_requests(line_of(lines[0]), 1, "full miss table");
+      expect_requests(line_of(lines[MISS_ENTRIES - 1]), 1, "full miss table");
+    end
+  endtask
+
+  // A load allocates the entry above the busy ones just as the fills of those
+  // entries start back to back. Their held loads wake up and take the port's
+  // replay registers, so the new load is picked only after its entry owns a
+  // way. Its own fill is kept back, so it must not hit before its beat. The
+  // new load takes each entry in turn, because each entry has its own logic.
+  task automatic case_allocation_behind_replays();
+    logic [35:0] lines[$];
+    logic [35:0] line;
+    longint accepted_before;
+    $display("case: allocation while a fill stream wakes the loads of lower entries");
+    for (int busy = 1; busy < MISS_ENTRIES; busy++)
+      for (int delay = 0; delay <= 1; delay++) begin
+        wait_idle("allocation behind replays");
+        wait_cycles(10);
+        l2.hold_fills = 1;
+        lines.delete();
+        for (int i = 0; i < busy; i++) begin
+          lines.push_back(address_of(fresh_tag(), (4 * i + delay) % 64, 0));
+          for (int c = 0; c < 4 && c * busy < 60; c++)
+            load(0, lines[i] | 36'(16 * c + 8 * random.below(2)));
+        end
+        wait_misses_outstanding(busy, "allocation behind replays");
+        wait_cycles(10);
+
+        // Keep the new line's fill back until the others have landed
+        line = address_of(fresh_tag(), 63 - delay, 0);
+        l2.hold_line = line_of(line);
+        l2.hold_line_valid = 1;
+        accepted_before = accepted_count[0];
+        load(0, line | 36'(8 * random.below(8)));
+        while (accepted_count[0] == accepted_before)
+          step();
+        wait_cycles(delay);
+        l2.hold_fills = 0;
+        wait_misses_outstanding(1, "allocation behind replays");
+        while (outstanding[0] > 1)
+          step();
+        wait_cycles(20);
+        release_fills();
+        wait_idle("allocation behind replays");
+      end
+  endtask
+
   // Store misses back to back while every miss entry is busy
   task automatic case_store_misses_entries_busy();
     logic [35:0] stores[$];
@@ -966,6 +1061,8 @@
     case_two_store_misses_one_port();
     case_load_store_load();
     case_many_replays_at_once();
+    case_full_miss_table();
+    case_allocation_behind_replays();
     case_requests_during_fill(100);
   endtask
 
