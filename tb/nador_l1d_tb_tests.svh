@@ -1378,25 +1378,59 @@
     for (int round = 0; round < 3; round++) begin
       int order[4];
       int gaps[4];
+      int beats_before;
+      int wb_count_before;
+      longint accepted_before;
+      longint responses_before;
       set = random.below(64);
       line = address_of(fresh_tag(), set, 0);
       l2.hold_fills = 1;
       load(1, line | 36'(8));
       wait_line_requested(line_of(line), "partly filled way");
       wait_cycles(2);
+      // Hold the other beats back longer than a clean takes, so that a packet
+      // that did not wait for the fill would write back a half-filled line
       order = '{0, 1 + round, round == 1 ? 3 : 2, round == 1 ? 1 : round == 2 ? 1 : 3};
-      gaps = '{0, 20, 0, 0};
+      gaps = '{0, 60, 0, 0};
+      beats_before = l2.beat_count;
       if (!l2.start_scripted_fill(line_of(line), order, gaps))
         bench_error("partly filled way: scripted fill did not start");
       wait_cycles(2);
-      store(0, line | 36'(8), random.word(), 8'(random.below(256)));
+
+      // Store into the critical chunk, then clean and invalidate both enabled ways
+      accepted_before = accepted_count[0];
+      responses_before = response_count[0];
+      wb_count_before = l2.wb_count_of(line_of(line));
+      store(0, line | 36'(8), random.word(), 8'(random.below(256)) | 8'h01);
       configure(OP_CLEAN_INVALIDATE, line, 64'd0);
       configure(OP_CLEAN_INVALIDATE, line, 64'd1);
+      while (accepted_count[0] - accepted_before < 3)
+        step();
+      if (l2.beat_count - beats_before != 1)
+        bench_error($sformatf("partly filled way: packets taken after %0d beats of the fill, expected 1",
+                              l2.beat_count - beats_before));
+
+      // Check that no packet is answered before the fill and the write-back are complete
+      while (response_count[0] - responses_before < 3) begin
+        step();
+        if (answered_valid[0] && answered[0].is_config) begin
+          if (l2.line_pending(line_of(line)))
+            bench_error("partly filled way: a packet was answered before the fill had landed");
+          if (answered[0].request.wdata[0] == 1'b1 && l2.wb_count_of(line_of(line)) == wb_count_before)
+            bench_error("partly filled way: both packets were answered before the line was written back");
+        end
+      end
       release_fills();
       wait_idle("partly filled way");
       wait_l2_quiet(10);
+      if (l2.wb_count_of(line_of(line)) - wb_count_before != 1)
+        bench_error($sformatf("partly filled way: the line was written back %0d times, expected once",
+                              l2.wb_count_of(line_of(line)) - wb_count_before));
       expect_l2_line(line, "clean and invalidate of a partly filled way");
+      requests_before = l2.request_count;
       load_all('{line});
+      if (l2.request_count - requests_before != 1)
+        bench_error("partly filled way: the line still hit after clean and invalidate");
     end
     configure(OP_WAY_DISABLE, 0, 64'h00);
 
