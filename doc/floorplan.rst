@@ -121,8 +121,33 @@ Clocking of the RAMs
 --------------------
 
 The RAM clock pins are taken off the clock tree while it is built and are
-hung on the register tree afterwards, about 50 ps ahead of the flops that
-drive the RAM inputs, so that the RAMs' 50 ps hold time needs little padding.
+hung on the register tree afterwards, ahead of the flops that drive the RAM
+inputs, so that the RAMs' 50 ps hold time needs little padding. Each unit
+gate that clocks RAMs gets a small tree of its own. A root buffer is placed
+at a tap of the gate's tree chosen for a 50 ps lead, branch buffers stay in
+the band beside the row, and a leaf buffer stands on the free site nearest
+each pair of clock pins. The even banks' clock pins lie at the north edge of
+the core, so the channel blockages stop 2.16 um short of that edge to leave
+room for the leaves.
+
+The lead that the tree reaches is limited by where the builder puts each
+unit gate. The even row's gate comes 34 ps too late for a 50 ps lead even
+when the root takes its output, and the other gates have no tap late enough
+within 25 um. At the slow corner after the clock tree the leads are the
+following (run 2026-12-20-ram-clock-lead).
+
+=====================  ===========
+RAMs                   Lead (ps)
+=====================  ===========
+even banks             14 to 18
+odd banks              68 to 70
+tag copy 0             74
+tag copy 1             104
+eviction buffer        108
+=====================  ===========
+
+Only 5 hold buffers stand in front of RAM inputs after routing, where the
+earlier leaf placement needed 495. ``make ram-hold`` counts them.
 Until clock tree synthesis, clocks are ideal.
 
 Scan

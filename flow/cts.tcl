@@ -93,14 +93,83 @@ proc split_pins {iterms} {
     list [lrange $sorted 0 $half-1] [lrange $sorted $half end]
 }
 
-proc build_ram_tree {iterms net} {
+# Put a leaf buffer on the free site nearest its pins, and hold it there
+# The bank clock pins sit at the far edge of the north row, at the top of the
+# pair channels, which are full by now. Left to the legalizer, the leaf
+# buffers went 42 um down to the row's inner edge, and the wire back up to
+# 50 fF of pins took 68 ps at the slow corner. A FIRM buffer stays, and the
+# next legalization moves the cells around it.
+proc place_beside_pins {buffer} {
+    global block
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    lassign [$buffer getLocation] x y
+
+    # Collect fixed cells and blockages nearby
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {$inst eq $buffer || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} continue
+        lappend taken [$inst getBBox]
+    }
+    foreach blockage [$block getBlockages] {
+        lappend taken [$blockage getBBox]
+    }
+
+    # Take the nearest free site within 20 um
+    set best ""
+    set best_distance 1e12
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set dy [expr {abs([$box yMin] - $y)}]
+        if {$dy > 20000 || [$box xMax] < $x - 20000 || [$box xMin] > $x + 20000} continue
+        set site [[$row getSite] getWidth]
+        set first [expr {[$box xMin] + max(0, min($x - [$box xMin], [$box dx] - $width)) / $site * $site}]
+        for {set step 0} {$step < 400} {incr step} {
+            foreach candidate [list [expr {$first + $step * $site}] [expr {$first - $step * $site}]] {
+                if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+                set distance [expr {abs($candidate - $x) + $dy}]
+                if {$distance >= $best_distance} continue
+                set free 1
+                foreach area $taken {
+                    if {$candidate < [$area xMax] && $candidate + $width > [$area xMin] &&
+                        [$box yMin] < [$area yMax] && [$box yMin] + $height > [$area yMin]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best_distance $distance
+                    set best [list $candidate [$box yMin] [$row getOrient]]
+                }
+            }
+        }
+    }
+    if {$best eq ""} { error "cts: no free site beside [$buffer getName]" }
+    lassign $best bx by orient
+    $buffer setLocation $bx $by
+    $buffer setOrient $orient
+    $buffer setPlacementStatus FIRM
+    lappend ::ram_leaf_buffers $buffer
+    puts [format "cts: %s at %.2f %.2f, %.1f um from its pins" [$buffer getName] [expr {$bx / 1000.0}] \
+        [expr {$by / 1000.0}] [expr {$best_distance / 1000.0}]]
+}
+
+# Branch buffers stay at the root's height, in the band beside the row, and
+# only the leaves go out to the pins.
+proc build_ram_tree {iterms net root_y} {
     if {[llength $iterms] <= 2} {
         foreach iterm $iterms { $iterm connect $net }
         return
     }
     foreach part [split_pins $iterms] {
-        set buffer [add_clock_buffer BUFx12f_ASAP7_75t_SL [center $part] $net]
-        build_ram_tree $part [[$buffer findITerm Y] getNet]
+        if {[llength $part] <= 2} {
+            set buffer [add_clock_buffer BUFx12f_ASAP7_75t_SL [center $part] $net]
+            place_beside_pins $buffer
+        } else {
+            set buffer [add_clock_buffer BUFx12f_ASAP7_75t_SL [list [lindex [center $part] 0] $root_y] $net]
+        }
+        build_ram_tree $part [[$buffer findITerm Y] getNet] $root_y
     }
 }
 
@@ -122,6 +191,7 @@ proc tree_drivers {gate} {
 }
 
 set ram_clock_buffers 0
+set ram_leaf_buffers {}
 set gate_pins {}
 foreach entry $ram_clocks {
     lassign $entry iterm gate
@@ -130,7 +200,15 @@ foreach entry $ram_clocks {
 set roots {}
 dict for {gate iterms} $gate_pins {
     set root [add_clock_buffer BUFx16f_ASAP7_75t_SL [$gate getLocation] [[$gate findITerm GCLK] getNet]]
-    build_ram_tree $iterms [[$root findITerm Y] getNet]
+    set root_net [[$root findITerm Y] getNet]
+
+    # Give a lone RAM a leaf buffer beside its pins too
+    if {[llength $iterms] <= 2} {
+        set leaf [add_clock_buffer BUFx12f_ASAP7_75t_SL [center $iterms] $root_net]
+        place_beside_pins $leaf
+        set root_net [[$leaf findITerm Y] getNet]
+    }
+    build_ram_tree $iterms $root_net [lindex [$gate getLocation] 1]
     dict set roots $gate $root
 }
 estimate_parasitics -placement
@@ -181,6 +259,8 @@ dict for {gate root} $roots {
     $input disconnect
     $input connect [$best getNet]
     $root setLocation {*}[[$best getInst] getLocation]
+    puts [format "cts: %s taps %s at %.1f ps for %.1f ps wanted, gate at %.1f ps" [$gate getName] \
+        [iterm_name $best] [arrival_ps [iterm_name $best]] $wanted $gate_time]
 }
 estimate_parasitics -placement
 
@@ -209,6 +289,12 @@ report_worst_slack -min >> build/cts/summary_before_repair.rpt
 # Repair setup, then hold at both corners
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
+detailed_placement
+
+# Release the RAM leaf buffers
+# DPL refuses fixed cells under the channels' partial blockages, so they
+# become movable again once the cells around them have made room.
+foreach buffer $ram_leaf_buffers { $buffer setPlacementStatus PLACED }
 detailed_placement
 check_placement
 global_connect

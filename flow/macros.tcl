@@ -80,10 +80,12 @@ foreach inst [$block getInsts] {
 # Keep the channels open for routing
 # The channels take the bank output registers and the way select, so they are
 # only thinned. The pins of 280 RAM bits meet in each channel. The blockage
-# stops 2 um short of the banks to leave the row end caps outside it.
+# stops 2 um short of the banks to leave the row end caps outside it, and
+# 2.16 um short of the north edge, where the even banks' clock pins lie, to
+# leave room for the RAM clock tree's leaf buffers.
 for {set pair 0} {$pair < 4} {incr pair} {
     set left [expr {$core_right - (4 - $pair) * $pair_pitch + $bank_width + 2.0}]
     set right [expr {$left + $channel - 4.0}]
-    create_blockage -region [list $left $even_y $right $core_top] -max_density 60
+    create_blockage -region [list $left $even_y $right [expr {$core_top - 2.16}]] -max_density 60
     create_blockage -region [list $left $core_bottom $right [expr {$core_bottom + $bank_height}]] -max_density 60
 }

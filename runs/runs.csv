@@ -17,3 +17,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-20,signoff-1cef185,signoff,54.7,0.0,6.8,8 (0 after detailed routing),0 judged,23906,47802,1cef185 (SIGNOFF FAIL: electrical slew 7 pins, VDD drop 3.16%, mutants 24/30; clocks, sdc, constrained, exceptions passed)
 2026-12-20,slew-repair,signoff,54.7,0.0,6.8,,0 router violations,,47802,2e132ff + slew repair in flow/route.tcl (sign-off slack and electrical passed)
 2026-12-20,grid-10.8,signoff,,,,,0 judged,,47802,2e132ff + slew repair + M8/M9 pitch 10.8 um (ir 1.60%/1.65%, drc, lvs, grid, routing, power passed)
+2026-12-20,ram-clock-lead,signoff,53.9,0.0,4.6,,not run,,47898,16095cc + RAM clock leaves (sign-off slack electrical clocks passed; port skew 22.1 ps; 5 hold buffers at RAM inputs)

@@ -18,7 +18,7 @@ build/checks/%/nador_l1d.v: build/%/nador_l1d.def scripts/scan_shift/def_netlist
 	mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(OPENROAD) scripts/scan_shift/def_netlist.tcl 2>&1 | tee $(@D)/def_netlist.log
 
-.PHONY: checks scan-shift reset-unknown slvt-share outline
+.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold
 
 checks: scan-shift reset-unknown slvt-share
 
@@ -46,3 +46,7 @@ slvt-share: $(CHECK_LAYOUT)
 # Utilization of the floorplan's netlist at nearby core heights
 outline: build/floorplan/nador_l1d.odb scripts/outline.tcl
 	OUTLINE_DEF=build/floorplan/nador_l1d.def $(OPENROAD) scripts/outline.tcl 2>&1 | tee build/floorplan/outline.log
+
+# Hold buffers in front of the RAM inputs after routing
+ram-hold: build/route/nador_l1d.odb scripts/ram_hold.tcl
+	RAM_HOLD_DB=build/route/nador_l1d.odb $(LAYOUT) scripts/ram_hold.tcl 2>&1 | tee build/route/ram_hold.log
