@@ -13,24 +13,27 @@ Views
 ``make views`` builds the views from the routed database. They are written to
 ``build/final``:
 
-========================  ======================  ==============================================
-View                      File                    Notes
-========================  ======================  ==============================================
-Layout                    ``nador_l1d.gds``       standard cells merged, RAMs empty (see below)
-Routed DEF                ``nador_l1d.def``       the database that sign-off reads
-Abstract                  ``nador_l1d.lef``       pins on their edges, every layer blocked
-Netlist                   ``nador_l1d.v``         flat, with fill and taps
-Netlist with supplies     ``nador_l1d_pg.v``      without fill, decap and taps
-Parasitics                ``nador_l1d.spef``      one extraction, the kit has a single RC set
-Constraints               ``nador_l1d.sdc``       mode func, port delays against the built tree
-Timing model, SS          ``nador_l1d_slow.lib``  0.63 V, 100 C
-Timing model, FF          ``nador_l1d_fast.lib``  fast corner
-========================  ======================  ==============================================
+========================  ==========================  ==============================================
+View                      File                        Notes
+========================  ==========================  ==============================================
+Layout                    ``nador_l1d.gds``           standard cells merged, RAMs empty (see below)
+Routed DEF                ``nador_l1d.def``           the database that sign-off reads
+Abstract                  ``nador_l1d.lef``           pins on their edges, every layer blocked
+Netlist                   ``nador_l1d.v``             flat, with fill and taps
+Netlist with supplies     ``nador_l1d_pg.v``          without fill, decap and taps
+Parasitics                ``nador_l1d.spef``          one extraction, the kit has a single RC set
+Constraints               ``nador_l1d.sdc``           mode func, port delays against the built tree
+Timing model, SS          ``nador_l1d_slow.lib``      slow corner, 0.63 V, 100 C
+Timing model, TT          ``nador_l1d_typical.lib``   typical corner
+Timing model, FF          ``nador_l1d_fast.lib``      fast corner
+========================  ==========================  ==============================================
+
+Each timing model is written in a session that has only its own corner
+loaded, so the fast model cannot take slow delays. The RAMs have typical
+views only, derated by 10% in every model.
 
 The following views do not exist:
 
-- A typical-corner timing model. You can make one with ``flow/timing_model.tcl``
-  once a typical corner is added to the flow.
 - A layout of the RAMs. The kit ships no GDS for ``fakeram_256x64``,
   ``fakeram7_64x256`` and ``fakeregfile_64x64``, so their cells are empty in
   the GDS and sign-off treats them as black boxes with the pins of their LEF.
@@ -65,11 +68,11 @@ register latency runs from 186 to 385 ps at SS and from 116 to 216 ps at FF
 the top-level clock to the model, not to a fixed number, because the block's
 latency moves with every layout.
 
-The models were written from the project's SDC, which sets a BUFx4 driving
-cell on every input, the clock port included. That adds about 25 ps to the
-model's clock arcs, so the level above reads hold at the block's inputs
-better than flat timing does. Check hold at the boundary flat until the
-models are written without the driving cells.
+The models are written without the SDC's driving cells, so that no driver
+delay on the clock port is folded into the arcs. Written with and without
+them, the fast model of the same routed database came out byte-identical.
+The block's worst hold slack is only about 5 ps, so check hold at the
+boundary flat once the level above is placed.
 
 Reset and scan
 --------------
@@ -83,7 +86,7 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide at a
-21.6 um pitch. The block uses M2 to M7 for signals and M8 and M9 for its
+10.8 um pitch. The block uses M2 to M7 for signals and M8 and M9 for its
 grid. The abstract blocks every layer from M1 to M9 over the whole die, so
 the level above routes around the block and joins its supplies on M9 or from
 above.
