@@ -133,9 +133,12 @@ where the check is made, not its current result, which the run records give.
        drive them, about 40 ps of padding per input is needed at the fast
        corner, about 9,000 buffers.
      - minor
-     - The RAM clock pins are clocked about 50 ps ahead of the flops that
-       drive their inputs.
-     - The trial placement run (hold slack at the RAM inputs)
+     - The RAM clock pins get trees of their own, hung on the register tree
+       ahead of the flops that drive their inputs, with leaf buffers beside
+       the pins. The leads are 14 to 108 ps, short of 50 ps on the even
+       banks, whose gate comes late.
+     - Run ram-clock-lead: 5 hold buffers in front of RAM inputs (495
+       before), hold slack +4.6 ps at sign-off
    * - 13
      - A row of one tag copy, eight banks and four channels needs about
        221 um against a planned width of 225 um, which fails at an aspect of
