@@ -894,43 +894,45 @@
   // entries start back to back. Their held loads wake up and take the port's
   // replay registers, so the new load is picked only after its entry owns a
   // way. Its own fill is kept back, so it must not hit before its beat. The
-  // new load takes each entry in turn, because each entry has its own logic.
+  // new load takes each entry in turn on each port, because each entry and
+  // port has its own logic.
   task automatic case_allocation_behind_replays();
     logic [35:0] lines[$];
     logic [35:0] line;
     longint accepted_before;
     $display("case: allocation while a fill stream wakes the loads of lower entries");
-    for (int busy = 1; busy < MISS_ENTRIES; busy++)
-      for (int delay = 0; delay <= 1; delay++) begin
-        wait_idle("allocation behind replays");
-        wait_cycles(10);
-        l2.hold_fills = 1;
-        lines.delete();
-        for (int i = 0; i < busy; i++) begin
-          lines.push_back(address_of(fresh_tag(), (4 * i + delay) % 64, 0));
-          for (int c = 0; c < 4 && c * busy < 60; c++)
-            load(0, lines[i] | 36'(16 * c + 8 * random.below(2)));
-        end
-        wait_misses_outstanding(busy, "allocation behind replays");
-        wait_cycles(10);
+    for (int p = 0; p < 2; p++)
+      for (int busy = 1; busy < MISS_ENTRIES; busy++)
+        for (int delay = 0; delay <= 1; delay++) begin
+          wait_idle("allocation behind replays");
+          wait_cycles(10);
+          l2.hold_fills = 1;
+          lines.delete();
+          for (int i = 0; i < busy; i++) begin
+            lines.push_back(address_of(fresh_tag(), (4 * i + delay) % 64, 0));
+            for (int c = 0; c < 4 && c * busy < 60; c++)
+              load(p, lines[i] | 36'(16 * c + 8 * random.below(2)));
+          end
+          wait_misses_outstanding(busy, "allocation behind replays");
+          wait_cycles(10);
 
-        // Keep the new line's fill back until the others have landed
-        line = address_of(fresh_tag(), 63 - delay, 0);
-        l2.hold_line = line_of(line);
-        l2.hold_line_valid = 1;
-        accepted_before = accepted_count[0];
-        load(0, line | 36'(8 * random.below(8)));
-        while (accepted_count[0] == accepted_before)
-          step();
-        wait_cycles(delay);
-        l2.hold_fills = 0;
-        wait_misses_outstanding(1, "allocation behind replays");
-        while (outstanding[0] > 1)
-          step();
-        wait_cycles(20);
-        release_fills();
-        wait_idle("allocation behind replays");
-      end
+          // Keep the new line's fill back until the others have landed
+          line = address_of(fresh_tag(), 63 - delay, 0);
+          l2.hold_line = line_of(line);
+          l2.hold_line_valid = 1;
+          accepted_before = accepted_count[p];
+          load(p, line | 36'(8 * random.below(8)));
+          while (accepted_count[p] == accepted_before)
+            step();
+          wait_cycles(delay);
+          l2.hold_fills = 0;
+          wait_misses_outstanding(1, "allocation behind replays");
+          while (outstanding[p] > 1)
+            step();
+          wait_cycles(20);
+          release_fills();
+          wait_idle("allocation behind replays");
+        end
   endtask
 
   // Store misses back to back while every miss entry is busy
