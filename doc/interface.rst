@@ -39,6 +39,7 @@ address bits [2:0] are ignored, and a load returns the whole doubleword at
 ``addr[35:3]``.
 
 Responses have no backpressure. A response is present for exactly one cycle.
+Every accepted request gets exactly one response, on the port that accepted it.
 While ``core_rspN_valid`` is low, ``core_rspN_data``, ``core_rspN_id`` and
 ``core_rspN_err`` are zero. The response of a store or a configuration packet
 has zero data.
@@ -115,7 +116,10 @@ and leaves it valid and clean. Invalidate makes the line invalid without
 writing it back, so the data of a dirty line is lost. Clean and invalidate
 does both. A set/way operation on an invalid or clean line completes without a
 write-back. A configuration packet with a write-back completes, and gets its
-response, once L2 has accepted the last beat of that write-back.
+response, once L2 has accepted the last beat of that write-back. A
+configuration packet also waits until every fill that an earlier request
+started has landed, so a set/way operation never acts on a way whose fill is
+still arriving.
 
 Parity injection inverts the stored parity bit of that set and way in both tag
 copies. Every request whose lookup reads that set while the error stands gets ``err``

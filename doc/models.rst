@@ -316,10 +316,10 @@ Counterexample                        Case                                      
                                       port 0 up to 4 cycles after the last beat
 ``REQUEST_QUEUE``                     two store misses to one line on consecutive edges of       ``+test=hazards``
                                       one port
-``CONFIG_DRAIN``                      set/way operation behind a held load (present), and        ``+test=hazards``,
-                                      clean and invalidate of a way whose fill has delivered     ``+test=config``
-                                      only the chunk that a store just wrote (not yet a
-                                      directed case)
+``CONFIG_DRAIN``                      set/way operation behind a held load, and clean and        ``+test=hazards``,
+                                      invalidate of a way whose fill has delivered only the      ``+test=config``
+                                      chunk that a store just wrote, its next beat held 60
+                                      cycles
 ``ORDER_ACROSS_PORTS``                port 0 load and port 1 store to one doubleword at one      ``+test=hazards``,
                                       edge, then a port 0 load of it at the next edge            ``+test=tables``
 ``DIRTY_EXCLUSION``                   store hits on clean lines, then a miss in the same set     ``+test=hazards``
