@@ -45,7 +45,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 4,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
