@@ -104,7 +104,7 @@ signoff: views
 	$(MAKE) signoff-full
 	$(MAKE) checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v
 	$(MAKE) idle-power
-	$(MAKE) outline ram-hold
+	$(MAKE) outline ram-hold clock-report
 
 # Test command of the README
 ci: bench-mutants ci-flow

@@ -18,7 +18,7 @@ build/checks/%/nador_l1d.v: build/%/nador_l1d.def scripts/scan_shift/def_netlist
 	mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(OPENROAD) scripts/scan_shift/def_netlist.tcl 2>&1 | tee $(@D)/def_netlist.log
 
-.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold
+.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report
 
 checks: scan-shift reset-unknown slvt-share
 
@@ -50,3 +50,14 @@ outline: build/floorplan/nador_l1d.odb scripts/outline.tcl
 # Hold buffers in front of the RAM inputs after routing
 ram-hold: build/route/nador_l1d.odb scripts/ram_hold.tcl
 	RAM_HOLD_DB=build/route/nador_l1d.odb $(LAYOUT) scripts/ram_hold.tcl 2>&1 | tee build/route/ram_hold.log
+
+# Clock insertion delay and skew at each corner, one corner a session
+CLOCK_DESIGN ?= build/final/nador_l1d
+
+clock-report: $(CLOCK_DESIGN).odb scripts/clock_report.tcl
+	mkdir -p build/checks
+	for corner in slow typical fast; do \
+		CLOCK_CORNER=$$corner CLOCK_DESIGN=$(CLOCK_DESIGN) $(LAYOUT) scripts/clock_report.tcl 2>&1 \
+			| tee build/checks/clock_$$corner.log || exit 1; \
+		grep -q "^clock_report: RAM clocks" build/checks/clock_$$corner.log || exit 1; \
+	done
