@@ -52,8 +52,12 @@ build/final/nador_l1d.png: build/final/nador_l1d.def flow/route_picture.tcl flow
 	convert $@ -colors 16 PNG8:$@
 
 # Sign-off of the routed design
+# Add SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
+# moves the main figures.
+SIGNOFF_ARGS ?=
+
 signoff-full: build/final/nador_l1d.gds
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/full
 
 signoff-timing: build/final/nador_l1d.def
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only slack,electrical --out build/signoff/timing
