@@ -18,3 +18,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-20,slew-repair,signoff,54.7,0.0,6.8,,0 router violations,,47802,2e132ff + slew repair in flow/route.tcl (sign-off slack and electrical passed)
 2026-12-20,grid-10.8,signoff,,,,,0 judged,,47802,2e132ff + slew repair + M8/M9 pitch 10.8 um (ir 1.60%/1.65%, drc, lvs, grid, routing, power passed)
 2026-12-20,ram-clock-lead,signoff,53.9,0.0,4.6,,not run,,47898,16095cc + RAM clock leaves (sign-off slack electrical clocks passed; port skew 22.1 ps; 5 hold buffers at RAM inputs)
+2026-12-20,signoff-f6da2ee,signoff,53.9,0.0,4.6,0,0 judged (92/460 windows),23470,47802,f6da2ee (SIGNOFF PASS from a clean clone by make signoff; 67 min)
