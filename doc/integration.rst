@@ -62,9 +62,10 @@ Clock
 ``clk`` enters on the south edge and drives the block's own tree, so you
 connect it as a single sink. The tree was built with the RAM clock pins on
 trees of their own, clocked ahead of the flops that drive them. The timing
-model carries the latency to the registers. On the routed design the
-register latency runs from 186 to 385 ps at SS and from 116 to 216 ps at FF
-(run ``2026-12-20-route``, derates included, RAM pins included). Balance
+model carries the latency to the registers. In run ``signoff-f6da2ee`` the
+flops' clock insertion delay runs from 362 to 417 ps at SS, from 262 to
+300 ps at TT and from 205 to 232 ps at FF, and the RAM clock pins' from 286
+to 362 ps at SS (``make clock-report``, late derate included). Balance
 the top-level clock to the model, not to a fixed number, because the block's
 latency moves with every layout.
 
