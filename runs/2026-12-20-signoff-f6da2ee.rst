@@ -84,7 +84,14 @@ Not checked
 -----------
 
 Hold slack is only 4.6 ps at SS, against 18.0 ps in the run of commit
-1cef185. Flat timing with the level above can be a few picoseconds worse
-than the block alone, so hold at the block's boundary should be checked
-flat. The even banks lead their flops by 14 to 18 ps, short of the plan's
+1cef185. The five worst hold paths in the reports of SS and FF all run from
+``core_req0_wdata`` inputs into port 0's request queue, timed from the
+specification's minimum input delay of 0 at the mean clock arrival, with a
+capture flop 56 ps after that mean::
+
+    core_req0_wdata[34] -> u_port0.entry_data[3][34]$_DFFE_PP_   slack 0.0046 (MET)
+
+Flat timing with the level above can be a few picoseconds worse than the
+block alone, so hold at the block's boundary should be checked flat. Paths
+inside the block were not listed, since the report keeps only five. The even banks lead their flops by 14 to 18 ps, short of the plan's
 50 ps.

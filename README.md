@@ -57,7 +57,10 @@ scan check (13.4 minutes on a clean clone of f6da2ee).
 
 What stays weak is listed in the run record. In short:
 
-- Hold slack is 4.6 ps. Check hold at the block's boundary flat.
+- Hold slack is 4.6 ps. The five worst hold paths at SS and FF all run
+  from the core write-data inputs into port 0's request queue, timed from
+  the specification's minimum input delay of 0. Check hold at the block's
+  boundary flat.
 - The even banks are clocked 14 to 18 ps ahead of their flops, short of the
   plan's 50 ps, because their unit gate comes late in the tree. Only 5 hold
   buffers stand in front of RAM inputs (`make ram-hold`).
