@@ -62,5 +62,5 @@ Not checked
 
 Only the slack, electrical and clocks checks were run (all passed, 239 s and
 2,146 s). Routing, DRC, LVS, IR drop and the rest wait for the full sign-off
-of the next clean build. The lead of the even banks stays short of the plan's
-50 ps.
+of the next clean build. The lead of the even banks stays short of the
+50 ps aimed for.

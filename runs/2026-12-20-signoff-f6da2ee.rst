@@ -93,5 +93,7 @@ capture flop 56 ps after that mean::
 
 Flat timing with the level above can be a few picoseconds worse than the
 block alone, so hold at the block's boundary should be checked flat. Paths
-inside the block were not listed, since the report keeps only five. The even banks lead their flops by 14 to 18 ps, short of the plan's
-50 ps.
+inside the block were not listed, since the report keeps only five.
+
+The even banks lead their flops by 14 to 18 ps, short of the 50 ps aimed
+for.

@@ -53,7 +53,8 @@ The project's own checks passed in the same run: scan shift through all
 sixteen chains, the four-state reset simulation, the SLVT share and the
 idle-power estimate. CI runs the bench, coverage and mutants, then the flow
 through placement with equivalence, the early sign-off and the floorplan and
-scan check (13.4 minutes on a clean clone of f6da2ee).
+scan check (11.9 minutes on a clean clone of da76018, with an empty home
+folder).
 
 What stays weak is listed in the run record. In short:
 
@@ -62,7 +63,7 @@ What stays weak is listed in the run record. In short:
   the specification's minimum input delay of 0. Check hold at the block's
   boundary flat.
 - The even banks are clocked 14 to 18 ps ahead of their flops, short of the
-  plan's 50 ps, because their unit gate comes late in the tree. Only 5 hold
+  50 ps aimed for, because their unit gate comes late in the tree. Only 5 hold
   buffers stand in front of RAM inputs (`make ram-hold`).
 - DRC ran on the 92 windows that the command draws, of 460.
 - Mutant survivors 1, 16 and 20 (and 91, 103, 105 in control logic) look
