@@ -48,7 +48,12 @@ power rest on typical-only views and are estimates.
 
 The design is **signed off**: `signoff run` gave SIGNOFF PASS in run
 `signoff-f6da2ee` (28 checks passed, record written, frozen, antenna,
-rebuilt, levels and faults not applicable), and `signoff/pending` is empty.
+rebuilt, levels and faults not applicable), with `signoff/pending` empty.
+Since then `signoff/pending` holds one row of the project's own, which no
+check reads: the locked size, `cells = 96000`, is the specification's limit,
+but sign-off takes it as the planned size and allows synthesis 1.5 times it,
+so its bar is looser than the requirements' estimate of about 48,000 cells.
+The lock and size checks pass with the row in place.
 The project's own checks passed in the same run: scan shift through all
 sixteen chains, the four-state reset simulation, the SLVT share and the
 idle-power estimate. CI runs the bench, coverage and mutants, then the flow
