@@ -60,6 +60,14 @@ figures mean:
 - Mutant survivors 1, 16 and 20 (all) and 91, 103 and 105 (control) were not
   decided by the check's proof.
 
+More DRC windows
+----------------
+
+The DRC check was run twice more on the same layout with other draws of 92
+windows each (``signoff run ... --only drc --seed 2`` and ``--seed 3``, 1,340
+and 1,203 s). Both passed, with 47,856 and 47,560 markers in the rules that
+stock blocks break. How far the three draws overlap was not measured.
+
 Own checks
 ----------
 

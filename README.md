@@ -39,7 +39,7 @@ power rest on typical-only views and are estimates.
 | Outline aspect | 1:1 to 1.3:1 | 225 x 195.12 um, 1.15 |
 | Size | about 48,000 cells | 47,802 |
 | Signal layers | M1 to M7 | routing passed, M7 on top |
-| DRC, LVS | clean | both pass (DRC on 92 of 460 windows) |
+| DRC, LVS | clean | both pass (DRC on 92 of 460 windows, and in two more draws of 92) |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical passed |
 | Coverage | 90% of lines and branches | 98.9%, 98.4% |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 |
@@ -70,7 +70,8 @@ What stays weak is listed in the run record. In short:
 - The even banks are clocked 14 to 18 ps ahead of their flops, short of the
   50 ps aimed for, because their unit gate comes late in the tree. Only 5 hold
   buffers stand in front of RAM inputs (`make ram-hold`).
-- DRC ran on the 92 windows that the command draws, of 460.
+- DRC ran on three draws of 92 of the 460 windows (the run's and two more
+  seeds), all clean. How far they overlap was not measured.
 - Mutant survivors 1, 16 and 20 (and 91, 103, 105 in control logic) look
   equivalent but are not proved.
 - The idle-power figure is from the placed database, before the clock tree.
