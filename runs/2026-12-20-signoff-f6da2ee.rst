@@ -60,6 +60,18 @@ figures mean:
 - Mutant survivors 1, 16 and 20 (all) and 91, 103 and 105 (control) were not
   decided by the check's proof.
 
+Repeat on commit ac64b8b
+------------------------
+
+``make signoff`` (without ``--record``) was run again in a fresh clone of
+commit ac64b8b, which adds the project row ``locked-cells`` to
+``signoff/pending`` and changes no flow or design file. It took 52 minutes
+on a quieter machine and gave the same figures. This time the record check
+compared the figures with ``runs/signoff.csv`` and passed::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS nador_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 More DRC windows
 ----------------
 

@@ -19,3 +19,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-20,grid-10.8,signoff,,,,,0 judged,,47802,2e132ff + slew repair + M8/M9 pitch 10.8 um (ir 1.60%/1.65%, drc, lvs, grid, routing, power passed)
 2026-12-20,ram-clock-lead,signoff,53.9,0.0,4.6,,not run,,47898,16095cc + RAM clock leaves (sign-off slack electrical clocks passed; port skew 22.1 ps; 5 hold buffers at RAM inputs)
 2026-12-20,signoff-f6da2ee,signoff,53.9,0.0,4.6,0,0 judged (92/460 windows),23470,47802,f6da2ee (SIGNOFF PASS from a clean clone by make signoff; 67 min)
+2026-12-20,signoff-ac64b8b,signoff,53.9,0.0,4.6,0,0 judged (92/460 windows),23470,47802,ac64b8b (SIGNOFF PASS, 29 passed with record; make signoff from a clean clone, 52 min)

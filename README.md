@@ -53,7 +53,9 @@ Since then `signoff/pending` holds one row of the project's own, which no
 check reads: the locked size, `cells = 96000`, is the specification's limit,
 but sign-off takes it as the planned size and allows synthesis 1.5 times it,
 so its bar is looser than the requirements' estimate of about 48,000 cells.
-The lock and size checks pass with the row in place.
+With that row in place, `make signoff` on a clean clone of commit ac64b8b
+gave SIGNOFF PASS again with the same figures, 29 checks passed, the record
+check among them.
 The project's own checks passed in the same run: scan shift through all
 sixteen chains, the four-state reset simulation, the SLVT share and the
 idle-power estimate. CI runs the bench, coverage and mutants, then the flow
