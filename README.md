@@ -55,9 +55,8 @@ but sign-off takes it as the planned size and allows synthesis 1.5 times it,
 so its bar is looser than the requirements' estimate of about 48,000 cells.
 With that row in place, `make signoff` on a clean clone of commit ac64b8b
 gave SIGNOFF PASS again with the same figures, 29 checks passed, the record
-check among them.
-The project's own checks passed in the same run: scan shift through all
-sixteen chains, the four-state reset simulation, the SLVT share and the
+check among them. The project's own checks passed in both runs: scan shift
+through all sixteen chains, the four-state reset simulation, the SLVT share and the
 idle-power estimate. CI runs the bench, coverage and mutants, then the flow
 through placement with equivalence, the early sign-off and the floorplan and
 scan check (11.9 minutes on a clean clone of da76018, with an empty home
