@@ -59,7 +59,7 @@ check among them. The project's own checks passed in both runs: scan shift
 through all sixteen chains, the four-state reset simulation, the SLVT share and the
 idle-power estimate. CI runs the bench, coverage and mutants, then the flow
 through placement with equivalence, the early sign-off and the floorplan and
-scan check (11.9 minutes on a clean clone of da76018, with an empty home
+scan check (9.9 minutes on a clean clone of 69550c4, with an empty home
 folder).
 
 What stays weak is listed in the run record. In short:
