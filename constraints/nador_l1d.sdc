@@ -51,8 +51,8 @@ set test_inputs [get_ports {rst_n scan_en scan_in*}]
 set test_outputs [get_ports {scan_out*}]
 
 # Drivers and loads
-# The timing models are written without drivers, because the model writer
-# adds the clock port's driver delay to every arc.
+# The timing models are written without drivers, so that no driver delay on
+# the clock port can enter their arcs.
 if {![info exists ::env(NADOR_SDC_NO_DRIVERS)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }

@@ -37,7 +37,7 @@ build/final/nador_l1d.gds: build/final/nador_l1d.def flow/gds.py
 	$(STREAM_PYTHON) flow/gds.py build/final/nador_l1d.def $@ 2>&1 | tee build/final/gds.log
 
 # Timing models, one corner a session
-build/final/nador_l1d_%.lib: build/final/nador_l1d.def flow/timing_model.tcl constraints/nador_l1d.sdc
+build/final/nador_l1d_%.lib: build/final/nador_l1d.def flow/timing_model.tcl flow/one_corner.tcl constraints/nador_l1d.sdc
 	MODEL_CORNER=$* $(BACKEND_LAYOUT) flow/timing_model.tcl 2>&1 | tee build/final/model_$*.log
 	$(CHECK_STAGE_LOG) build/final/model_$*.log
 

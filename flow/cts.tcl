@@ -93,14 +93,15 @@ proc split_pins {iterms} {
     list [lrange $sorted 0 $half-1] [lrange $sorted $half end]
 }
 
-# Put a leaf buffer on the free site nearest its pins, and hold it there
+# Add a leaf buffer on the free site nearest its pins, and hold it there
 # The bank clock pins sit at the far edge of the north row, at the top of the
 # pair channels, which are full by now. Left to the legalizer, the leaf
 # buffers went 42 um down to the row's inner edge, and the wire back up to
 # 50 fF of pins took 68 ps at the slow corner. A FIRM buffer stays, and the
 # next legalization moves the cells around it.
-proc place_beside_pins {buffer} {
+proc add_leaf_buffer {iterms net} {
     global block
+    set buffer [add_clock_buffer BUFx12f_ASAP7_75t_SL [center $iterms] $net]
     set width [[$buffer getMaster] getWidth]
     set height [[$buffer getMaster] getHeight]
     lassign [$buffer getLocation] x y
@@ -153,6 +154,7 @@ proc place_beside_pins {buffer} {
     lappend ::ram_leaf_buffers $buffer
     puts [format "cts: %s at %.2f %.2f, %.1f um from its pins" [$buffer getName] [expr {$bx / 1000.0}] \
         [expr {$by / 1000.0}] [expr {$best_distance / 1000.0}]]
+    return $buffer
 }
 
 # Branch buffers stay at the root's height, in the band beside the row, and
@@ -164,8 +166,7 @@ proc build_ram_tree {iterms net root_y} {
     }
     foreach part [split_pins $iterms] {
         if {[llength $part] <= 2} {
-            set buffer [add_clock_buffer BUFx12f_ASAP7_75t_SL [center $part] $net]
-            place_beside_pins $buffer
+            set buffer [add_leaf_buffer $part $net]
         } else {
             set buffer [add_clock_buffer BUFx12f_ASAP7_75t_SL [list [lindex [center $part] 0] $root_y] $net]
         }
@@ -204,8 +205,7 @@ dict for {gate iterms} $gate_pins {
 
     # Give a lone RAM a leaf buffer beside its pins too
     if {[llength $iterms] <= 2} {
-        set leaf [add_clock_buffer BUFx12f_ASAP7_75t_SL [center $iterms] $root_net]
-        place_beside_pins $leaf
+        set leaf [add_leaf_buffer $iterms $root_net]
         set root_net [[$leaf findITerm Y] getNet]
     }
     build_ram_tree $iterms $root_net [lindex [$gate getLocation] 1]

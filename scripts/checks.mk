@@ -54,7 +54,7 @@ ram-hold: build/route/nador_l1d.odb scripts/ram_hold.tcl
 # Clock insertion delay and skew at each corner, one corner a session
 CLOCK_DESIGN ?= build/final/nador_l1d
 
-clock-report: $(CLOCK_DESIGN).odb scripts/clock_report.tcl
+clock-report: $(CLOCK_DESIGN).odb scripts/clock_report.tcl flow/one_corner.tcl
 	mkdir -p build/checks
 	for corner in slow typical fast; do \
 		CLOCK_CORNER=$$corner CLOCK_DESIGN=$(CLOCK_DESIGN) $(LAYOUT) scripts/clock_report.tcl 2>&1 \

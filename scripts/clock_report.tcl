@@ -2,15 +2,7 @@
 
 set corner $::env(CLOCK_CORNER)
 set design $::env(CLOCK_DESIGN)
-source flow/views.tcl
-set tag [dict get {slow SS typical TT fast FF} $corner]
-foreach file $lib_files {
-    if {[string match fake* [file tail $file]]} {
-        read_liberty $file
-    } else {
-        read_liberty [string map [list _SS_ _${tag}_] $file]
-    }
-}
+source flow/one_corner.tcl
 read_db $design.odb
 set ::env(NADOR_SDC_MODE) func
 set ::clock_tree_built 1
