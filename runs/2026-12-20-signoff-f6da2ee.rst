@@ -9,6 +9,20 @@ sign-off in 56 minutes and the project's own checks after it, 67 minutes in
 all, and ended without an error. The clone stood beside the specification's
 lock folder, so the lock check compared it.
 
+Runs before it
+--------------
+
+The bench's mutant run on commit f0da66e (``signoff run ... --only
+lock,design,bench,coverage,mutants``) caught 27 of 30 in the full draw and
+17 of 20 in control logic, and ended in SIGNOFF FAIL only because the
+pending mutants row then covered nothing::
+
+    fail pending/all: nothing fails under the pending row nador_l1d:mutants:all: remove the row
+
+The row was removed in 577d3b4. A ``make signoff`` on a clean clone of
+2960e5b, started before that, was stopped after 15 checks had passed,
+because the same row would have failed it.
+
 Sign-off
 --------
 

@@ -20,3 +20,6 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-20,ram-clock-lead,signoff,53.9,0.0,4.6,,not run,,47898,16095cc + RAM clock leaves (sign-off slack electrical clocks passed; port skew 22.1 ps; 5 hold buffers at RAM inputs)
 2026-12-20,signoff-f6da2ee,signoff,53.9,0.0,4.6,0,0 judged (92/460 windows),23470,47802,f6da2ee (SIGNOFF PASS from a clean clone by make signoff; 67 min)
 2026-12-20,signoff-ac64b8b,signoff,53.9,0.0,4.6,0,0 judged (92/460 windows),23470,47802,ac64b8b (SIGNOFF PASS, 29 passed with record; make signoff from a clean clone, 52 min)
+2026-12-20,mutants-f0da66e,bench,,,,,,,,f0da66e (signoff --only lock design bench coverage mutants: all 27 of 30 and control 17 of 20; FAIL only because the pending mutants row then covered nothing; row removed in 577d3b4)
+2026-12-20,signoff-2960e5b,signoff,,,,,,,,2960e5b (make signoff on a clean clone; stopped after 15 checks had passed because the bench had since caught two more mutants and the pending row would have failed; rerun as signoff-f6da2ee)
+2026-12-20,drc-seeds,signoff,,,,,0 judged in two more draws of 92/460 windows,,,f6da2ee layout (signoff --only drc --seed 2 and --seed 3: both passed)

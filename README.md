@@ -20,8 +20,11 @@ The RTL is frozen at commit 8cf05ee. Every figure below comes from run
 `signoff-f6da2ee`, in which `make signoff` rebuilt the design from a clean
 clone of commit f6da2ee to the GDS and the timing models, ran the whole
 sign-off and then the project's own checks (67 minutes). Later commits
-change only documents and records. Records are in `runs/`. RAM timing and
-power rest on typical-only views and are estimates.
+change documents and records, the open items (ac64b8b, signed off again),
+and in 963bcc6 the layout scripts' structure only: rebuilt from the
+floorplan, its clock tree DEF, RAM lead report, timing models and clock
+report came out identical. Records are in `runs/`. RAM timing and power
+rest on typical-only views and are estimates.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
@@ -59,7 +62,7 @@ check among them. The project's own checks passed in both runs: scan shift
 through all sixteen chains, the four-state reset simulation, the SLVT share and the
 idle-power estimate. CI runs the bench, coverage and mutants, then the flow
 through placement with equivalence, the early sign-off and the floorplan and
-scan check (9.9 minutes on a clean clone of 69550c4, with an empty home
+scan check (11.2 minutes on a clean clone of 963bcc6, with an empty home
 folder).
 
 What stays weak is listed in the run record. In short:
