@@ -5,6 +5,8 @@ cells = 96000
 
 [limits]
 ir_drop_pct = 3
+# The cells setting is the ceiling, twice the estimate of about 48,000
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"
@@ -83,3 +85,8 @@ max = 5
 figure = "hit_latency_spread"
 value = "bench_hit_latency_max - bench_hit_latency_min"
 max = 0
+
+# The outline frozen at RTL freeze from 53% utilization: 225 x 195.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 43902
