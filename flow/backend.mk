@@ -51,6 +51,13 @@ build/final/nador_l1d.png: build/final/nador_l1d.def flow/route_picture.tcl flow
 	PICTURE_DEF=build/final/nador_l1d.def PICTURE_PNG=$@ $(OPENROAD) flow/route_picture.tcl > build/final/picture.log 2>&1
 	convert $@ -colors 16 PNG8:$@
 
+# Picture of the units, RAMs and pin groups
+.PHONY: unit-picture
+unit-picture: build/final/nador_l1d_units.png
+
+build/final/nador_l1d_units.png: build/final/nador_l1d.def flow/unit_picture.py
+	python3 flow/unit_picture.py build/final/nador_l1d.def $@ 2>&1 | tee build/final/unit_picture.log
+
 # Sign-off of the routed design
 # Add SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
 # moves the main figures.
