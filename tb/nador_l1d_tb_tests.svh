@@ -267,9 +267,13 @@
     wait_l2_quiet();
     l2_fast();
 
-    // Idle: clock running, no traffic, inputs still
-    quiet_inputs = 1;
-    l2.quiet = 1;
+    // Idle: clock running, no traffic
+    // The request and fill buses hold their last values, as with the core in
+    // wait-for-interrupt. +idle_bus=random drives random values on them
+    // instead, with valid still low, for the worse case of idle power.
+    quiet_inputs = !$test$plusargs("idle_bus=random");
+    l2.quiet = quiet_inputs;
+    $display("workload: idle window with %s buses", quiet_inputs ? "held" : "random");
     wait_cycles(20);
     idle_start = $realtime;
     wait_cycles(1500);
