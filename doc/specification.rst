@@ -480,6 +480,13 @@ Below the unit gates, synthesis infers a leaf gate for every register group of
 eight or more flops that share an enable. The RTL writes those registers with
 plain enables.
 
+Once no request is offered or outstanding and the L2 channels have carried
+nothing for 32 cycles, every unit gate is closed, so the leaf gates below the
+unit gates receive no clock. The few leaf gates that synthesis places on the
+ungated clock, for the store data and sequence counter of the issue unit and
+for the configuration registers, stay closed as well, because nothing loads
+their registers in idle.
+
 Sizes and margins
 -----------------
 

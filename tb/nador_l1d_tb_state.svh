@@ -39,6 +39,9 @@
   longint ready_cycle[2];
   int     reset_count;
 
+  // Set for the last cycle of a run
+  bit     run_ending;
+
   initial begin
     random = new(1);
     reference = new();
@@ -51,6 +54,7 @@
     in_reset = 0;
     reset_end_cycle = 0;
     reset_count = 0;
+    run_ending = 0;
     for (int p = 0; p < 2; p++) begin
       offer_pending[p] = 0;
       accepted_now[p] = 0;
@@ -557,7 +561,10 @@
              l2.wb_line_count, l2.fill_count);
   endtask
 
+  // Give checks around the bench one cycle to report before the verdict
   task automatic finish_run();
+    run_ending = 1;
+    step();
     $display("run %s: %0d cycles, %0d and %0d requests, %0d err responses, %0d errors", test_name, cycle,
              accepted_count[0], accepted_count[1], err_count[0] + err_count[1], error_count);
     if (error_count == 0) begin
