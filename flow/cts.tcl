@@ -286,9 +286,12 @@ report_wns > build/cts/summary_before_repair.rpt
 report_tns >> build/cts/summary_before_repair.rpt
 report_worst_slack -min >> build/cts/summary_before_repair.rpt
 
-# Repair setup, then hold at both corners
+# Repair setup
+# Hold is left to the routing stage, whose global-route parasitics give
+# clock arrivals near the extracted ones. Placement estimates put some
+# leaves 50 ps early or late, and hold buffers added here on that basis
+# were often not needed.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
 detailed_placement
 
 # Release the RAM leaf buffers

@@ -15,20 +15,23 @@ read_sdc constraints/nador_l1d.sdc
 source $platform/setRC.tcl
 
 # Make the outline
-# The core is a whole number of rows and sites, so nothing is lost to snapping.
-# Its height is a multiple of 2.16 um (eight rows) and its lower edge lies on
-# the 0.048 um M4 track grid, where the RAMs snap to, so that the RAMs can be
-# flush with the top and bottom core edges.
+# The die starts at the origin, so that the abstract's size is the die. The
+# core is a whole number of rows and sites from a lower-left corner that lies
+# on the site grid, the row grid and the 48 nm M4 track grid at once (2.16 um
+# is the least such height), so that the RAMs, flush with the top and bottom
+# core edges, have their M4 pins on tracks. The margin left over goes to the
+# north edge, which has no pins.
 set site_width 0.054
 set row_height 0.270
 set die_width 225.0
 set die_height 195.12
 set core_rows 712
 set core_sites 4128
-set margin_x [expr {($die_width - $core_sites * $site_width) / 2}]
-set margin_y [expr {($die_height - $core_rows * $row_height) / 2}]
-initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites \
-    -core_space [list $margin_y $margin_y $margin_x $margin_x]
+set core_left 1.08
+set core_bottom 2.16
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom [expr {$core_left + $core_sites * $site_width}] \
+        [expr {$core_bottom + $core_rows * $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 set_routing_layers -signal M2-M7 -clock M2-M7

@@ -23,10 +23,26 @@ report_wns > build/route/summary_global.rpt
 report_tns >> build/route/summary_global.rpt
 report_worst_slack -min >> build/route/summary_global.rpt
 
-# Repair timing on the global routes
+# Tap late leaf gates earlier, then order the scan chains by the routed
+# clock arrivals
+# The incremental router is opened first so that it routes the new nets.
 global_route -start_incremental
+source flow/gate_taps.tcl
+estimate_parasitics -global_routing
+source flow/scan_order.tcl
+estimate_parasitics -global_routing
+
+# Read the constraints again, so that the port budgets start from the flop
+# nearest the mean arrival of the routed tree
+read_sdc constraints/nador_l1d.sdc
+
+# Repair timing on the global routes
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+
+# Repair hold with margin
+# Sign-off aims at +10 ps of hold slack at every corner, and the extracted
+# routes have read up to 2 ps below the global-route estimate here.
+repair_timing -hold -hold_margin 12
 
 # Repair slew after the hold buffers, which drive global-route wires
 repair_design -slew_margin 10 -cap_margin 10
