@@ -18,7 +18,7 @@ build/checks/%/nador_l1d.v: build/%/nador_l1d.def scripts/scan_shift/def_netlist
 	mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(OPENROAD) scripts/scan_shift/def_netlist.tcl 2>&1 | tee $(@D)/def_netlist.log
 
-.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report
+.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report hold-classes
 
 checks: scan-shift reset-unknown slvt-share
 
@@ -61,3 +61,11 @@ clock-report: $(CLOCK_DESIGN).odb scripts/clock_report.tcl flow/one_corner.tcl
 			| tee build/checks/clock_$$corner.log || exit 1; \
 		grep -q "^clock_report: RAM clocks" build/checks/clock_$$corner.log || exit 1; \
 	done
+
+# Hold buffers by class at the fast corner
+HOLD_DESIGN ?= build/final/nador_l1d
+
+hold-classes: $(HOLD_DESIGN).odb scripts/hold_classes.tcl flow/one_corner.tcl
+	mkdir -p build/checks
+	HOLD_CORNER=fast HOLD_DESIGN=$(HOLD_DESIGN) $(LAYOUT) scripts/hold_classes.tcl 2>&1 | tee build/checks/hold_classes.log
+	grep -q "^hold_classes: .* hold buffers in .* chains" build/checks/hold_classes.log

@@ -138,6 +138,8 @@ foreach inst [$block getInsts] {
 }
 
 # Report each class
+# Input ports launch from the flop nearest the mean clock arrival.
+puts [format "hold_classes: mean flop clock arrival %.1f ps, the inputs' launch" [mean_clock_arrival clk]]
 proc mean {values} {
     set values [lsearch -all -inline -not -exact $values ""]
     if {![llength $values]} { return "-" }
