@@ -49,3 +49,75 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# Own checks on planted faults
+# Each fault damages a stage file of the copy in place or patches its RTL.
+# make -o keeps make from remaking the stage file that the check reads,
+# because the copy lacks the larger files of the stages before it.
+
+# Floorplan and scan check
+[[fault]]
+name = "bank_turned"
+build = "python3 tests/cases/bank_turned.py build/place/nador_l1d.def"
+command = "make -o build/place/nador_l1d.odb check-floorplan"
+says = "u_row_even.u_bank_w3.u_ram is turned R180"
+needs = ["build/place/nador_l1d.def"]
+
+[[fault]]
+name = "core_pin_moved_east"
+build = "python3 tests/cases/core_pin_moved_east.py build/place/nador_l1d.def"
+command = "make -o build/place/nador_l1d.odb check-floorplan"
+says = "pin core_req0_valid is on the east edge, not west"
+needs = ["build/place/nador_l1d.def"]
+
+[[fault]]
+name = "chain_cut"
+build = "python3 tests/cases/chain_cut.py build/place/nador_l1d.def"
+command = "make -o build/place/nador_l1d.odb check-floorplan"
+says = "scan flops are on no chain"
+needs = ["build/place/nador_l1d.def"]
+
+# Scan shift
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/cases/scan_inputs_swapped.py build/place/nador_l1d.v"
+command = "make -o build/place/nador_l1d.odb scan-shift"
+says = "1 scan flops are on no chain"
+needs = ["build/place/nador_l1d.v"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/cases/scan_enable_tied_low.py build/place/nador_l1d.v"
+command = "make -o build/place/nador_l1d.odb scan-shift"
+says = "bits wrong"
+needs = ["build/place/nador_l1d.v"]
+
+# Reset from an unknown state
+[[fault]]
+name = "reset_port_count"
+patch = "tests/cases/reset_port_count.patch"
+command = "make -o build/synth/nador_l1d.v reset-unknown"
+says = "unknown control output: ready x x"
+needs = ["build/synth/nador_l1d.v"]
+
+[[fault]]
+name = "reset_response_valid"
+patch = "tests/cases/reset_response_valid.patch"
+command = "make -o build/synth/nador_l1d.v reset-unknown"
+says = "before initialization ended"
+needs = ["build/synth/nador_l1d.v"]
+
+# SLVT share
+[[fault]]
+name = "cells_turned_slvt"
+build = "python3 tests/cases/cells_turned_slvt.py build/place/nador_l1d.def"
+command = "make -o build/place/nador_l1d.odb slvt-share"
+says = "FAIL: SLVT is"
+needs = ["build/place/nador_l1d.def"]
+
+[[fault]]
+name = "empty_def"
+build = "sh tests/cases/empty_def.sh build/place/nador_l1d.def"
+command = "make -o build/place/nador_l1d.odb slvt-share"
+says = "has no single COMPONENTS section"
+needs = ["build/place/nador_l1d.def"]
