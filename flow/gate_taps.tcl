@@ -5,7 +5,9 @@
 # gate can come a gate and a subtree later than the rest. Each leaf gate whose
 # flops come more than min_excess_ps after the mean of all flops is moved up
 # to the buffer of its own branch that brings them nearest the mean, within
-# max_tap_um of the gate. Gates never move above the gate that drives their
+# max_tap_um of the gate and at most max_overshoot_ps early. One buffer level
+# is 25 to 45 ps at the slow corner, so a smaller overshoot left most gates
+# where they were. Gates never move above the gate that drives their
 # branch, so the gating is unchanged.
 #
 # The input registers aim input_lead_ps before the mean. Their hold paths
@@ -17,6 +19,7 @@ set block [ord::get_db_block]
 set min_excess_ps 10.0
 set input_lead_ps 25.0
 set max_tap_um 60.0
+set max_overshoot_ps 15.0
 set dbu [$block getDbUnitsPerMicron]
 
 proc pin_name {iterm} {
@@ -122,7 +125,7 @@ foreach entry $gates {
         if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) > $max_tap_um} continue
         set earlier [expr {$here - [pin_arrival $upper]}]
         set miss [expr {abs($excess - $earlier)}]
-        if {$miss < $best_miss && $excess - $earlier > -5.0} {
+        if {$miss < $best_miss && $excess - $earlier > -$max_overshoot_ps} {
             set best_miss $miss
             set best [list $net $earlier]
         }
