@@ -1,0 +1,93 @@
+"""DRC window coverage
+
+Lists the 10 um windows that each sign-off DRC draw checked, from the window
+layouts that the draw leaves in its drc folder, and their union over the die.
+Run with the Python that has the klayout module:
+
+    $PYTHON_EXE scripts/drc_windows.py build/final/nador_l1d.def DRC_FOLDER...
+"""
+import glob
+import math
+import os
+import re
+import statistics
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+
+
+def die_size(def_path):
+    with open(def_path) as handle:
+        text = handle.read(200000)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not area:
+        sys.exit(f"drc_windows: no UNITS or DIEAREA in {def_path}")
+    scale = float(units.group(1))
+    x0, y0, x1, y1 = (int(value) / scale for value in area.groups())
+    return x0, y0, x1, y1
+
+
+def draw_windows(folder, die):
+    x0, y0, x1, y1 = die
+    columns = math.ceil((x1 - x0) / WINDOW_UM)
+    rows = math.ceil((y1 - y0) / WINDOW_UM)
+    files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+    if not files:
+        sys.exit(f"drc_windows: no window layouts in {folder}")
+    found = set()
+    for path in files:
+        layout = db.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        if top is None:
+            sys.exit(f"drc_windows: {path} has no top cell")
+
+        # Take the clip from the median edges of the layers' extents
+        # Some layers keep whole rails, straps or few shapes, so no single
+        # layer shows it.
+        boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
+        boxes = [box for box in boxes if not box.empty()]
+        if len(boxes) < 5:
+            sys.exit(f"drc_windows: {path} has shapes on {len(boxes)} layers")
+        left = statistics.median(box.left for box in boxes)
+        right = statistics.median(box.right for box in boxes)
+        bottom = statistics.median(box.bottom for box in boxes)
+        top_edge = statistics.median(box.top for box in boxes)
+        if right - left > 2 * WINDOW_UM or top_edge - bottom > 2 * WINDOW_UM:
+            sys.exit(f"drc_windows: {path} spans {right - left:.1f} x {top_edge - bottom:.1f} um")
+
+        # Take the window under the clip's centre
+        # The die is cut into equal windows of about 10 um.
+        column = int(((left + right) / 2 - x0) // ((x1 - x0) / columns))
+        row = int(((bottom + top_edge) / 2 - y0) // ((y1 - y0) / rows))
+        if not (0 <= column < columns and 0 <= row < rows):
+            sys.exit(f"drc_windows: {path} lies off the die at {box}")
+        found.add((column, row))
+    if len(found) != len(files):
+        sys.exit(f"drc_windows: {folder} has {len(files)} layouts for {len(found)} windows")
+    return found, columns, rows
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit(__doc__)
+    die = die_size(sys.argv[1])
+    union = set()
+    columns = rows = 0
+    for folder in sys.argv[2:]:
+        found, columns, rows = draw_windows(folder, die)
+        union |= found
+        names = " ".join(f"{column},{row}" for column, row in sorted(found))
+        print(f"drc_windows: {folder}: {len(found)} windows: {names}")
+    total = columns * rows
+    missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in union]
+    print(f"drc_windows: {len(union)} of {total} windows checked in {len(sys.argv) - 2} draws, {len(missing)} unchecked")
+    if missing:
+        print("drc_windows: unchecked " + " ".join(f"{column},{row}" for column, row in missing))
+
+
+if __name__ == "__main__":
+    main()
