@@ -18,7 +18,7 @@ build/checks/%/nador_l1d.v: build/%/nador_l1d.def scripts/scan_shift/def_netlist
 	mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(OPENROAD) scripts/scan_shift/def_netlist.tcl 2>&1 | tee $(@D)/def_netlist.log
 
-.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report hold-classes
+.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report hold-classes check-model
 
 checks: scan-shift reset-unknown slvt-share
 
@@ -69,3 +69,11 @@ hold-classes: $(HOLD_DESIGN).odb scripts/hold_classes.tcl flow/one_corner.tcl
 	mkdir -p build/checks
 	HOLD_CORNER=fast HOLD_DESIGN=$(HOLD_DESIGN) $(LAYOUT) scripts/hold_classes.tcl 2>&1 | tee build/checks/hold_classes.log
 	grep -q "^hold_classes: .* hold buffers in .* chains" build/checks/hold_classes.log
+
+# Timing models against the routed block, one corner a session
+# The views are checked as they stand in build/final, which make views
+# writes. The three corners run side by side, one thread each.
+check-model: scripts/check_model.py scripts/model_check/block_timing.tcl scripts/model_check/model_timing.tcl
+	mkdir -p build/checks/model
+	python3 scripts/check_model.py --design build/final/nador_l1d --models build/final --work build/checks/model \
+		--openroad "$(OPENROAD)" 2>&1 | tee build/checks/model/check_model.log
