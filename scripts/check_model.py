@@ -7,6 +7,7 @@ import re
 import shlex
 import subprocess
 import sys
+import threading
 
 CORNERS = ("slow", "typical", "fast")
 GROUPS = (
@@ -32,9 +33,17 @@ TOLERANCE_PS = 8.0
 
 SESSION_TIMEOUT_S = 1800
 
+# Keep the corners' progress lines whole
+output = threading.Lock()
+
+
+def say(text):
+    with output:
+        print(f"check_model: {text}", flush=True)
+
 
 def fail(message):
-    print(f"check_model: FAIL: {message}")
+    say(f"FAIL: {message}")
     sys.exit(1)
 
 
@@ -102,7 +111,7 @@ def time_corner(corner, options):
     """Time the routed block, then its model, at one corner."""
     work = os.path.join(options.work, corner)
     os.makedirs(work, exist_ok=True)
-    print(f"check_model: {corner}: timing the routed block", flush=True)
+    say(f"{corner}: timing the routed block")
     block_log = os.path.join(work, "block.log")
     block_lines = run_session(options.openroad, "scripts/model_check/block_timing.tcl",
                               {"MODEL_CHECK_CORNER": corner, "MODEL_CHECK_DESIGN": options.design},
@@ -115,7 +124,7 @@ def time_corner(corner, options):
     model_path = os.path.join(options.models, f"nador_l1d_{corner}.lib")
     if not os.path.isfile(model_path):
         fail(f"no timing model {model_path}")
-    print(f"check_model: {corner}: timing {model_path} in a top of its own", flush=True)
+    say(f"{corner}: timing {model_path} in a top of its own")
     model_log = os.path.join(work, "model.log")
     model_lines = run_session(options.sta, "scripts/model_check/model_timing.tcl",
                               {"MODEL_CHECK_CORNER": corner, "MODEL_CHECK_MODEL": model_path,
@@ -138,8 +147,8 @@ def compare_corner(corner, block, model):
     faults = []
     name, early, late = block["reference"]
     latency_early, latency_late = model["latency"]
-    print(f"check_model: {corner}: budgets count from {name}, clock arrival {early:.1f} to {late:.1f} ps")
-    print(f"check_model: {corner}: model clock latency at its pin {latency_early:.1f} to {latency_late:.1f} ps")
+    say(f"{corner}: budgets count from {name}, clock arrival {early:.1f} to {late:.1f} ps")
+    say(f"{corner}: model clock latency at its pin {latency_early:.1f} to {latency_late:.1f} ps")
     if not (latency_early <= early and late <= latency_late):
         faults.append(f"{corner}: the reference register's arrival lies outside the model's clock latency")
 
@@ -168,7 +177,7 @@ def compare_corner(corner, block, model):
                     faults.append(f"{corner}: {port} {check} slack differs by {difference:+.1f} ps "
                                   f"(model {model_slack:.1f}, block {block_slack:.1f})")
 
-    print(f"check_model: {corner}: {'group':<15} {'model setup':>11} {'model hold':>10} {'block setup':>11} "
+    say(f"{corner}: {'group':<15} {'model setup':>11} {'model hold':>10} {'block setup':>11} "
           f"{'block hold':>10} {'diff setup':>10} {'diff hold':>9}")
     for key, label in GROUPS:
         cells = []
@@ -177,14 +186,14 @@ def compare_corner(corner, block, model):
                 cells.append(worst(slacks[index] for slacks in side["ports"].values() if slacks[1] == key))
         if None in cells:
             faults.append(f"{corner}: group {label} has no timed path")
-            print(f"check_model: {corner}: {label:<15} missing")
+            say(f"{corner}: {label:<15} missing")
             continue
         differences = (cells[0] - cells[2], cells[1] - cells[3])
-        print(f"check_model: {corner}: {label:<15} {cells[0]:11.1f} {cells[1]:10.1f} {cells[2]:11.1f} "
+        say(f"{corner}: {label:<15} {cells[0]:11.1f} {cells[1]:10.1f} {cells[2]:11.1f} "
               f"{cells[3]:10.1f} {differences[0]:+10.1f} {differences[1]:+9.1f}")
     timed = sum(1 for slacks in block["ports"].values() if slacks[2:] != (None, None))
-    print(f"check_model: {corner}: largest port difference {largest[0]:+.1f} ps ({largest[1]} {largest[2]}), "
-          f"{timed} ports timed, tolerance {TOLERANCE_PS:.0f} ps", flush=True)
+    say(f"{corner}: largest port difference {largest[0]:+.1f} ps ({largest[1]} {largest[2]}), "
+          f"{timed} ports timed, tolerance {TOLERANCE_PS:.0f} ps")
     return faults
 
 
@@ -201,7 +210,7 @@ def main():
     for suffix in (".def", ".spef"):
         if not os.path.isfile(options.design + suffix):
             fail(f"no {options.design + suffix}")
-    print(f"check_model: block {options.design}, models from {options.models}", flush=True)
+    say(f"block {options.design}, models from {options.models}")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         results = dict(zip(CORNERS, pool.map(lambda corner: time_corner(corner, options), CORNERS)))
@@ -210,10 +219,10 @@ def main():
     for corner in CORNERS:
         faults += compare_corner(corner, *results[corner])
     for fault in faults:
-        print(f"check_model: {fault}")
+        say(fault)
     if faults:
         fail(f"{len(faults)} differences beyond {TOLERANCE_PS:.0f} ps or unmatched")
-    print(f"check_model: PASS: all three models agree with the routed block within {TOLERANCE_PS:.0f} ps")
+    say(f"PASS: all three models agree with the routed block within {TOLERANCE_PS:.0f} ps")
 
 
 if __name__ == "__main__":
