@@ -18,7 +18,7 @@ build/checks/%/nador_l1d.v: build/%/nador_l1d.def scripts/scan_shift/def_netlist
 	mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(OPENROAD) scripts/scan_shift/def_netlist.tcl 2>&1 | tee $(@D)/def_netlist.log
 
-.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report hold-classes check-model
+.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report hold-classes check-model check-abstract
 
 checks: scan-shift reset-unknown slvt-share
 
@@ -77,3 +77,9 @@ check-model: scripts/check_model.py scripts/model_check/block_timing.tcl scripts
 	mkdir -p build/checks/model
 	python3 scripts/check_model.py --design build/final/nador_l1d --models build/final --work build/checks/model \
 		--openroad "$(OPENROAD)" 2>&1 | tee build/checks/model/check_model.log
+
+# Abstract against the floorplan and the routed die
+check-abstract: scripts/check_abstract.py
+	mkdir -p build/checks
+	python3 scripts/check_abstract.py --lef build/final/nador_l1d.lef --def build/final/nador_l1d.def 2>&1 \
+		| tee build/checks/check_abstract.log
