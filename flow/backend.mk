@@ -4,7 +4,7 @@ include tools/backend.mk
 
 BACKEND_COMMON = $(FLOW_COMMON) flow/corners.tcl
 
-.PHONY: cts route final gds views signoff-full signoff-timing route-picture
+.PHONY: cts route eco final gds views signoff-full signoff-timing route-picture
 
 # Clock tree, then repair at both corners
 cts: build/cts/nador_l1d.odb
@@ -17,15 +17,26 @@ build/cts/nador_l1d.odb: build/place/nador_l1d.odb $(BACKEND_COMMON) flow/cts.tc
 # Global and detailed routing, fill
 route: build/route/nador_l1d.odb
 
-build/route/nador_l1d.odb: build/cts/nador_l1d.odb $(BACKEND_COMMON) flow/route.tcl
+build/route/nador_l1d.odb: build/cts/nador_l1d.odb $(BACKEND_COMMON) flow/route.tcl flow/gate_taps.tcl flow/scan_order.tcl
 	mkdir -p $(@D)
 	$(BACKEND_LAYOUT) flow/route.tcl 2>&1 | tee build/route/route.log
 	$(CHECK_STAGE_LOG) build/route/route.log
 
+# Timing ECO on the routed design
+# Every corner and mode is timed in a session of its own, whose logs are
+# checked too.
+eco: build/eco/nador_l1d.odb
+
+build/eco/nador_l1d.odb: build/route/nador_l1d.odb $(FLOW_COMMON) flow/one_corner.tcl flow/eco_corners.tcl \
+		flow/eco_timing.tcl flow/eco.tcl
+	mkdir -p $(@D)
+	$(BACKEND_LAYOUT) flow/eco.tcl 2>&1 | tee build/eco/eco.log
+	$(CHECK_STAGE_LOG) build/eco/eco.log build/eco/timing_*.log
+
 # Routed DEF, netlist, parasitics, constraints and abstract
 final: build/final/nador_l1d.def
 
-build/final/nador_l1d.def: build/route/nador_l1d.odb flow/views.tcl constraints/nador_l1d.sdc flow/final.tcl
+build/final/nador_l1d.def: build/eco/nador_l1d.odb flow/views.tcl constraints/nador_l1d.sdc flow/final.tcl
 	mkdir -p $(@D)
 	$(BACKEND_LAYOUT) flow/final.tcl 2>&1 | tee build/final/final.log
 	$(CHECK_STAGE_LOG) build/final/final.log

@@ -2,7 +2,7 @@
 
 source flow/views.tcl
 foreach file $lib_files { read_liberty $file }
-read_db build/route/nador_l1d.odb
+read_db build/eco/nador_l1d.odb
 
 # Write the layout for sign-off and the stream
 file mkdir build/final
