@@ -26,9 +26,9 @@ GROUPS = (
 # than 1 ps. The model's tables are interpolated between their index points
 # (input slews of 10 to 35 ps and loads of 4 and 10 fF fall between them),
 # worth up to 3 ps. The 5% derates act on each model arc as a whole but on
-# each cell and net in the block, about 1 ps. That makes about 7 ps. On the
-# views of 2026-12-21 the largest port difference was 5.0 ps and the largest
-# group difference 2.6 ps.
+# each cell and net in the block, about 1 ps. That makes about 7 ps. In run
+# 2026-12-21-view-checks the largest port difference was 5.0 ps and the
+# largest group difference 2.6 ps.
 TOLERANCE_PS = 8.0
 
 SESSION_TIMEOUT_S = 1800
