@@ -18,9 +18,9 @@ build/checks/%/nador_l1d.v: build/%/nador_l1d.def scripts/scan_shift/def_netlist
 	mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(OPENROAD) scripts/scan_shift/def_netlist.tcl 2>&1 | tee $(@D)/def_netlist.log
 
-.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report hold-classes check-model check-abstract
+.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report hold-classes gate-check check-model check-abstract
 
-checks: scan-shift reset-unknown slvt-share
+checks: scan-shift reset-unknown slvt-share gate-check
 
 # Scan shift through every chain
 scan-shift: $(CHECK_LAYOUT) $(CHECK_NETLIST)
@@ -83,3 +83,19 @@ check-abstract: scripts/check_abstract.py
 	mkdir -p build/checks
 	python3 scripts/check_abstract.py --lef build/final/nador_l1d.lef --def build/final/nador_l1d.def 2>&1 \
 		| tee build/checks/check_abstract.log
+
+# Unit clock gates closed in idle and open with work, in every bench run
+# The check reaches inside the design, which the sign-off bench must not, so
+# it runs the bench from a top of its own.
+gate-check:
+	mkdir -p build/checks/gate_check
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/checks/gate_check/runs.txt
+	index=0; while read -r plusargs; do \
+		index=$$((index + 1)); \
+		echo "gate_check: run $$index, $$plusargs"; \
+		$(SIMULATE_CHECK) rtl tb/nador_l1d_gate_tb.f nador_l1d_gate_tb 1 $$plusargs > build/checks/gate_check/run$$index.log 2>&1 \
+			|| { tail -5 build/checks/gate_check/run$$index.log; echo "gate_check: FAIL in run $$index"; exit 1; }; \
+		grep -q "^BENCH PASS" build/checks/gate_check/run$$index.log || { echo "gate_check: no BENCH PASS in run $$index"; exit 1; }; \
+	done < build/checks/gate_check/runs.txt; \
+	[ $$index -gt 0 ] || { echo "gate_check: no bench runs in design.json"; exit 1; }; \
+	echo "gate_check: PASS, $$index runs"

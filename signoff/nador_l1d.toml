@@ -121,3 +121,10 @@ build = "sh tests/cases/empty_def.sh build/place/nador_l1d.def"
 command = "make -o build/place/nador_l1d.odb slvt-share"
 says = "has no single COMPONENTS section"
 needs = ["build/place/nador_l1d.def"]
+
+# Unit clock gates in idle
+[[fault]]
+name = "gate_enable_held"
+patch = "tests/cases/gate_enable_held.patch"
+command = "make gate-check"
+says = "gate_check: FAIL"
