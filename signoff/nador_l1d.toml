@@ -128,3 +128,20 @@ name = "gate_enable_held"
 patch = "tests/cases/gate_enable_held.patch"
 command = "make gate-check"
 says = "gate_check: FAIL"
+
+# Timing models
+[[fault]]
+name = "model_hold_scaled"
+build = "python3 tests/cases/model_hold_scaled.py build/final/nador_l1d_fast.lib"
+command = "make check-model"
+says = "fast: l2_fill_data[0] hold slack differs by"
+needs = ["build/final/nador_l1d.def", "build/final/nador_l1d.spef", "build/final/nador_l1d_slow.lib",
+         "build/final/nador_l1d_typical.lib", "build/final/nador_l1d_fast.lib"]
+
+# Abstract
+[[fault]]
+name = "abstract_pins_swapped"
+build = "python3 tests/cases/abstract_pins_swapped.py build/final/nador_l1d.lef"
+command = "make check-abstract"
+says = "is outside the port 0 request band"
+needs = ["build/final/nador_l1d.lef", "build/final/nador_l1d.def"]
