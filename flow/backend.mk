@@ -36,7 +36,7 @@ build/eco/nador_l1d.odb: build/route/nador_l1d.odb $(FLOW_COMMON) flow/one_corne
 # Routed DEF, netlist, parasitics, constraints and abstract
 final: build/final/nador_l1d.def
 
-build/final/nador_l1d.def: build/eco/nador_l1d.odb flow/views.tcl constraints/nador_l1d.sdc flow/final.tcl
+build/final/nador_l1d.def: build/eco/nador_l1d.odb flow/views.tcl constraints/nador_l1d.sdc flow/final.tcl flow/view_header.tcl
 	mkdir -p $(@D)
 	$(BACKEND_LAYOUT) flow/final.tcl 2>&1 | tee build/final/final.log
 	$(CHECK_STAGE_LOG) build/final/final.log
@@ -48,7 +48,7 @@ build/final/nador_l1d.gds: build/final/nador_l1d.def flow/gds.py
 	$(STREAM_PYTHON) flow/gds.py build/final/nador_l1d.def $@ 2>&1 | tee build/final/gds.log
 
 # Timing models, one corner a session
-build/final/nador_l1d_%.lib: build/final/nador_l1d.def flow/timing_model.tcl flow/one_corner.tcl constraints/nador_l1d.sdc
+build/final/nador_l1d_%.lib: build/final/nador_l1d.def flow/timing_model.tcl flow/one_corner.tcl constraints/nador_l1d.sdc flow/view_header.tcl
 	MODEL_CORNER=$* $(BACKEND_LAYOUT) flow/timing_model.tcl 2>&1 | tee build/final/model_$*.log
 	$(CHECK_STAGE_LOG) build/final/model_$*.log
 

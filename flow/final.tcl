@@ -1,6 +1,7 @@
 # Final views of the routed design
 
 source flow/views.tcl
+source flow/view_header.tcl
 foreach file $lib_files { read_liberty $file }
 read_db build/eco/nador_l1d.odb
 
@@ -20,6 +21,8 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef build/final/nador_l1d.spef
 write_sdc build/final/nador_l1d.sdc
+head_view build/final/nador_l1d.sdc "#" "" "constraints, mode func"
 
 # Write the abstract
 write_abstract_lef -bloat_occupied_layers build/final/nador_l1d.lef
+head_view build/final/nador_l1d.lef "#" "" abstract

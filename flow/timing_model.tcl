@@ -2,6 +2,7 @@
 
 set corner $::env(MODEL_CORNER)
 source flow/one_corner.tcl
+source flow/view_header.tcl
 read_db build/final/nador_l1d.odb
 set ::env(NADOR_SDC_MODE) func
 set ::env(NADOR_SDC_NO_DRIVERS) 1
@@ -9,3 +10,4 @@ set ::clock_tree_built 1
 read_sdc constraints/nador_l1d.sdc
 read_spef build/final/nador_l1d.spef
 write_timing_model -library_name nador_l1d_$corner build/final/nador_l1d_$corner.lib
+head_view build/final/nador_l1d_$corner.lib "/*" "*/" "timing model, $corner corner"
