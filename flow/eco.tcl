@@ -284,8 +284,12 @@ lappend lines ""
 lappend lines "Slacks in ps, one session for each corner and mode; slew and cap count pins over their limits."
 lappend lines "Aims: setup $setup_aim_ps ps at the slow corner, hold $hold_aim_ps ps at every corner."
 lappend lines "Rounds: $round, last hold margin [format %.2f $hold_margin_ps] ps"
-lappend lines "Cells added: $added_count ([join $added_kinds {, }])"
-lappend lines "Cells resized: [llength $resized] ([join [lmap {kind count} $resized_kinds { string cat "$count " $kind }] {, }])"
+proc count_line {label count kinds} {
+    if {$count == 0} { return "$label: 0" }
+    return "$label: $count ([join $kinds {, }])"
+}
+lappend lines [count_line "Cells added" $added_count $added_kinds]
+lappend lines [count_line "Cells resized" [llength $resized] [lmap {kind count} $resized_kinds { string cat "$count " $kind }]]
 lappend lines "Cells removed: [llength $removed]"
 lappend lines "Routing violations: $drc_count, wiring faults: $wiring_faults"
 if {[llength $open_misses]} {
