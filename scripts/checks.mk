@@ -48,8 +48,13 @@ outline: build/floorplan/nador_l1d.odb scripts/outline.tcl
 	OUTLINE_DEF=build/floorplan/nador_l1d.def $(OPENROAD) scripts/outline.tcl 2>&1 | tee build/floorplan/outline.log
 
 # Hold buffers in front of the RAM inputs after routing
-ram-hold: build/route/nador_l1d.odb scripts/ram_hold.tcl
-	RAM_HOLD_DB=build/route/nador_l1d.odb $(LAYOUT) scripts/ram_hold.tcl 2>&1 | tee build/route/ram_hold.log
+# The stage's DEF is written with its database, and the check reads the DEF.
+RAM_HOLD_STAGE ?= route
+RAM_HOLD_DEF ?= build/$(RAM_HOLD_STAGE)/nador_l1d.def
+
+ram-hold: build/$(RAM_HOLD_STAGE)/nador_l1d.odb scripts/ram_hold.tcl
+	mkdir -p build/checks/$(RAM_HOLD_STAGE)
+	RAM_HOLD_DEF=$(RAM_HOLD_DEF) $(LAYOUT) scripts/ram_hold.tcl 2>&1 | tee build/checks/$(RAM_HOLD_STAGE)/ram_hold.log
 
 # Clock insertion delay and skew at each corner, one corner a session
 CLOCK_DESIGN ?= build/final/nador_l1d
