@@ -82,11 +82,24 @@ check-floorplan: build/place/nador_l1d.odb
 # cell positions; it takes well under a minute.
 ci-flow: place equivalence early check-floorplan
 
-# Idle against full-load standard-cell power at placement
-idle-power: build/place/nador_l1d.odb
-	$(POWER_ACTIVITY) build/place/nador_l1d.v build/power
-	POWER_DEF=build/place/nador_l1d.def POWER_FULL_VCD=build/power/full.vcd POWER_IDLE_VCD=build/power/idle.vcd \
-		$(OPENROAD) scripts/idle_power.tcl 2>&1 | tee build/power/idle_power.log
+# Idle against full-load standard-cell power on the routed design
+# The final stage writes the netlist and parasitics with the DEF, so the DEF
+# stands for all three.
+POWER_DESIGN ?= build/final/nador_l1d
+POWER_DIR ?= build/power
+POWER_FULL_VCD ?= $(POWER_DIR)/full.vcd
+POWER_IDLE_VCD ?= $(POWER_DIR)/idle.vcd
+POWER_RANDOM_VCD ?= $(POWER_DIR)/idle_random.vcd
+BENCH_FILES := $(wildcard tb/*.sv tb/*.svh)
+
+$(POWER_DIR)/full.vcd: $(POWER_DESIGN).def $(RTL_FILES) $(BENCH_FILES) tools/power_activity.sh scripts/power_window.sv \
+		scripts/vcd_window.py scripts/models/ICGx1_ASAP7_75t_R.v
+	$(POWER_ACTIVITY) $(POWER_DESIGN).v $(POWER_DIR)
+
+idle-power: $(POWER_DIR)/full.vcd $(POWER_DESIGN).def scripts/idle_power.tcl
+	POWER_DEF=$(POWER_DESIGN).def POWER_SPEF=$(POWER_DESIGN).spef POWER_FULL_VCD=$(POWER_FULL_VCD) \
+		POWER_IDLE_VCD=$(POWER_IDLE_VCD) POWER_RANDOM_VCD=$(POWER_RANDOM_VCD) \
+		$(OPENROAD) scripts/idle_power.tcl 2>&1 | tee $(POWER_DIR)/idle_power.log
 
 model:
 	$(MAKE) -C model
