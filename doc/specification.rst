@@ -487,6 +487,37 @@ ungated clock, for the store data and sequence counter of the issue unit and
 for the configuration registers, stay closed as well, because nothing loads
 their registers in idle.
 
+Idle power
+~~~~~~~~~~
+
+In idle the core sits in wait-for-interrupt with the clock running. It keeps
+``core_req0_valid`` and ``core_req1_valid`` low and holds the address, opcode,
+write data, byte enables and ID of both request ports at the values of its
+last request. L2 sends no fill and holds its fill data, chunk and ID in the
+same way. The specification's idle-power target, standard-cell power at most
+15% of that at full load, is judged in this held-bus case.
+
+The same idle window with random values on those buses, valid still low, is
+reported beside it as the worse case, because the input buffers and the logic
+in front of the request registers follow the buses. If your core drives new
+values onto its request buses while valid is low, expect the random figure.
+The workload run of the testbench holds the buses in its idle window, and
+``+idle_bus=random`` makes it drive random values instead. ``make idle-power``
+measures both cases on the routed design at the typical corner, with the
+propagated clock tree and extracted parasitics, and fails when the held-bus
+case exceeds 15%.
+
+===================  ===============  ==============
+Window               Standard cells   Of full load
+===================  ===============  ==============
+Full load            10.76 mW         100%
+Idle, held buses     0.32 mW          3.0%
+Idle, random buses   2.03 mW          18.9%
+===================  ===============  ==============
+
+The figures come from run 2026-12-21-idle-power-routed. Of the 0.32 mW in
+idle, 0.19 mW is the clock network, its buffers and clock gates.
+
 Sizes and margins
 -----------------
 
