@@ -23,3 +23,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-20,mutants-f0da66e,bench,,,,,,,,f0da66e (signoff --only lock design bench coverage mutants: all 27 of 30 and control 17 of 20; FAIL only because the pending mutants row then covered nothing; row removed in 577d3b4)
 2026-12-20,signoff-2960e5b,signoff,,,,,,,,2960e5b (make signoff on a clean clone; stopped after 15 checks had passed because the bench had since caught two more mutants and the pending row would have failed; rerun as signoff-f6da2ee)
 2026-12-20,drc-seeds,signoff,,,,,0 judged in two more draws of 92/460 windows,,,f6da2ee layout (signoff --only drc --seed 2 and --seed 3: both passed)
+2026-12-21,idle-power-routed,route,,,,,not run,,,f418735 on the 963bcc6 routed DEF (TT; idle 3.0% of full load with held buses; 18.9% with random buses; std cells 10.759 mW full load vs 11.099 mW in signoff --only power)

@@ -35,7 +35,7 @@ rest on typical-only views and are estimates.
 | Load hit latency, every bank | at most 5, all equal | 4 on all 16 banks |
 | Hits per cycle, ports in different halves | 2 (100%) | 100% |
 | 64-byte fill | 4 cycles | 4 (dirty victims: 4) |
-| Idle standard-cell power | at most 15% of full load | 3.4% (placed, no clock tree) |
+| Idle standard-cell power | at most 15% of full load | 3.0% routed at TT with the request buses held, 18.9% with random idle buses (run 2026-12-21-idle-power-routed) |
 | SLVT share of cells | at most 32% | 1.6% of the routed cells |
 | Static IR drop per rail | at most 3% | 1.65% |
 | Utilization at RTL freeze | 53% | 52.7% at the floorplan, 55.2% routed with tree and hold buffers |
@@ -78,7 +78,12 @@ What stays weak is listed in the run record. In short:
   seeds), all clean. How far they overlap was not measured.
 - Mutant survivors 1, 16 and 20 (and 91, 103, 105 in control logic) look
   equivalent but are not proved.
-- The idle-power figure is from the placed database, before the clock tree.
+- Idle power with random values on the idle request buses is 18.9% of full
+  load, above the 15% limit. The specification judges the target with the
+  buses held, as a core in wait-for-interrupt leaves them.
+- The workload's full-load traffic is not the same in the simulator and in
+  sign-off's Verilator run, because the bench makes several random draws in
+  one argument list, so the two power figures rest on different traffic.
 
 The design review and its second round are in `doc/design_review.rst`, and
 the protocol models in `doc/models.rst`.
