@@ -28,7 +28,7 @@ build/route/nador_l1d.odb: build/cts/nador_l1d.odb $(BACKEND_COMMON) flow/route.
 eco: build/eco/nador_l1d.odb
 
 build/eco/nador_l1d.odb: build/route/nador_l1d.odb $(FLOW_COMMON) flow/one_corner.tcl flow/eco_corners.tcl \
-		flow/eco_timing.tcl flow/eco.tcl
+		flow/eco_timing.tcl flow/eco.tcl tools/eco_hooks.tcl
 	mkdir -p $(@D)
 	$(BACKEND_LAYOUT) flow/eco.tcl 2>&1 | tee build/eco/eco.log
 	$(CHECK_STAGE_LOG) build/eco/eco.log build/eco/timing_*.log

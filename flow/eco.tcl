@@ -1,6 +1,7 @@
 # Timing ECO on the routed design
 
 source flow/eco_corners.tcl
+source tools/eco_hooks.tcl
 set_thread_count 4
 set started [clock seconds]
 
@@ -125,8 +126,7 @@ while {[llength $open_misses] && $round < $max_rounds} {
     # Extract the present wires
     # The SDC comes after the first extraction, because it takes the port
     # reference from the clock arrivals with wires.
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics -for_timing
+    extract_for_timing $platform/rcx_patterns.rules
     if {!$parasitics_read} {
         unset -nocomplain ::env(SIGNOFF_MODE)
         set ::env(NADOR_SDC_MODE) layout
@@ -154,15 +154,12 @@ while {[llength $open_misses] && $round < $max_rounds} {
     }
 
     # Repair setup, then hold with setup kept at its aim
-    # Cell moves and pin swaps are left out, so that the edit stays local
-    # and the logic keeps its form. Hold repair pads only the ends that miss
-    # the margin: left to pad every end near it, it added 2,093 buffers for
-    # 287 failing ends.
+    # Cells stay where they are and the logic keeps its form, so that the
+    # edit stays local. Hold repair pads only the ends under the margin.
     if {[lsearch -glob $open_misses {setup *}] >= 0} {
-        repair_timing -setup -setup_margin $setup_aim_ps -skip_pin_swap -skip_cell_moves -few_cells
+        repair_setup_locally $setup_aim_ps
     }
-    repair_timing -hold -hold_margin $hold_margin_ps -hold_missed_only -setup_margin $setup_aim_ps \
-        -skip_pin_swap -skip_cell_moves
+    repair_hold_locally $hold_margin_ps $setup_aim_ps
     progress [format "round %d after repair: setup %.2f ps, hold %.2f ps, all corners" $round \
         [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -195,7 +192,7 @@ while {[llength $open_misses] && $round < $max_rounds} {
     # Check the routing with the fill in place
     detailed_route -check_only -output_drc build/eco/drc.rpt
     set drc_count [detailed_route_num_drvs]
-    set wiring_faults [check_wiring]
+    set wiring_faults [wiring_faults]
     if {$drc_count > 0 || $wiring_faults > 0} {
         error "eco: round $round leaves $drc_count routing violations and $wiring_faults wiring faults (build/eco/drc.rpt)"
     }
@@ -221,7 +218,7 @@ if {$round == 0} {
     write_def build/eco/nador_l1d.def
     detailed_route -check_only -output_drc build/eco/drc.rpt
     set drc_count [detailed_route_num_drvs]
-    set wiring_faults [check_wiring]
+    set wiring_faults [wiring_faults]
     progress "nothing to repair: $output is a copy of $input"
 }
 

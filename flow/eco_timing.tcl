@@ -3,6 +3,7 @@
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 source flow/one_corner.tcl
+source tools/eco_hooks.tcl
 set_thread_count 4
 read_db $::env(ECO_DATABASE)
 
@@ -10,8 +11,7 @@ read_db $::env(ECO_DATABASE)
 # The SDC takes its port reference from the clock arrivals at read time,
 # so the wires must be known by then.
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 
 # Read the mode
 unset -nocomplain ::env(SIGNOFF_MODE)
