@@ -127,7 +127,7 @@ needs = ["build/place/nador_l1d.def"]
 name = "gate_enable_held"
 patch = "tests/cases/gate_enable_held.patch"
 command = "make gate-check"
-says = "gate_check: FAIL"
+says = "gate_check: FAIL in run 1"
 
 # Timing models
 [[fault]]
