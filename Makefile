@@ -117,10 +117,10 @@ signoff: views
 	$(MAKE) signoff-full
 	$(MAKE) checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v
 	$(MAKE) idle-power
-	$(MAKE) outline ram-hold clock-report
+	$(MAKE) outline ram-hold clock-report hold-classes check-model check-abstract
 
 # Test command of the README
-ci: bench-mutants ci-flow
+ci: bench-mutants gate-check ci-flow
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
