@@ -47,9 +47,9 @@ slvt-share: $(CHECK_LAYOUT)
 outline: build/floorplan/nador_l1d.odb scripts/outline.tcl
 	OUTLINE_DEF=build/floorplan/nador_l1d.def $(OPENROAD) scripts/outline.tcl 2>&1 | tee build/floorplan/outline.log
 
-# Hold buffers in front of the RAM inputs after routing
+# Hold buffers in front of the RAM inputs of the final layout
 # The stage's DEF is written with its database, and the check reads the DEF.
-RAM_HOLD_STAGE ?= route
+RAM_HOLD_STAGE ?= final
 RAM_HOLD_DEF ?= build/$(RAM_HOLD_STAGE)/nador_l1d.def
 
 ram-hold: build/$(RAM_HOLD_STAGE)/nador_l1d.odb scripts/ram_hold.tcl

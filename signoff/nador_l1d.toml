@@ -149,7 +149,7 @@ needs = ["build/final/nador_l1d.lef", "build/final/nador_l1d.def"]
 # RAM hold count
 [[fault]]
 name = "ram_drivers_named_hold"
-build = "python3 tests/cases/ram_drivers_named_hold.py build/route/nador_l1d.def"
-command = "make -o build/route/nador_l1d.odb ram-hold"
+build = "python3 tests/cases/ram_drivers_named_hold.py build/final/nador_l1d.def"
+command = "make -o build/final/nador_l1d.odb ram-hold"
 says = "ram_hold: FAIL: 60 hold buffers in front of RAM inputs, limit 50"
-needs = ["build/route/nador_l1d.def"]
+needs = ["build/final/nador_l1d.def"]
