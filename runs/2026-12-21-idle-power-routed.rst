@@ -128,5 +128,7 @@ Not checked
 - The failure on a missing report section was not provoked.
 - Glitch power is not counted, because both simulations have no cell delays.
   RAM power rests on typical-only views and is an estimate.
-- The build was rebuilt at 01:28 with the timing ECO stage. That routed
-  design was not measured.
+- The build was rebuilt at 01:28 with the timing ECO stage. The same check
+  on a copy of that routed design (DEF SHA-256 1cc7758a...) passed with
+  3.3% (0.359 mW idle, 10.876 mW at full load) and 20.0% with random buses.
+  No sign-off power run was made on it.
