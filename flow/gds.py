@@ -55,5 +55,9 @@ result = db.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(design)
 result_top.copy_tree(top)
-result.write(gds_file)
+
+# Leave the time stamps out, so that a rebuild gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print(f"gds: wrote {gds_file} with {len(list(result.each_cell()))} cells", flush=True)
