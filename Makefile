@@ -113,10 +113,11 @@ model:
 # Full rebuild and sign-off, outside CI
 # Every stage from synthesis to the GDS and the views is rebuilt where its
 # inputs changed, then the sign-off command and the project's own checks run.
+# Idle power runs first, because a sign-off fault plants its random-bus dump.
 signoff: views
+	$(MAKE) idle-power
 	$(MAKE) signoff-full
 	$(MAKE) checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v
-	$(MAKE) idle-power
 	$(MAKE) outline ram-hold clock-report hold-classes check-model check-abstract
 
 # Test command of the README

@@ -153,3 +153,13 @@ build = "python3 tests/cases/ram_drivers_named_hold.py build/final/nador_l1d.def
 command = "make -o build/final/nador_l1d.odb ram-hold"
 says = "ram_hold: FAIL: 60 hold buffers in front of RAM inputs, limit 50"
 needs = ["build/final/nador_l1d.def"]
+
+# Idle power
+# The idle window's dump is replaced by the one with random idle buses.
+[[fault]]
+name = "idle_buses_random"
+build = "cp build/power/idle_random.vcd build/power/idle.vcd"
+command = "make -o build/final/nador_l1d.def -o build/power/full.vcd idle-power"
+says = "idle_power: FAIL: idle is"
+needs = ["build/power/full.vcd", "build/power/idle.vcd", "build/power/idle_random.vcd", "build/final/nador_l1d.def",
+         "build/final/nador_l1d.v", "build/final/nador_l1d.spef"]
