@@ -18,10 +18,13 @@ counted as standard cells, taps and RAMs over the core (run
 frozen netlist, which fills 52.7% of this core at the floorplan stage, and
 kept (Nador-L1D specification, RTL freeze and outline). The core is a
 whole number of rows and sites, 4128 sites of 0.054 um and 712 rows of
-0.270 um, which gives 222.912 x 192.240 um. Its height is a multiple of
-2.16 um, and its lower edge lies on the 0.048 um M4 track grid to which the
-RAMs are snapped, so that the RAMs can stand flush with the top and bottom
-core edges. If the RTL changes after the freeze, run ``make outline`` to
+0.270 um, which gives 222.912 x 192.240 um. The die starts at the origin, so
+the abstract's size is the die. The core's lower left corner is at
+(1.08, 2.16) um: both figures are whole sites and rows, and 2.16 um is the
+least height that is also a whole number of 0.048 um M4 tracks, so the RAMs
+stand flush with the top and bottom core edges with their M4 pins on tracks.
+The 0.72 um left over above the core goes to the north edge, which has no
+pins. If the RTL changes after the freeze, run ``make outline`` to
 list the utilization at the nearby core heights.
 
 A bank row fixes the least core width:
@@ -146,9 +149,33 @@ tag copy 1             104
 eviction buffer        108
 =====================  ===========
 
-Only 5 hold buffers stand in front of RAM inputs after routing, where the
-earlier leaf placement needed 495. ``make ram-hold`` counts them.
+Only a few hold buffers stand in front of RAM inputs after routing, where
+the earlier leaf placement needed 495. ``make ram-hold`` counts them.
 Until clock tree synthesis, clocks are ideal.
+
+Clock gates and hold
+--------------------
+
+The tree builder balances each gate's output tree on its own and treats a
+leaf gate as a plain sink of the tree above it, so the flops behind a leaf
+gate come one gate and one subtree later than the rest. After global routing,
+each leaf gate whose flops come more than 10 ps after the mean arrival of all
+flops is tapped from a buffer higher up its own branch, within 60 um, never
+above the gate that drives the branch. The leaf gates of the input registers
+(the request queues and the fill slots) aim 25 ps before the mean, because
+their hold paths start at the mean flop's early arrival with no delay outside
+the block and no common clock path to credit.
+
+The scan chains are then stitched again by clock arrival: each chain keeps its
+flops and ports, the flops of one leaf net stay together, and the leaf nets
+follow each other from the latest to the earliest in steps of 10 ps, the
+nearest first within a step. A link therefore never drives a flop that is
+clocked much later than its own.
+
+Hold is repaired once, on the global routes, with a 12 ps margin, and the ECO
+stage after detailed routing repairs what remains to 13 ps in its own timer.
+``make hold-classes`` sorts the hold buffers by the start and end of their
+worst path (run 2026-12-21-hold-buffers).
 
 Scan
 ----
@@ -157,4 +184,6 @@ After the floorplan every flop is swapped for the SDFH of its size. SDFH has
 only a QN output, so every chain inverts at each flop. The test enable of
 every clock gate is tied to ``scan_en``. After global placement the flops are
 ordered in a serpentine over 10 um bands and cut into sixteen chains of equal
-length, from ``scan_in[k]`` to ``scan_out[k]``.
+length, from ``scan_in[k]`` to ``scan_out[k]``. After global routing each
+chain is stitched again in the order of its flops' clock arrival (see Clock
+gates and hold).
