@@ -163,3 +163,24 @@ command = "make -o build/final/nador_l1d.def -o build/power/full.vcd idle-power"
 says = "idle_power: FAIL: idle is"
 needs = ["build/power/full.vcd", "build/power/idle.vcd", "build/power/idle_random.vcd", "build/final/nador_l1d.def",
          "build/final/nador_l1d.v", "build/final/nador_l1d.spef"]
+
+# Committed hand-off views, each equal to the one just rebuilt
+[[rebuilt]]
+committed = "views/nador_l1d.lef"
+built = "build/final/nador_l1d.lef"
+
+[[rebuilt]]
+committed = "views/nador_l1d.sdc"
+built = "build/final/nador_l1d.sdc"
+
+[[rebuilt]]
+committed = "views/nador_l1d_slow.lib"
+built = "build/final/nador_l1d_slow.lib"
+
+[[rebuilt]]
+committed = "views/nador_l1d_typical.lib"
+built = "build/final/nador_l1d_typical.lib"
+
+[[rebuilt]]
+committed = "views/nador_l1d_fast.lib"
+built = "build/final/nador_l1d_fast.lib"
