@@ -30,6 +30,17 @@ def die_size(def_path):
     return x0, y0, x1, y1
 
 
+def routing_layers():
+    """GDS layer numbers of V1 to V8 and M2 to M9, from the platform's layer list."""
+    path = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "KLayout", "asap7.lyp")
+    with open(path) as handle:
+        names = re.findall(r"<name>\s*(\d+)\s*/\s*0\s+(\w+) drawing</name>", handle.read())
+    layers = {int(number) for number, name in names if re.fullmatch(r"M[2-9]|V[1-8]", name)}
+    if len(layers) != 16:
+        sys.exit(f"drc_windows: found {len(layers)} of the 16 routing layers in {path}")
+    return layers
+
+
 def draw_windows(folder, die):
     x0, y0, x1, y1 = die
     columns = math.ceil((x1 - x0) / WINDOW_UM)
@@ -45,18 +56,21 @@ def draw_windows(folder, die):
         if top is None:
             sys.exit(f"drc_windows: {path} has no top cell")
 
-        # Take the clip from the median edges of the layers' extents
-        # Some layers keep whole rails, straps or few shapes, so no single
-        # layer shows it.
-        boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
-        boxes = [box for box in boxes if not box.empty()]
-        if len(boxes) < 5:
-            sys.exit(f"drc_windows: {path} has shapes on {len(boxes)} layers")
+        # Take the clip from the routing layers
+        # The device layers keep whole cells and M1 keeps whole rails. A
+        # routing layer that spans more than a window and its margins was
+        # not clipped (straps), and the median keeps out a layer with only a
+        # few shapes inside the clip, as over a RAM.
+        boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()
+                 if layout.get_info(index).layer in ROUTING_LAYERS and layout.get_info(index).datatype == 0]
+        boxes = [box for box in boxes if not box.empty() and box.width() <= 1.15 * WINDOW_UM and box.height() <= 1.15 * WINDOW_UM]
+        if not boxes:
+            sys.exit(f"drc_windows: {path} has no clipped layer")
         left = statistics.median(box.left for box in boxes)
         right = statistics.median(box.right for box in boxes)
         bottom = statistics.median(box.bottom for box in boxes)
         top_edge = statistics.median(box.top for box in boxes)
-        if right - left > 2 * WINDOW_UM or top_edge - bottom > 2 * WINDOW_UM:
+        if right - left > 1.15 * WINDOW_UM or top_edge - bottom > 1.15 * WINDOW_UM:
             sys.exit(f"drc_windows: {path} spans {right - left:.1f} x {top_edge - bottom:.1f} um")
 
         # Take the window under the clip's centre
@@ -71,7 +85,11 @@ def draw_windows(folder, die):
     return found, columns, rows
 
 
+ROUTING_LAYERS = set()
+
+
 def main():
+    ROUTING_LAYERS.update(routing_layers())
     if len(sys.argv) < 3:
         sys.exit(__doc__)
     die = die_size(sys.argv[1])
