@@ -17,7 +17,7 @@ build/cts/nador_l1d.odb: build/place/nador_l1d.odb $(BACKEND_COMMON) flow/cts.tc
 # Global and detailed routing, fill
 route: build/route/nador_l1d.odb
 
-build/route/nador_l1d.odb: build/cts/nador_l1d.odb $(BACKEND_COMMON) flow/route.tcl flow/gate_taps.tcl flow/scan_order.tcl
+build/route/nador_l1d.odb: build/cts/nador_l1d.odb $(BACKEND_COMMON) flow/route.tcl flow/gate_taps.tcl flow/scan_order.tcl tools/route_hooks.tcl
 	mkdir -p $(@D)
 	$(BACKEND_LAYOUT) flow/route.tcl 2>&1 | tee build/route/route.log
 	$(CHECK_STAGE_LOG) build/route/route.log

@@ -1,6 +1,7 @@
 # Routing stage
 
 source flow/corners.tcl
+source tools/route_hooks.tcl
 set_thread_count 6
 
 set_dont_use $dont_use_cells
@@ -39,10 +40,10 @@ read_sdc constraints/nador_l1d.sdc
 # Repair timing on the global routes
 repair_timing -setup -skip_pin_swap
 
-# Repair hold with margin
-# Sign-off aims at +10 ps of hold slack at every corner, and the extracted
-# routes have read up to 2 ps below the global-route estimate here.
-repair_timing -hold -hold_margin 12
+# Repair hold with margin, at the ends that miss it
+# Sign-off aims at +10 ps of hold slack at every corner. The ECO stage
+# repairs what the extracted routes still miss.
+repair_hold_missed 12
 
 # Repair slew after the hold buffers, which drive global-route wires
 repair_design -slew_margin 10 -cap_margin 10
