@@ -138,3 +138,14 @@ Not run or still open
   clocks and the rest were not run on the ECO result.
 - ``make ram-hold`` still reads the route stage's database, not the ECO
   result.
+
+On the present layout
+---------------------
+
+On the layout of commit 61b65d9, whose global-route hold repair pads only the
+ends under its margin, the stage found hold at -1.35 ps at SS, 4.20 ps at TT
+and 3.20 ps at FF in its own timer, all on the port 0 request queue's inputs.
+One round added 190 buffers (181 BUFx2, 9 BUFx4) and resized 12, and left
+15.95, 16.29 and 13.06 ps, with setup at SS unchanged at 44.7 ps in its
+timer. The router found no violation and the wiring check no fault
+(``build/eco/summary.rpt``, 80 s).

@@ -47,8 +47,11 @@ The causes were fixed in the flow before the remaining hold was repaired.
   at SS. Allowing only 5 ps of overshoot moved 103, because one buffer level
   is 25 to 45 ps.
 - Hold repair moved from the clock tree stage to global routing, where the
-  scan order and the taps are known, with a 12 ps margin. The ECO stage then
-  repairs to 13 ps in its own timer (``flow/eco.tcl``).
+  scan order and the taps are known, with a 12 ps margin. It pads only the
+  ends that miss the margin: padding every end near it, the repair's default
+  behaviour, gave 3,255 buffers after the ECO stage where 2,575 served
+  (commit cf5d62a). The ECO stage then repairs to 13 ps in its own timer
+  (``flow/eco.tcl``).
 
 Two other trials were dropped. The kit's HB delay cells, allowed for the hold
 repair alone, saved 154 of 2,932 buffers (5%), and they are weak cells that
@@ -61,24 +64,29 @@ where the hold repair now runs.
 After
 -----
 
-The layout rebuilt from commit 2f5356e (with the scan order, the gate taps
-and the ECO stage) holds 3,255 hold buffers, 108 of them added by the ECO
-stage. The mean flop arrival is 187.0 ps at FF.
+The layout of commit 61b65d9 (built from the sources of cf5d62a, with the
+scan order, the gate taps, the narrower hold repair and the ECO stage) holds
+2,575 hold buffers. The ECO stage added 190 of them, to bring hold from
+-1.35 ps at SS and 3.20 ps at FF in its timer to 15.95 and 13.06 ps. The
+mean flop arrival is 187.0 ps at FF.
 
 ==========================  ======  =======  ===========  ============
 Class (FF)                  Chains  Buffers  Launch (ps)  Capture (ps)
 ==========================  ======  =======  ===========  ============
-Scan links, two leaf nets   1,144   1,423    172.2        172.4
-Scan links, one leaf net    5       5        175.3        175.3
-Flop to flop (func)         443     702      169.8        176.1
-Core inputs                 197     550      (187.0)      171.1
-L2 inputs                   204     499      (187.0)      170.5
-Reset and scan inputs       20      75       (187.0)      183.8
-RAM inputs                  1       1        167.7        143.3
-All                         2,014   3,255
+Scan links, two leaf nets   1,081   1,229    172.1        172.3
+Scan links, one leaf net    5       5        175.6        175.7
+Flop to flop (func)         245     384      169.3        177.2
+Core inputs                 161     461      (187.0)      171.8
+L2 inputs                   176     438      (187.0)      169.7
+Reset and scan inputs       16      58       (187.0)      182.4
+RAM inputs                  0       0
+All                         1,684   2,575
 ==========================  ======  =======  ===========  ============
 
-The buffers fell by 36% while the aimed margin rose from 5 to 12 ps.
+The buffers fell by half (5,112 to 2,575) while the aimed margin rose from
+5 to 12 ps. Sign-off's slack check on the same layout in a trial tree gave
+hold +15.3 ps at SS, +16.3 ps at TT and +12.0 ps at FF in both modes, with
+setup +58.8 ps at SS.
 
 What limits the count
 ---------------------
@@ -95,7 +103,7 @@ What limits the count
   19 ps of OCV at FF, 8 ps of uncertainty and the 12 ps aim. Their registers
   now come 16 ps before the mean at FF, and the taps could not bring them
   further without leaving their branches.
-- Flop to flop rose from 577 to 702, because the tapped gates' flops now
-  launch earlier into their fanout.
+- Flop to flop fell only from 577 to 384, because the tapped gates' flops
+  now launch earlier into their fanout.
 
 Not checked: the counts are from one layout and one seed.
