@@ -134,7 +134,7 @@ says = "gate_check: FAIL in run 1"
 name = "model_hold_scaled"
 build = "python3 tests/cases/model_hold_scaled.py build/final/nador_l1d_fast.lib"
 command = "make check-model"
-says = "fast: l2_fill_data[0] hold slack differs by"
+says = "fast: L2 inputs worst hold slack differs by"
 needs = ["build/final/nador_l1d.def", "build/final/nador_l1d.spef", "build/final/nador_l1d_slow.lib",
          "build/final/nador_l1d_typical.lib", "build/final/nador_l1d_fast.lib"]
 
