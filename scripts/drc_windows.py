@@ -41,6 +41,28 @@ def routing_layers():
     return layers
 
 
+def cells_by_window(def_path, die, columns, rows):
+    """Count the logic cells whose origin lies in each window, fill and taps left out."""
+    x0, y0, x1, y1 = die
+    counts = {}
+    scale = None
+    with open(def_path) as handle:
+        for line in handle:
+            if scale is None:
+                units = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if units:
+                    scale = float(units.group(1))
+                continue
+            match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if not match or re.match(r"(FILLER|DECAP|TAPCELL)", match.group(2)):
+                continue
+            x = int(match.group(3)) / scale
+            y = int(match.group(4)) / scale
+            window = (int((x - x0) // ((x1 - x0) / columns)), int((y - y0) // ((y1 - y0) / rows)))
+            counts[window] = counts.get(window, 0) + 1
+    return counts
+
+
 def draw_windows(folder, die):
     x0, y0, x1, y1 = die
     columns = math.ceil((x1 - x0) / WINDOW_UM)
@@ -104,7 +126,15 @@ def main():
     missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in union]
     print(f"drc_windows: {len(union)} of {total} windows checked in {len(sys.argv) - 2} draws, {len(missing)} unchecked")
     if missing:
+        counts = cells_by_window(sys.argv[1], die, columns, rows)
+        empty = [window for window in missing if counts.get(window, 0) == 0]
         print("drc_windows: unchecked " + " ".join(f"{column},{row}" for column, row in missing))
+        print(f"drc_windows: {len(empty)} of the unchecked windows hold no logic cell, "
+              f"the others {sum(counts.get(window, 0) for window in missing)} cells in all")
+        checked = [counts.get(window, 0) for window in union]
+        print(f"drc_windows: checked windows hold {min(checked)} to {max(checked)} logic cells, "
+              f"unchecked ones {min(counts.get(window, 0) for window in missing)} to "
+              f"{max(counts.get(window, 0) for window in missing)}")
 
 
 if __name__ == "__main__":
