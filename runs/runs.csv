@@ -24,3 +24,11 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-20,signoff-2960e5b,signoff,,,,,,,,2960e5b (make signoff on a clean clone; stopped after 15 checks had passed because the bench had since caught two more mutants and the pending row would have failed; rerun as signoff-f6da2ee)
 2026-12-20,drc-seeds,signoff,,,,,0 judged in two more draws of 92/460 windows,,,f6da2ee layout (signoff --only drc --seed 2 and --seed 3: both passed)
 2026-12-21,idle-power-routed,route,,,,,not run,,,f418735 on the 963bcc6 routed DEF (TT; idle 3.0% of full load with held buses; 18.9% with random buses; std cells 10.759 mW full load vs 11.099 mW in signoff --only power)
+2026-12-21,eco-stage,eco,53.9,0.0,12.1,,0,23754,,b51e6fc on the 963bcc6 routed database (1,570 hold buffers added; signoff --only slack before and after)
+2026-12-21,scan-order-taps,route,57.3,0.0,9.9,0,0,,,5207d4f in a trial tree (signoff --only slack,electrical; 2,940 hold buffers; no ECO stage)
+2026-12-21,taps-overshoot-15,route,51.2,0.0,10.2,0,0,,,adbf7a2 in a trial tree (signoff --only slack,electrical; 3,147 hold buffers; no ECO stage)
+2026-12-21,signoff-build-2f5356e,signoff,,,,,0 judged (92/460 windows),,47802,layout of 2f5356e with the ECO stage in the shared build (3,255 hold buffers); every check passed but faults: the clock-gate fault's message also came from make's echo of its recipe (fixed in c55badb)
+2026-12-21,hold-missed-only,eco,58.8,0.0,12.0,0,0,,,cf5d62a in a trial tree (signoff --only slack,electrical; 2,575 hold buffers after the ECO stage)
+2026-12-21,signoff-61b65d9,signoff,,,,,,,,61b65d9 (make signoff --record on a clean clone; stopped in the faults check because the model check then judged single ports and failed on core_req1_addr[4] in the clean copy; the check now judges port groups, bf05dbd)
+2026-12-21,signoff-bf05dbd,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,bf05dbd (SIGNOFF PASS from a clean clone by make signoff --record; 30 passed; own checks passed; 99 min; 2,575 hold buffers)
+2026-12-21,drc-seeds,signoff,,,,,0 judged in 14 more draws (--seed 2 to 15),,,layout of bf05dbd (276 of 460 windows checked in 15 draws; runs/2026-12-21-drc-windows.txt)

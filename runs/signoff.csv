@@ -8,16 +8,16 @@ nador_l1d,bench_hit_latency_min,4
 nador_l1d,bench_hit_rate_pct,100
 nador_l1d,bench_idle_end_ns,8671
 nador_l1d,bench_idle_start_ns,7004
-nador_l1d,cell_area_um2,8888.08
+nador_l1d,cell_area_um2,8687.11
 nador_l1d,core_area_um2,42852.6
 nador_l1d,die_area_um2,43902
 nador_l1d,excepted_endpoints,0
 nador_l1d,exceptions,2
 nador_l1d,hit_latency_spread,0
-nador_l1d,hold_slack_ns,0.004644
+nador_l1d,hold_slack_ns,0.012029
 nador_l1d,period_ns,1.111
-nador_l1d,power_mw,73.4579
-nador_l1d,setup_slack_ns,0.053909
+nador_l1d,power_mw,73.5045
+nador_l1d,setup_slack_ns,0.058818
 nador_l1d,synth_cells,47879
 nador_l1d,timed_endpoints,47706
-nador_l1d,wire_length_um,627670
+nador_l1d,wire_length_um,620718
