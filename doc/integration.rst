@@ -1,93 +1,281 @@
 Nador-L1D integration
 =====================
 
-Nador-L1D is a hard block of 225 x 195.12 um that you place once per core.
-It contains its own 19 RAMs, clock tree and power grid, and it is timed as one
-Liberty cell at each corner. This note lists the views that the flow hands
-over, how the clock, reset and supplies are to be connected, and what the
-views leave out.
+Nador-L1D is a hard block of 225 x 195.12 um with its origin at its lower
+left corner. You place it once per core, with the core's load/store unit on
+its west side and the cluster's L2 on its east side. The block contains its 19
+RAMs, its clock tree, its scan chains and its power grid, and it is timed as
+one Liberty cell at each corner. The figures below come from run
+signoff-bf05dbd, on the layout whose views are kept in ``views/``.
 
 Views
 -----
 
-``make views`` builds the views from the routed database. They are written to
-``build/final``:
+``make views`` writes every view to ``build/final``. The abstract, the
+constraints and the three timing models are also kept in ``views/``. Each of
+those five files opens with a line that names the make target and the commit
+of the sources that it was written from, and sign-off holds them equal to the
+views that it rebuilds. The GDS, the routed DEF, the netlists and the
+parasitics are not kept, so you take them from ``make views``.
 
-========================  ==========================  ==============================================
-View                      File                        Notes
-========================  ==========================  ==============================================
-Layout                    ``nador_l1d.gds``           standard cells merged, RAMs empty (see below)
-Routed DEF                ``nador_l1d.def``           the database that sign-off reads
-Abstract                  ``nador_l1d.lef``           pins on their edges, every layer blocked
-Netlist                   ``nador_l1d.v``             flat, with fill and taps
-Netlist with supplies     ``nador_l1d_pg.v``          without fill, decap and taps
-Parasitics                ``nador_l1d.spef``          one extraction, the kit has a single RC set
-Constraints               ``nador_l1d.sdc``           mode func, port delays against the built tree
-Timing model, SS          ``nador_l1d_slow.lib``      slow corner, 0.63 V, 100 C
-Timing model, TT          ``nador_l1d_typical.lib``   typical corner
-Timing model, FF          ``nador_l1d_fast.lib``      fast corner
-========================  ==========================  ==============================================
+======================  ==========================  ======  ===============================================
+View                    File                        Kept    Notes
+======================  ==========================  ======  ===============================================
+Layout                  ``nador_l1d.gds``           no      standard cells merged, RAM cells empty
+Routed DEF              ``nador_l1d.def``           no      the database that sign-off reads
+Abstract                ``nador_l1d.lef``           yes     pins on their edges, M1 to M9 obstructed
+Netlist                 ``nador_l1d.v``             no      flat, with fill and taps
+Netlist with supplies   ``nador_l1d_pg.v``          no      without fill, decap and taps
+Parasitics              ``nador_l1d.spef``          no      one extraction, the kit has a single RC set
+Constraints             ``nador_l1d.sdc``           yes     mode func, port budgets against the built tree
+Timing model, SS        ``nador_l1d_slow.lib``      yes     slow corner, 0.63 V, 100 C
+Timing model, TT        ``nador_l1d_typical.lib``   yes     typical corner, 0.70 V, 25 C
+Timing model, FF        ``nador_l1d_fast.lib``      yes     fast corner, 0.77 V, 0 C
+======================  ==========================  ======  ===============================================
 
 Each timing model is written in a session that has only its own corner
-loaded, so the fast model cannot take slow delays. The RAMs have typical
-views only, derated by 10% in every model.
+loaded, so the fast model cannot take slow delays. The models are written
+without the SDC's driving cells, so no driver delay on the clock port is
+folded into their arcs. The RAMs have typical views only and are derated by
+10% in every model. ``make check-model`` times each model in a top of its own
+and compares every port group with the routed block. In run signoff-bf05dbd the
+worst slacks of every group agreed within 3.3 ps at every corner, against a
+tolerance of 8 ps. One port differs more: the models give
+``core_req1_addr[4]`` 11 to 13 ps less hold slack than the block, with 39 ps
+or more on both sides.
 
-The following views do not exist:
+Placement
+---------
 
-- A layout of the RAMs. The kit ships no GDS for ``fakeram_256x64``,
-  ``fakeram7_64x256`` and ``fakeregfile_64x64``, so their cells are empty in
-  the GDS and sign-off treats them as black boxes with the pins of their LEF.
-- A timing model of the shift mode. The scan ports are timed only in the
-  block's own sign-off.
+Place every instance in orientation N (R0). The block is not symmetric, and
+each other orientation breaks a rule of the specification or of the kit.
 
-The abstract and the DEF use the die as the floorplan placed it, with its
-lower left corner at (0.036, 0.180) um, so that the core edges fall on the
-RAMs' M4 track grid. The LEF gives ``SIZE 225.036 BY 195.3`` from the origin.
-Place the block on that origin, or move the die to (0, 0) before the level
-above reads it.
+===========  ===================================================================================
+Orientation  Effect
+===========  ===================================================================================
+FN           The core ports move to the east edge and L2 to the west. Because the die is
+             225 um wide, the M5 and M7 pins on the south edge can no longer all lie on their
+             tracks (the 15 M7 pins fall off), and the rows leave the site grid. The VDD
+             straps come 3.2 um west of the VSS straps instead of east.
+FS           Clock, reset and scan move to the north edge, and the core groups come in the
+             reverse order from north to south. Because the die is 195.12 um high, the M4 and
+             M6 pins can no longer all lie on their tracks (the 284 M6 pins fall off), and the
+             rows leave the row grid.
+S            Both of the above.
+Rotated      The rows, the pin layers and the vertical M9 straps turn by 90 degrees, against
+             the kit's fixed directions.
+===========  ===================================================================================
 
-Pins and order
---------------
+A core whose L1D must face the other way needs a layout of the block for that
+side.
 
-The pin order of the core ports is that of the load/store unit, from north to
-south on the west edge: port 0 request, port 0 response, port 1 response,
-port 1 request. The L2 channels take the east edge between the bank rows, and
-the clock, reset and scan ports take the south edge. The floorplan
-document, section Pins, gives the bands and layers, and the interface
-document gives every port.
+Put the lower left corner of each instance at a multiple of 1.728 um in x and
+8.64 um in y from the origin of the level above, where the kit's routing
+tracks, sites and rows start. These are the least steps that keep the pins on
+their tracks (0.048 um on M4 and M5, 0.064 um on M6 and M7) and the block's
+rows on the 0.054 um site grid and the 0.270 um row grid, as they are from the
+block's own origin. The block's rows start at (1.08, 2.16) um.
 
-Clock
------
+Keep a placement halo of 1.5 um around the block, and cut your rows there.
+The block keeps the same distance between its own rows and its RAMs, whose
+pins are also on M4 at their edges. The block's rows stop 1.08 um inside its
+west edge, 1.008 um inside its east edge and 2.16 um inside its south edge,
+and the even RAM row stands 0.72 um inside its north edge.
 
-``clk`` enters on the south edge and drives the block's own tree, so you
-connect it as a single sink. The tree was built with the RAM clock pins on
-trees of their own, clocked ahead of the flops that drive them. The timing
-model carries the latency to the registers. In run ``signoff-f6da2ee`` the
-flops' clock insertion delay runs from 362 to 417 ps at SS, from 262 to
-300 ps at TT and from 205 to 232 ps at FF, and the RAM clock pins' from 286
-to 362 ps at SS (``make clock-report``, late derate included). Balance
-the top-level clock to the model, not to a fixed number, because the block's
-latency moves with every layout.
+The abstract obstructs M1 to M9 and the threshold-voltage implant layers
+over the whole die, so the level above routes its signals around the block.
+Only Pad and the V9 cuts below it are free above the block. Inside, the block
+routes its signals on M2 to M7 and uses M1, M2, M5, M8 and M9 for its grid.
 
-The models are written without the SDC's driving cells, so that no driver
-delay on the clock port is folded into the arcs. Written with and without
-them, the fast model of the same routed database came out byte-identical.
-The block's worst hold slack is only about 5 ps, so check hold at the
-boundary flat once the level above is placed.
+Pins
+----
 
-Reset and scan
---------------
+All 755 signal pins lie on the die edge, 0.084 um deep on M4 and M5 and
+0.069 um deep on M6 and M7. The Nador-L1D interface lists every port, and the
+Nador-L1D floorplan, section Pins, derives the bands of the edges.
 
-``rst_n`` is synchronous and active low. It must meet the same 555 ps input
-budget as the L2 inputs. ``scan_en`` must be held low in functional mode.
-Each of the sixteen chains runs from ``scan_in[k]`` to ``scan_out[k]`` and
-inverts at every flop.
+=====  =========================================  ====  ==================
+Edge   Ports                                      Pins  Layers
+=====  =========================================  ====  ==================
+West   core requests and responses, both ports    384   M4 (230), M6 (154)
+East   L2 miss request, fill and write-back       336   M4 (206), M6 (130)
+South  clock, reset and scan                      35    M5 (20), M7 (15)
+=====  =========================================  ====  ==================
+
+The core groups follow the load/store unit's order from north to south, each
+in its own band. The pins of a group may lie anywhere in its band, so take
+the order of the bits from the abstract. The positions below come from
+``make check-abstract`` in run signoff-bf05dbd.
+
+=================  ====  ==================  ==================
+Group              Pins  Band (y, um)        Pins at (y, um)
+=================  ====  ==================  ==================
+Port 0 request     120   133.395 to 193.120  133.452 to 139.980
+Port 0 response    72    97.560 to 133.395   97.644 to 111.468
+Port 1 response    72    61.725 to 97.560    68.172 to 97.552
+Port 1 request     120   2.000 to 61.725     2.028 to 61.712
+=================  ====  ==================  ==================
+
+The L2 pins lie between y = 70.572 and 118.544 um, between the two bank rows.
+The south pins enter through the odd row's pair channels.
+
+=======  ==================  ===================================
+Channel  x (um)              Pins
+=======  ==================  ===================================
+0        66.952 to 76.952    ``scan_in[7:0]``, ``scan_out[7:0]``
+1        110.392 to 120.392  ``clk``, ``rst_n``, ``scan_en``
+2        153.832 to 163.832  ``scan_in[15:8]``
+3        197.272 to 207.272  ``scan_out[15:8]``
+=======  ==================  ===================================
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide at a
-10.8 um pitch. The block uses M2 to M7 for signals and M8 and M9 for its
-grid. The abstract blocks every layer from M1 to M9 over the whole die, so
-the level above routes around the block and joins its supplies on M9 or from
-above.
+``VDD`` and ``VSS`` are pins on the block's vertical M9 straps, 1.6 um wide
+at a pitch of 10.8 um, from y = 2.151 to 194.409 um.
+
+=====  ======  ================================  ===============
+Net    Straps  Left edges (x, um)                From VSS
+=====  ======  ================================  ===============
+VSS    21      4.28 + 10.8 k, for k = 0 to 20    0
+VDD    20      7.48 + 10.8 k, for k = 0 to 19    3.2 um east
+=====  ======  ================================  ===============
+
+Join them from above, with straps on Pad and V9 cuts onto the pins, or lay
+M9 straps of the same width, pitch and offset on them. Note that the abstract
+obstructs M9 outside the pins right up to the die edge, also in the strips
+between the ends of the straps and the edge (2.151 um at the south edge and
+0.711 um at the north edge), although the block draws no M9 there. An M9
+strap that enters the block from outside therefore crosses the obstruction,
+and your router will report it. With the M9 straps of one regular grid, the
+four instances must stand at x positions that differ by multiples of 43.2 um,
+the least step that keeps both the 1.728 um placement step and the strap
+pitch.
+
+The sign-off power check of run signoff-bf05dbd, at the typical corner with the
+activity of the testbench's full-load workload, gives the following figures
+for one instance. The currents are the power over the typical supply of
+0.70 V.
+
+================  ========  ========
+Part              Power     Current
+================  ========  ========
+Standard cells    11.15 mW  15.9 mA
+RAMs              62.36 mW  89.1 mA
+Total             73.50 mW  105.0 mA
+================  ========  ========
+
+The RAM part is the RAMs' Liberty power and the specification's estimates of
+1.2 mW per data bank, 2.5 mW per tag copy and 1.0 mW for the eviction buffer,
+so it and the total are estimates. The Nador-L1D specification, section Idle
+power, gives the block's power in idle.
+
+The static IR drop in the same run is 1.60% on VDD (11.2 mV) and 1.65% on VSS
+(11.5 mV), with ideal supplies on the M9 pins, against the specification's 3%
+per rail. Both worst points lie at the eviction buffer. The drops of the
+levels add, so if the chip holds the same 3%, your grid may drop at most
+1.39% (9.7 mV) on VDD and 1.35% (9.4 mV) on VSS between the supply and the
+block's pins.
+
+Clock
+-----
+
+``clk`` enters on the south edge on M5, at x = 111.564 um, and drives the
+block's own tree, so you connect it as a single sink. Its pin capacitance is
+12.5 to 12.6 fF in the three models. The RAM clock pins hang on trees of
+their own, clocked ahead of the flops that drive the RAM inputs.
+
+Balance your tree against the model's own arcs, the minimum and maximum clock
+tree path of ``clk``, which a timing tool takes as the block's latency. The
+port budgets count from a reference register near the mean arrival of the
+flops, and the model check holds that register's arrival inside the model's
+range. Do not balance to a fixed number, because the latency moves with every
+layout. The figures of run signoff-bf05dbd are the following, in ps.
+
+======  ==============  ================  ==============  ======================  ==============
+Corner  Model arcs      Model at its pin  Reference       Flops (mean)            RAM clock pins
+======  ==============  ================  ==============  ======================  ==============
+SS      218.0 to 383.6  241.2 to 409.0    306.1 to 358.4  329.9 to 425.2 (359.3)  266.5 to 314.2
+TT      167.1 to 276.0  180.7 to 291.2    222.0 to 258.0  236.6 to 302.1 (258.8)  197.7 to 232.5
+FF      137.8 to 214.4  146.8 to 224.4    173.2 to 201.0  181.7 to 232.2 (201.2)  157.2 to 186.1
+======  ==============  ================  ==============  ======================  ==============
+
+The model arcs are the rising-edge values of the three Liberty files at a
+20 ps input slew, from the pin and without derates. The model at its pin is
+the model check's latency in a top with a BUFx4 driver and the
+specification's 5% derates. The reference register's arrival, early to late,
+comes from the block's own timing in the model check. The flops and the RAM
+clock pins are the late arrivals from ``make clock-report``. The last four
+columns include the BUFx4 driver into the pin.
+
+Boundary timing
+---------------
+
+The constraints count every port delay from the clock arrival at the
+reference register. Each input must arrive no later than its budget after
+that edge and must not change before the edge (a minimum delay of 0). Outputs
+are timed the same way. The level above gets the budget of each output before
+the next edge and needs no hold time after it. The table gives the worst
+slack of each group on the block's side, in ps, with the specification's
+uncertainty (33 ps setup, 8 ps hold) and 5% derates. It comes from the timing
+models in ``make check-model`` of run signoff-bf05dbd. The routed block's own
+timing differs from the models by at most 4.1 ps on any group. Its hold
+slacks are 2.5 to 3.1 ps larger than the models' on the input groups and
+2.5 to 2.7 ps smaller on the output groups.
+
+======================  ======  ========  =======  ========  =======  ========  =======
+Group                   Budget  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+======================  ======  ========  =======  ========  =======  ========  =======
+Core requests (in)      445     104.6     12.8     258.0     13.9     340.1     11.6
+Core responses (out)    445     199.4     122.9    338.4     84.9     418.8     62.5
+L2 inputs               555     65.1      25.5     206.6     17.2     280.4     10.8
+L2 outputs              555     172.5     98.5     283.5     67.6     347.7     49.7
+Reset and scan          555     92.4      35.4     220.2     27.1     292.8     18.8
+======================  ======  ========  =======  ========  =======  ========  =======
+
+Core responses include the two ``ready`` outputs. Reset and scan are
+``rst_n``, ``scan_in`` and ``scan_out`` in functional mode. ``scan_en`` is
+held at 0 and not timed, and address bits [2:0] of both request ports are
+unread. The L2 and core request inputs have the least hold margin at FF,
+about 11 to 12 ps, and the load/store unit abuts the block, so check hold at
+the boundary flat, or with the model, once your tree is built.
+
+Reset and scan
+--------------
+
+``rst_n`` is synchronous and active low, and has the same 555 ps input
+budget as the L2 inputs. The first edge that samples it low is a reset edge
+for the cache, the load/store unit and L2 alike, so reset all three together.
+The Nador-L1D interface, section Reset, gives what the ports do until the
+cache is ready again.
+
+Keep ``scan_en`` low in functional mode. The test enables of the clock gates
+and the scan enables of the flops follow it. Shift at 100 MHz (10 ns) with
+``scan_en`` high, within the specification's 3 ns input and output budgets of
+the shift mode, where sign-off found 6.44 ns of setup slack at SS in run
+signoff-bf05dbd. Both modes hold ``scan_en`` constant, so its own paths are not
+timed. Change it only while the clock is stopped.
+
+Connect the sixteen chains from ``scan_in[k]`` to ``scan_out[k]``. Each
+chain has 641 flops (10,256 in all, scan shift check of run signoff-bf05dbd), and
+every flop inverts, because the SDFH scan flop has only a QN output. The
+value at ``scan_out[k]`` is therefore the complement of the bit shifted in at
+``scan_in[k]`` 641 cycles before.
+
+What the views leave out
+------------------------
+
+- A layout of the RAMs. The kit ships no GDS for ``fakeram_256x64``,
+  ``fakeram7_64x256`` and ``fakeregfile_64x64``, so their cells are empty in
+  the GDS, and sign-off treats them as black boxes with the pins of their
+  LEF. Your DRC and LVS see no more of them.
+- A timing model of the shift mode. The scan ports are timed in shift only
+  in the block's own sign-off, and the constraints view is mode func.
+- Real RAM figures. The RAMs have typical views only, so their timing is
+  derated by 10% at every corner and their power rests on the
+  specification's estimates. Every figure that includes them, the timing
+  models and the supply current and IR drop among them, is an estimate.
+- Antenna data. The kit has no antenna rules, so the abstract carries none.
+- The paths inside the block. The models carry the port arcs, the clock
+  latency, the minimum period and the pulse width of ``clk``, and the model
+  check compares the port arcs only.

@@ -510,13 +510,15 @@ case exceeds 15%.
 ===================  ===============  ==============
 Window               Standard cells   Of full load
 ===================  ===============  ==============
-Full load            10.76 mW         100%
-Idle, held buses     0.32 mW          3.0%
-Idle, random buses   2.03 mW          18.9%
+Full load            10.82 mW         100%
+Idle, held buses     0.36 mW          3.3%
+Idle, random buses   2.12 mW          19.6%
 ===================  ===============  ==============
 
-The figures come from run 2026-12-21-idle-power-routed. Of the 0.32 mW in
-idle, 0.19 mW is the clock network, its buffers and clock gates.
+The figures come from run signoff-bf05dbd, on the layout with the timing ECO
+stage. Of the 0.36 mW in idle, 0.23 mW is the clock network, its buffers and
+clock gates. Run 2026-12-21-idle-power-routed explains how they compare with
+the sign-off power check.
 
 Sizes and margins
 -----------------
