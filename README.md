@@ -20,7 +20,7 @@ registers they feed and is approximate. The routed picture is
 
 The RTL is frozen at commit 8cf05ee. Every figure below comes from run
 `signoff-bf05dbd`, in which `make signoff SIGNOFF_ARGS=--record` rebuilt the design
-from a clean clone of commit 61b65d9, with an empty build folder and an empty
+from a clean clone of commit bf05dbd, with an empty build folder and an empty
 home folder, to the GDS and the views, ran the whole sign-off and then the
 project's own checks. Records are in `runs/`. RAM timing and power rest on
 typical-only views and are estimates.
