@@ -134,23 +134,26 @@ the core, so the channel blockages stop 2.16 um short of that edge to leave
 room for the leaves.
 
 The lead that the tree reaches is limited by where the builder puts each
-unit gate. The even row's gate comes 34 ps too late for a 50 ps lead even
-when the root takes its output, and the other gates have no tap late enough
-within 25 um. At the slow corner after the clock tree the leads are the
-following (run 2026-12-20-ram-clock-lead).
+unit gate. The even row's gate comes too late for a 50 ps lead even when the
+root takes its output, and the other gates have no tap late enough within
+25 um. At the slow corner after the clock tree the leads are the following
+(``build/cts/ram_clocks.rpt`` of run signoff-bf05dbd; run
+2026-12-20-ram-clock-lead has the first figures, 14 to 18 ps on the even
+banks, taken while hold was still repaired at this stage).
 
 =====================  ===========
 RAMs                   Lead (ps)
 =====================  ===========
-even banks             14 to 18
-odd banks              68 to 70
-tag copy 0             74
-tag copy 1             104
-eviction buffer        108
+even banks             30 to 34
+odd banks              68 to 71
+tag copy 0             71
+tag copy 1             79
+eviction buffer        95
 =====================  ===========
 
-Only a few hold buffers stand in front of RAM inputs after routing, where
-the earlier leaf placement needed 495. ``make ram-hold`` counts them.
+No hold buffer stands in front of a RAM input in run signoff-bf05dbd, where
+the earlier leaf placement needed 495. ``make ram-hold`` counts them on the
+final layout and fails above 50.
 Until clock tree synthesis, clocks are ideal.
 
 Clock gates and hold
