@@ -57,8 +57,9 @@ hold buffers at the RAMs, the clock report, the hold classes, the model check
 and the abstract check. Sign-off also planted the fourteen faults of
 `tests/cases/` and saw each own check fail on its own, and found the committed
 views equal to the rebuilt ones. Later commits change records, documents and
-the DRC window report only. CI passed on a clean clone of commit 076b730 with
-an empty home folder (15.7 minutes on a loaded machine). The run record is
+the DRC window report only. CI passed on a clean clone of commit b4005f3 with
+an empty home folder (21.6 minutes, with a full sign-off run and three DRC
+draws beside it; 15.7 minutes for commit 076b730). The run record is
 `runs/2026-12-21-signoff-bf05dbd.rst`.
 
 Release 1.0 has not been cut yet: its run, `make signoff
