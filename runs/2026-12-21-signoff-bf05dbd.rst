@@ -87,36 +87,35 @@ DRC coverage
 ------------
 
 Each DRC draw checks 92 of the die's 460 windows. The run's draw and further
-draws with ``--seed`` 2 to 21 on the same layout (the shared build, whose
+draws with ``--seed`` 2 to 24 on the same layout (the shared build, whose
 DEF is identical to this run's) all passed. ``scripts/drc_windows.py`` lists
 the windows from each draw's clipped layouts, and
 ``runs/2026-12-21-drc-windows.txt`` keeps its output with every draw's list.
-Together the 21 draws checked 302 of the 460 windows. The 158 windows left
+Together the 24 draws checked 315 of the 460 windows. The 145 windows left
 are the following (column, row, counted from the south-west corner in
-windows of 9.78 x 9.76 um); 118 of them hold no logic cell, and the others
-429 logic cells in all, at most 65 in one window. The draws seldom pick
+windows of 9.78 x 9.76 um); 109 of them hold no logic cell, and the others
+369 logic cells in all, at most 65 in one window. The draws seldom pick
 windows without logic, and each draw takes about 27 minutes at three
 threads, so the rest were not reached in this session::
 
-    0,1 0,3 0,11 0,17 1,0 1,1 1,18 1,19 2,0 2,1 2,2 2,4
-    2,16 2,17 3,0 3,1 3,4 3,5 3,13 3,17 3,18 3,19 4,0 4,1
-    4,2 4,3 4,4 4,13 4,14 4,15 4,18 4,19 5,0 5,1 5,2 5,4
-    5,5 5,13 5,15 5,16 5,17 5,18 5,19 6,0 6,2 6,17 6,18 7,0
-    7,2 7,5 7,16 7,17 7,18 8,0 8,2 8,3 8,16 8,19 9,0 9,1
-    9,2 9,16 9,17 9,18 10,2 10,3 10,16 10,18 10,19 11,1 11,3 11,14
-    11,16 12,0 12,13 12,14 12,18 13,0 13,2 13,3 13,16 13,17 14,1 14,2
-    14,3 14,13 14,16 14,18 14,19 15,0 15,17 16,1 16,16 16,17 17,0 17,1
-    17,3 17,5 17,6 17,7 17,14 17,17 17,18 18,0 18,1 18,2 18,3 18,7
-    18,11 18,12 18,13 18,14 18,15 18,16 18,17 18,19 19,0 19,1 19,2 19,3
-    19,4 19,6 19,7 19,12 19,13 19,14 19,15 19,16 19,17 20,0 20,1 20,2
+    0,1 0,3 0,11 0,17 1,0 1,18 1,19 2,0 2,1 2,2 2,4 2,16
+    2,17 3,0 3,1 3,4 3,5 3,13 3,17 3,18 3,19 4,0 4,1 4,2
+    4,3 4,4 4,13 4,14 4,15 4,18 4,19 5,0 5,1 5,2 5,4 5,5
+    5,13 5,15 5,16 5,17 5,18 5,19 6,0 6,2 6,17 6,18 7,0 7,2
+    7,5 7,16 7,17 7,18 8,2 8,3 8,16 8,19 9,0 9,1 9,2 9,16
+    9,17 9,18 10,2 10,16 10,18 10,19 11,1 11,3 11,16 12,0 12,13 12,14
+    12,18 13,0 13,3 13,17 14,1 14,2 14,3 14,13 14,16 14,18 14,19 15,0
+    15,17 16,1 16,16 16,17 17,0 17,1 17,3 17,5 17,6 17,7 17,14 17,17
+    17,18 18,0 18,1 18,2 18,3 18,7 18,11 18,12 18,14 18,16 18,17 18,19
+    19,0 19,1 19,2 19,3 19,6 19,7 19,13 19,14 19,15 19,17 20,0 20,2
     20,12 20,13 20,14 21,0 21,2 21,3 21,7 21,11 21,13 21,14 21,15 21,16
-    21,17 21,18 22,1 22,2 22,3 22,4 22,5 22,12 22,13 22,14 22,15 22,16
-    22,18 22,19
+    21,18 22,1 22,2 22,3 22,4 22,5 22,12 22,13 22,14 22,15 22,16 22,18
+    22,19
 
 Not checked or weak
 -------------------
 
-- DRC covered 302 of the 460 windows in 21 draws. Of the 158 left, 118
+- DRC covered 315 of the 460 windows in 24 draws. Of the 145 left, 109
   hold no logic cell (over RAMs and in the margins), which the draws seldom
   pick. Each draw takes about 27 minutes at three threads.
 - The port registers' clock spread rose to 48.0 ps of the 55.6 ps limit,

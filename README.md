@@ -41,7 +41,7 @@ typical-only views and are estimates.
 | Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 |
 | Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) |
 | Signal layers | M1 to M7 | routing passed, M7 on top |
-| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 302 windows checked clean in 21 draws |
+| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical passed |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 |
@@ -68,7 +68,7 @@ draws have not yet covered every window.
 
 What stays weak, in short:
 
-- DRC: 21 draws of 92 windows each, the run's and seeds 2 to 21, all clean, checked 302 of the die's 460 windows (`runs/2026-12-21-drc-windows.txt`). The rest lie mostly over RAMs or in empty margins, which the
+- DRC: 24 draws of 92 windows each, the run's and seeds 2 to 24, all clean, checked 315 of the die's 460 windows (`runs/2026-12-21-drc-windows.txt`). The rest lie mostly over RAMs or in empty margins, which the
   draws seldom pick.
 - The port registers' clock spread is 48.0 ps against the 55.6 ps limit,
   up from 22.1 ps, because the input registers' leaf gates were tapped
