@@ -46,6 +46,18 @@ typical-only views and are estimates.
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 |
 
+## Release 1.0
+
+Release 1.0 is commit b4005f3, tagged `v1.0`. From a clean clone of it, with
+an empty build folder and an empty home folder, `make signoff
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS in run `release-b4005f3` (31
+checks passed, the figures within the release bars of the committed
+`runs/signoff.csv`, nothing open), and every own check passed. Its layout is
+byte-identical to run `signoff-bf05dbd`'s. The record, with the checksums of
+the GDS, netlists and parasitics, is `runs/2026-12-21-release-1.0.rst`. Still
+open: 145 of the 460 DRC windows have not been checked, and the weak points
+listed under Status stand.
+
 ## Status
 
 The design is **signed off** at the layout of commit bf05dbd: `signoff run`
@@ -61,10 +73,6 @@ the DRC window report only. CI passed on a clean clone of commit b4005f3 with
 an empty home folder (21.6 minutes, with a full sign-off run and three DRC
 draws beside it; 15.7 minutes for commit 076b730). The run record is
 `runs/2026-12-21-signoff-bf05dbd.rst`.
-
-Release 1.0 has not been cut yet: its run, `make signoff
-SIGNOFF_ARGS=--release` from a clean clone, is still to come, and the DRC
-draws have not yet covered every window.
 
 What stays weak, in short:
 
