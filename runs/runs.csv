@@ -32,3 +32,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-21,signoff-61b65d9,signoff,,,,,,,,61b65d9 (make signoff --record on a clean clone; stopped in the faults check because the model check then judged single ports and failed on core_req1_addr[4] in the clean copy; the check now judges port groups, bf05dbd)
 2026-12-21,signoff-bf05dbd,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,bf05dbd (SIGNOFF PASS from a clean clone by make signoff --record; 30 passed; own checks passed; 99 min; 2,575 hold buffers)
 2026-12-21,drc-seeds,signoff,,,,,0 judged in 23 more draws (--seed 2 to 24),,,layout of bf05dbd (315 of 460 windows checked in 24 draws; runs/2026-12-21-drc-windows.txt)
+2026-12-21,release-b4005f3,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,b4005f3 tagged v1.0 (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; own checks passed; 81 min)
