@@ -43,7 +43,7 @@ link_design nador_l1d_top
 
 # Move the port budgets to the block's clock pin
 # The block's budgets count from the clock arrival at a register near the
-# mean (at_mean_arrival). On this top the SDC's helper finds no clock tree
+# mean (at_mean_arrival). On this top at_mean_arrival finds no clock tree
 # and counts from the clock edge, while the model's arcs count from its clock
 # pin and carry the block's insertion delay. Each budget is therefore moved
 # by the reference register's arrival in the routed block: the late arrival
