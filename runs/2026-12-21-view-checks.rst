@@ -20,7 +20,7 @@ model's pins and reads the same SDC, so drivers, loads, uncertainty, case
 analysis and derates are those of sign-off.
 
 Read unchanged on the top, the SDC does not give the block's budgets. Its
-helper counts the port delays from the clock arrival at a register near
+procedure at_mean_arrival counts the port delays from the clock arrival at a register near
 the mean, which it finds only in a built clock tree. On the top it finds
 none and counts from the clock edge at the block's pin, while the model's
 arcs carry the block's insertion delay. At SS that made the model look
