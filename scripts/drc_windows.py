@@ -27,7 +27,20 @@ def die_size(def_path):
         sys.exit(f"drc_windows: no UNITS or DIEAREA in {def_path}")
     scale = float(units.group(1))
     x0, y0, x1, y1 = (int(value) / scale for value in area.groups())
-    return x0, y0, x1, y1
+    return (x0, y0, x1, y1), scale
+
+
+def grid(die):
+    """Columns and rows of windows of about 10 um over the die."""
+    x0, y0, x1, y1 = die
+    return math.ceil((x1 - x0) / WINDOW_UM), math.ceil((y1 - y0) / WINDOW_UM)
+
+
+def window_of(x, y, die):
+    """The window under a point, cutting the die into equal windows."""
+    x0, y0, x1, y1 = die
+    columns, rows = grid(die)
+    return int((x - x0) // ((x1 - x0) / columns)), int((y - y0) // ((y1 - y0) / rows))
 
 
 def routing_layers():
@@ -41,32 +54,21 @@ def routing_layers():
     return layers
 
 
-def cells_by_window(def_path, die, columns, rows):
+def cells_by_window(def_path, die, scale):
     """Count the logic cells whose origin lies in each window, fill and taps left out."""
-    x0, y0, x1, y1 = die
     counts = {}
-    scale = None
     with open(def_path) as handle:
         for line in handle:
-            if scale is None:
-                units = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-                if units:
-                    scale = float(units.group(1))
-                continue
             match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
             if not match or re.match(r"(FILLER|DECAP|TAPCELL)", match.group(2)):
                 continue
-            x = int(match.group(3)) / scale
-            y = int(match.group(4)) / scale
-            window = (int((x - x0) // ((x1 - x0) / columns)), int((y - y0) // ((y1 - y0) / rows)))
+            window = window_of(int(match.group(3)) / scale, int(match.group(4)) / scale, die)
             counts[window] = counts.get(window, 0) + 1
     return counts
 
 
 def draw_windows(folder, die):
-    x0, y0, x1, y1 = die
-    columns = math.ceil((x1 - x0) / WINDOW_UM)
-    rows = math.ceil((y1 - y0) / WINDOW_UM)
+    columns, rows = grid(die)
     files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not files:
         sys.exit(f"drc_windows: no window layouts in {folder}")
@@ -96,15 +98,14 @@ def draw_windows(folder, die):
             sys.exit(f"drc_windows: {path} spans {right - left:.1f} x {top_edge - bottom:.1f} um")
 
         # Take the window under the clip's centre
-        # The die is cut into equal windows of about 10 um.
-        column = int(((left + right) / 2 - x0) // ((x1 - x0) / columns))
-        row = int(((bottom + top_edge) / 2 - y0) // ((y1 - y0) / rows))
+        centre = ((left + right) / 2, (bottom + top_edge) / 2)
+        column, row = window_of(*centre, die)
         if not (0 <= column < columns and 0 <= row < rows):
-            sys.exit(f"drc_windows: {path} lies off the die at {box}")
+            sys.exit(f"drc_windows: {path} lies off the die, centred at {centre[0]:.2f}, {centre[1]:.2f}")
         found.add((column, row))
     if len(found) != len(files):
         sys.exit(f"drc_windows: {folder} has {len(files)} layouts for {len(found)} windows")
-    return found, columns, rows
+    return found
 
 
 ROUTING_LAYERS = set()
@@ -114,11 +115,11 @@ def main():
     ROUTING_LAYERS.update(routing_layers())
     if len(sys.argv) < 3:
         sys.exit(__doc__)
-    die = die_size(sys.argv[1])
+    die, scale = die_size(sys.argv[1])
+    columns, rows = grid(die)
     union = set()
-    columns = rows = 0
     for folder in sys.argv[2:]:
-        found, columns, rows = draw_windows(folder, die)
+        found = draw_windows(folder, die)
         union |= found
         names = " ".join(f"{column},{row}" for column, row in sorted(found))
         print(f"drc_windows: {folder}: {len(found)} windows: {names}")
@@ -126,15 +127,14 @@ def main():
     missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in union]
     print(f"drc_windows: {len(union)} of {total} windows checked in {len(sys.argv) - 2} draws, {len(missing)} unchecked")
     if missing:
-        counts = cells_by_window(sys.argv[1], die, columns, rows)
-        empty = [window for window in missing if counts.get(window, 0) == 0]
-        print("drc_windows: unchecked " + " ".join(f"{column},{row}" for column, row in missing))
-        print(f"drc_windows: {len(empty)} of the unchecked windows hold no logic cell, "
-              f"the others {sum(counts.get(window, 0) for window in missing)} cells in all")
+        counts = cells_by_window(sys.argv[1], die, scale)
+        unchecked = [counts.get(window, 0) for window in missing]
         checked = [counts.get(window, 0) for window in union]
+        print("drc_windows: unchecked " + " ".join(f"{column},{row}" for column, row in missing))
+        print(f"drc_windows: {unchecked.count(0)} of the unchecked windows hold no logic cell, "
+              f"the others {sum(unchecked)} cells in all")
         print(f"drc_windows: checked windows hold {min(checked)} to {max(checked)} logic cells, "
-              f"unchecked ones {min(counts.get(window, 0) for window in missing)} to "
-              f"{max(counts.get(window, 0) for window in missing)}")
+              f"unchecked ones {min(unchecked)} to {max(unchecked)}")
 
 
 if __name__ == "__main__":
