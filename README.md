@@ -56,7 +56,9 @@ checks passed, the figures within the release bars of the committed
 byte-identical to run `signoff-bf05dbd`'s. The record, with the checksums of
 the GDS, netlists and parasitics, is `runs/2026-12-21-release-1.0.rst`. Still
 open: 145 of the 460 DRC windows have not been checked, and the weak points
-listed under Status stand.
+listed under Status stand. After the release, the committed views were
+written again without the view writer's own generated-by line (commit
+65a5ba3). Below their first line they are the same as in v1.0.
 
 ## Status
 
