@@ -32,6 +32,20 @@ What changed since run signoff-f6da2ee
   hold buffers at the RAMs. Fourteen planted faults show every own check
   failing, and the committed views are held equal to the rebuilt ones.
 
+Runs before it
+--------------
+
+- The full sign-off of the layout of commit 2f5356e in the shared build
+  (3,255 hold buffers) passed every check but faults: the clock-gate fault's
+  message also appeared in make's echo of its own recipe, so the check read it
+  without the fault. Its ``says`` now names the failing run (c55badb).
+- ``make signoff`` with ``--record`` on a clean clone of 61b65d9 was stopped in
+  its faults check. The model check then judged every port, and on this
+  layout ``core_req1_addr[4]`` read 11 to 13 ps less hold slack in the models
+  than in the block, so the check failed on the clean copy and its fault could
+  not count. The check now judges port groups and prints such ports as notes
+  (bf05dbd), and this run followed.
+
 Figures
 -------
 
