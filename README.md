@@ -71,9 +71,9 @@ hold buffers at the RAMs, the clock report, the hold classes, the model check
 and the abstract check. Sign-off also planted the fourteen faults of
 `tests/cases/` and saw each own check fail on its own, and found the committed
 views equal to the rebuilt ones. Later commits change records, documents and
-the DRC window report only. CI passed on a clean clone of commit b4005f3 with
-an empty home folder (21.6 minutes, with a full sign-off run and three DRC
-draws beside it; 15.7 minutes for commit 076b730). The run record is
+the DRC window report only. CI passed on a clean clone of commit d470107 with
+an empty home folder (10.2 minutes), and on b4005f3 (21.6 minutes, with a
+full sign-off run and three DRC draws beside it). The run record is
 `runs/2026-12-21-signoff-bf05dbd.rst`.
 
 What stays weak, in short:
