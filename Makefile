@@ -90,6 +90,7 @@ POWER_DIR ?= build/power
 POWER_FULL_VCD ?= $(POWER_DIR)/full.vcd
 POWER_IDLE_VCD ?= $(POWER_DIR)/idle.vcd
 POWER_RANDOM_VCD ?= $(POWER_DIR)/idle_random.vcd
+POWER_LEVEL ?= nador_l1d
 BENCH_FILES := $(wildcard tb/*.sv tb/*.svh)
 
 $(POWER_DIR)/full.vcd: $(POWER_DESIGN).def $(RTL_FILES) $(BENCH_FILES) tools/power_activity.sh scripts/power_window.sv \
@@ -97,7 +98,7 @@ $(POWER_DIR)/full.vcd: $(POWER_DESIGN).def $(RTL_FILES) $(BENCH_FILES) tools/pow
 	$(POWER_ACTIVITY) $(POWER_DESIGN).v $(POWER_DIR)
 
 idle-power: $(POWER_DIR)/full.vcd $(POWER_DESIGN).def scripts/idle_power.tcl
-	POWER_DEF=$(POWER_DESIGN).def POWER_SPEF=$(POWER_DESIGN).spef POWER_FULL_VCD=$(POWER_FULL_VCD) \
+	POWER_LEVEL=$(POWER_LEVEL) POWER_DEF=$(POWER_DESIGN).def POWER_SPEF=$(POWER_DESIGN).spef POWER_FULL_VCD=$(POWER_FULL_VCD) \
 		POWER_IDLE_VCD=$(POWER_IDLE_VCD) POWER_RANDOM_VCD=$(POWER_RANDOM_VCD) \
 		$(OPENROAD) scripts/idle_power.tcl 2>&1 | tee $(POWER_DIR)/idle_power.log
 
@@ -109,6 +110,9 @@ model:
 
 # Own checks of scan, reset and the targets that sign-off does not measure
 -include scripts/checks.mk
+
+# ECO 1 on the v1.0 routed design
+-include eco/eco.mk
 
 # Full rebuild and sign-off, outside CI
 # Every stage from synthesis to the GDS and the views is rebuilt where its

@@ -1,0 +1,13 @@
+# Timing model of one corner of the ECO 1 layout
+
+set corner $::env(MODEL_CORNER)
+source flow/one_corner.tcl
+source eco/view_header.tcl
+read_db build/eco1/final/nador_l1d.odb
+set ::env(NADOR_SDC_MODE) func
+set ::env(NADOR_SDC_NO_DRIVERS) 1
+set ::clock_tree_built 1
+read_sdc constraints/nador_l1d.sdc
+read_spef build/eco1/final/nador_l1d.spef
+write_timing_model -library_name nador_l1d_$corner build/eco1/final/nador_l1d_$corner.lib
+head_view build/eco1/final/nador_l1d_$corner.lib "/*" "*/" "timing model, $corner corner"

@@ -1,0 +1,78 @@
+include = "signoff/nador_l1d_eco1.limits.toml"
+design = "eco/nador_l1d_eco1.json"
+
+[files]
+synth = "build/eco1/synth/nador_l1d.v"
+def = "build/eco1/final/nador_l1d.def"
+gds = "build/eco1/final/nador_l1d.gds"
+
+# The v1.0 routed design that the ECO starts from
+[frozen]
+start = "build/final/nador_l1d.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "ECO 1 adds bus gates and their enable buffers to the routed v1.0 design and moves none of its cells, pins or clock tree"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nador_l1d.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nador_l1d.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["core_req0_addr[0]", "core_req0_addr[1]", "core_req0_addr[2]",
+         "core_req1_addr[0]", "core_req1_addr[1]", "core_req1_addr[2]"]
+reason = "the interface ignores address bits [2:0]: a load returns the whole doubleword at addr[35:3] and a store writes the bytes its enables select (Nador-L1D interface, Ports)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the sixteen chains are stitched by location after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
+
+# Committed hand-off views of ECO 1, each equal to the one just rebuilt
+[[rebuilt]]
+committed = "views/nador_l1d.lef"
+built = "build/eco1/final/nador_l1d.lef"
+
+[[rebuilt]]
+committed = "views/nador_l1d.sdc"
+built = "build/eco1/final/nador_l1d.sdc"
+
+[[rebuilt]]
+committed = "views/nador_l1d_slow.lib"
+built = "build/eco1/final/nador_l1d_slow.lib"
+
+[[rebuilt]]
+committed = "views/nador_l1d_typical.lib"
+built = "build/eco1/final/nador_l1d_typical.lib"
+
+[[rebuilt]]
+committed = "views/nador_l1d_fast.lib"
+built = "build/eco1/final/nador_l1d_fast.lib"
