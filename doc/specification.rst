@@ -494,18 +494,30 @@ In idle the core sits in wait-for-interrupt with the clock running. It keeps
 ``core_req0_valid`` and ``core_req1_valid`` low and holds the address, opcode,
 write data, byte enables and ID of both request ports at the values of its
 last request. L2 sends no fill and holds its fill data, chunk and ID in the
-same way. The specification's idle-power target, standard-cell power at most
-15% of that at full load, is judged in this held-bus case.
+same way. A core can also drive new values onto its request buses while valid
+is low. The input buffers and the logic in front of the request registers
+follow the buses, so this random-bus case costs more.
 
-The same idle window with random values on those buses, valid still low, is
-reported beside it as the worse case, because the input buffers and the logic
-in front of the request registers follow the buses. If your core drives new
+From release 1.1 (level ``nador_l1d_eco1``), which gates the idle request and
+fill buses, the specification's idle-power target is judged twice on the
+routed design at the typical corner. It is judged with the request and fill
+buses held, and with random values on them while ``core_req0_valid``,
+``core_req1_valid`` and ``l2_fill_valid`` stay low. In both cases
+standard-cell power must be at most 15% of that at full load.
+
+Release 1.0 (level ``nador_l1d``) is judged under its own statement, with the
+buses held. Its random-bus figure is reported beside it and not judged, and
+its figures below stand. If you pair release 1.0 with a core that drives new
 values onto its request buses while valid is low, expect the random figure.
+
 The workload run of the testbench holds the buses in its idle window, and
 ``+idle_bus=random`` makes it drive random values instead. ``make idle-power``
-measures both cases on the routed design at the typical corner, with the
-propagated clock tree and extracted parasitics, and fails when the held-bus
-case exceeds 15%.
+measures both windows with the propagated clock tree and extracted parasitics.
+``POWER_LEVEL`` names the level (``nador_l1d`` or ``nador_l1d_eco1``), and the
+check fails when a window that the level judges exceeds 15%, or when the level
+is missing or unknown.
+
+The figures of release 1.0 are below.
 
 ===================  ===============  ==============
 Window               Standard cells   Of full load
@@ -519,6 +531,9 @@ The figures come from run signoff-bf05dbd, on the layout with the timing ECO
 stage. Of the 0.36 mW in idle, 0.23 mW is the clock network, its buffers and
 clock gates. Run 2026-12-21-idle-power-routed explains how they compare with
 the sign-off power check.
+
+Release 1.1 has no figures here yet. Its held-bus and random-bus figures will
+be given in a table of their own, with the run that measured them.
 
 Sizes and margins
 -----------------
