@@ -1,5 +1,19 @@
 # Idle and full-load power of the routed design
 
+# Choose what the level judges
+# Release 1.0 judges the held-bus window only. From release 1.1 the random-bus
+# window is judged as well, so an unset or unknown level stops the check.
+if {![info exists ::env(POWER_LEVEL)]} {
+    error "idle_power: POWER_LEVEL is not set (nador_l1d or nador_l1d_eco1)"
+}
+set level $::env(POWER_LEVEL)
+switch -exact -- $level {
+    nador_l1d { set judge_random 0 }
+    nador_l1d_eco1 { set judge_random 1 }
+    default { error "idle_power: unknown POWER_LEVEL '$level' (nador_l1d or nador_l1d_eco1)" }
+}
+puts "idle_power: level $level, random-bus window [expr {$judge_random ? {judged} : {not judged}}]"
+
 source flow/views.tcl
 foreach file $lef_files { read_lef $file }
 
@@ -96,15 +110,31 @@ foreach {name powers} [list full $full idle $idle idle_random $random] {
 }
 
 # Compare standard-cell power
-# The target is judged with the buses held, and the random case is reported beside it.
 set held_ratio [expr {100.0 * [dict get $idle cells] / [dict get $full cells]}]
 set random_ratio [expr {100.0 * [dict get $random cells] / [dict get $full cells]}]
 puts [format "idle_power: standard cells %s mW idle with held buses, %s mW at full load, %.1f%% (limit 15%%)" \
     [mw $idle cells] [mw $full cells] $held_ratio]
-puts [format "idle_power: standard cells %s mW idle with random buses, %.1f%% of full load (not judged)" \
-    [mw $random cells] $random_ratio]
+puts [format "idle_power: standard cells %s mW idle with random buses, %.1f%% of full load (%s)" \
+    [mw $random cells] $random_ratio [expr {$judge_random ? "limit 15%" : "not judged"}]]
+
+# Judge the held-bus window
+set failed 0
 if {$held_ratio > 15.0} {
     puts "idle_power: FAIL: idle is [format %.1f $held_ratio]% of full load, above 15%"
-    exit 1
+    set failed 1
+} else {
+    puts "idle_power: PASS: idle is [format %.1f $held_ratio]% of full load, within 15%"
 }
+
+# Judge the random-bus window
+if {$judge_random} {
+    if {$random_ratio > 15.0} {
+        puts "idle_power: FAIL: idle with random buses is [format %.1f $random_ratio]% of full load, above 15%"
+        set failed 1
+    } else {
+        puts "idle_power: PASS: idle with random buses is [format %.1f $random_ratio]% of full load, within 15%"
+    }
+}
+
+if {$failed} { exit 1 }
 puts "idle_power: PASS"
