@@ -125,6 +125,8 @@ set added_gates 0
 set added_buffers 0
 
 # Gate each bus bit right after its port buffer
+# Cells and nets get different names, since a netlist reader takes a cell
+# and a net of one name as a clash.
 # The AND takes the buffer's output and the bus's enable and drives the
 # net that the buffer drove, so the hold buffers and logic behind it see
 # a still bus while valid is low.
@@ -156,7 +158,7 @@ dict for {valid gates} $gates_of {
     set valid_buffer [port_buffer $valid]
     set valid_net [output_net $valid_buffer]
     lassign [$valid_buffer getLocation] x y
-    set root [make_cell BUFx4_ASAP7_75t_L eco1_enable_[safe_name $valid] $x $y]
+    set root [make_cell BUFx4_ASAP7_75t_L eco1_enable_buffer_[safe_name $valid] $x $y]
     set trunk [odb::dbNet_create $block eco1_enable_[safe_name $valid]]
     [pin_of $root A] connect $valid_net
     [pin_of $root Y] connect $trunk
@@ -173,9 +175,8 @@ dict for {valid gates} $gates_of {
         set middle [expr {[llength $members] / 2}]
         set gx [lindex [lsort -integer $xs] $middle]
         set gy [lindex [lsort -integer $ys] $middle]
-        set name eco1_enable_[safe_name $valid]_$group
-        set branch_buffer [make_cell BUFx4_ASAP7_75t_L $name $gx $gy]
-        set branch [odb::dbNet_create $block $name]
+        set branch_buffer [make_cell BUFx4_ASAP7_75t_L eco1_enable_buffer_[safe_name $valid]_$group $gx $gy]
+        set branch [odb::dbNet_create $block eco1_enable_[safe_name $valid]_$group]
         [pin_of $branch_buffer A] connect $trunk
         [pin_of $branch_buffer Y] connect $branch
         foreach member $members { [pin_of [lindex $member 0] B] connect $branch }
