@@ -125,7 +125,7 @@ signoff: views
 	$(MAKE) outline ram-hold clock-report hold-classes check-model check-abstract
 
 # Test command of the README
-ci: bench-mutants gate-check ci-flow
+ci: bench-mutants bench-eco1 gate-check ci-flow
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench

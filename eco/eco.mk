@@ -1,6 +1,6 @@
 # ECO 1: idle bus gating on the v1.0 routed design
 
-.PHONY: eco1-rtl eco1-synth eco1-layout eco1-final eco1-views idle-power-eco1 signoff-eco1 eco1-checks
+.PHONY: bench-eco1 eco1-rtl eco1-synth eco1-layout eco1-final eco1-views idle-power-eco1 signoff-eco1 eco1-checks
 
 ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/nador_l1d_eco1.json"))["files"]))' 2>/dev/null)
 
@@ -62,3 +62,7 @@ idle-power-eco1: build/eco1/final/nador_l1d.def
 # Sign-off of ECO 1
 signoff-eco1: eco1-views
 	signoff run signoff/nador_l1d_eco1.toml -j 6 $(SIGNOFF_ARGS) --out build/signoff/eco1
+
+# Bench runs on the patched RTL, as CI runs them
+bench-eco1: build/eco1/rtl/patched
+	signoff run signoff/nador_l1d_eco1.toml --only lock,design,bench --out build/signoff/eco1-bench
