@@ -161,6 +161,37 @@ def read_def(path):
     return design
 
 
+def compare_reference(macro, reference, path):
+    """Hold the abstract to the reference's size and pins, shape for shape."""
+    width, height = macro["size"]
+    reference_width, reference_height = reference["size"]
+    if abs(width - reference_width) > EPSILON or abs(height - reference_height) > EPSILON:
+        fault(f"SIZE {width:g} BY {height:g} differs from the reference's {reference_width:g} BY {reference_height:g}")
+    for name in sorted(set(reference["pins"]) - set(macro["pins"])):
+        fault(f"pin {name} of the reference is missing from the abstract")
+    for name in sorted(set(macro["pins"]) - set(reference["pins"])):
+        fault(f"pin {name} of the abstract is not in the reference")
+    shapes = 0
+    for name in sorted(set(macro["pins"]) & set(reference["pins"])):
+        pin = macro["pins"][name]
+        expected = reference["pins"][name]
+        if pin.get("direction") != expected.get("direction"):
+            fault(f"pin {name} is {pin.get('direction')} in the abstract and {expected.get('direction')} in the reference")
+        ours = sorted(pin["shapes"])
+        theirs = sorted(expected["shapes"])
+        same = len(ours) == len(theirs) and all(
+            layer == other_layer and all(abs(a - b) <= EPSILON for a, b in zip(box, other_box))
+            for (layer, box), (other_layer, other_box) in zip(ours, theirs))
+        if not same:
+            fault(f"pin {name} has shapes {describe(ours)} in the abstract and {describe(theirs)} in the reference")
+        shapes += len(theirs)
+    say(f"reference {path}: SIZE, {len(reference['pins'])} pin names and directions, {shapes} pin shapes compared")
+
+
+def describe(shapes):
+    return "; ".join(f"{layer} ({x0:g} {y0:g}) ({x1:g} {y1:g})" for layer, (x0, y0, x1, y1) in shapes) or "none"
+
+
 def bank_size(flow_home):
     path = os.path.join(flow_home, "platforms", "asap7", "lef", f"{BANK}.lef")
     if not os.path.isfile(path):
@@ -195,8 +226,9 @@ def main():
     parser = argparse.ArgumentParser(description="Check the abstract against the floorplan.")
     parser.add_argument("--lef", default="build/final/nador_l1d.lef")
     parser.add_argument("--def", dest="def_path", default="build/final/nador_l1d.def")
+    parser.add_argument("--reference", help="abstract whose size, pins and pin shapes must be matched exactly")
     options = parser.parse_args()
-    for path in (options.lef, options.def_path):
+    for path in (options.lef, options.def_path) + ((options.reference,) if options.reference else ()):
         if not os.path.isfile(path):
             stop(f"no {path}")
     if "FLOW_HOME" not in os.environ:
@@ -205,6 +237,12 @@ def main():
     say(f"reading {options.lef}")
     macro = read_lef(options.lef)
     say(f"macro {macro['name']}, SIZE {macro['size'][0]:g} BY {macro['size'][1]:g}, {len(macro['pins'])} pins")
+
+    # Compare with the reference abstract
+    if options.reference:
+        say(f"reading the reference {options.reference}")
+        compare_reference(macro, read_lef(options.reference), options.reference)
+
     say(f"reading {options.def_path}")
     design = read_def(options.def_path)
     die = design["die"]
@@ -318,7 +356,8 @@ def main():
 
     if faults:
         stop(f"{len(faults)} faults in {options.lef}")
-    say(f"PASS: {options.lef} matches the floorplan and {options.def_path}")
+    matched = f", {options.def_path} and {options.reference}" if options.reference else f" and {options.def_path}"
+    say(f"PASS: {options.lef} matches the floorplan{matched}")
 
 
 if __name__ == "__main__":
