@@ -29,14 +29,17 @@ scan-shift: $(CHECK_LAYOUT) $(CHECK_NETLIST)
 		--work build/checks/$(CHECK_STAGE)/scan_shift 2>&1 | tee build/checks/$(CHECK_STAGE)/scan_shift/scan_shift.log
 
 # Known control outputs after reset, on the RTL and a netlist
+# An empty RESET_RTL_ROOT reads the RTL of this checkout.
 RESET_NETLIST ?= build/synth/nador_l1d.v
+RESET_RTL_ROOT ?=
+RESET_WORK ?= build/checks/reset_unknown
 
 reset-unknown: $(RESET_NETLIST)
-	mkdir -p build/checks/reset_unknown
-	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/reset_unknown.py --work build/checks/reset_unknown/rtl \
-		2>&1 | tee build/checks/reset_unknown/rtl.log
+	mkdir -p $(RESET_WORK)
+	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/reset_unknown.py --work $(RESET_WORK)/rtl \
+		$(if $(RESET_RTL_ROOT),--rtl-root $(RESET_RTL_ROOT)) 2>&1 | tee $(RESET_WORK)/rtl.log
 	SIMULATE_CHECK=$(SIMULATE_CHECK) python3 scripts/reset_unknown.py --netlist $(RESET_NETLIST) \
-		--work build/checks/reset_unknown/netlist 2>&1 | tee build/checks/reset_unknown/netlist.log
+		--work $(RESET_WORK)/netlist 2>&1 | tee $(RESET_WORK)/netlist.log
 
 # SLVT share of the placed or routed cells
 slvt-share: $(CHECK_LAYOUT)
@@ -58,49 +61,64 @@ ram-hold: build/$(RAM_HOLD_STAGE)/nador_l1d.odb scripts/ram_hold.tcl
 
 # Clock insertion delay and skew at each corner, one corner a session
 CLOCK_DESIGN ?= build/final/nador_l1d
+CLOCK_WORK ?= build/checks
 
 clock-report: $(CLOCK_DESIGN).odb scripts/clock_report.tcl flow/one_corner.tcl
-	mkdir -p build/checks
+	mkdir -p $(CLOCK_WORK)
 	for corner in slow typical fast; do \
 		CLOCK_CORNER=$$corner CLOCK_DESIGN=$(CLOCK_DESIGN) $(LAYOUT) scripts/clock_report.tcl 2>&1 \
-			| tee build/checks/clock_$$corner.log || exit 1; \
-		grep -q "^clock_report: RAM clocks" build/checks/clock_$$corner.log || exit 1; \
+			| tee $(CLOCK_WORK)/clock_$$corner.log || exit 1; \
+		grep -q "^clock_report: RAM clocks" $(CLOCK_WORK)/clock_$$corner.log || exit 1; \
 	done
 
 # Hold buffers by class at the fast corner
 HOLD_DESIGN ?= build/final/nador_l1d
+HOLD_WORK ?= build/checks
 
 hold-classes: $(HOLD_DESIGN).odb scripts/hold_classes.tcl flow/one_corner.tcl
-	mkdir -p build/checks
-	HOLD_CORNER=fast HOLD_DESIGN=$(HOLD_DESIGN) $(LAYOUT) scripts/hold_classes.tcl 2>&1 | tee build/checks/hold_classes.log
-	grep -q "^hold_classes: .* hold buffers in .* chains" build/checks/hold_classes.log
+	mkdir -p $(HOLD_WORK)
+	HOLD_CORNER=fast HOLD_DESIGN=$(HOLD_DESIGN) $(LAYOUT) scripts/hold_classes.tcl 2>&1 | tee $(HOLD_WORK)/hold_classes.log
+	grep -q "^hold_classes: .* hold buffers in .* chains" $(HOLD_WORK)/hold_classes.log
 
 # Timing models against the routed block, one corner a session
-# The views are checked as they stand in build/final, which make views
-# writes. The three corners run side by side, one thread each.
+# The views are checked as they stand in their folder, which make views
+# writes for build/final. The three corners run side by side, one thread each.
+MODEL_DESIGN ?= build/final/nador_l1d
+MODEL_VIEWS ?= build/final
+MODEL_WORK ?= build/checks/model
+
 check-model: scripts/check_model.py scripts/model_check/block_timing.tcl scripts/model_check/model_timing.tcl
-	mkdir -p build/checks/model
-	python3 scripts/check_model.py --design build/final/nador_l1d --models build/final --work build/checks/model \
-		--openroad "$(OPENROAD)" 2>&1 | tee build/checks/model/check_model.log
+	mkdir -p $(MODEL_WORK)
+	python3 scripts/check_model.py --design $(MODEL_DESIGN) --models $(MODEL_VIEWS) --work $(MODEL_WORK) \
+		--openroad "$(OPENROAD)" 2>&1 | tee $(MODEL_WORK)/check_model.log
 
 # Abstract against the floorplan and the routed die
+# A reference abstract, when given, must match in size and in every pin.
+ABSTRACT_LEF ?= build/final/nador_l1d.lef
+ABSTRACT_DEF ?= build/final/nador_l1d.def
+ABSTRACT_LOG ?= build/checks/check_abstract.log
+ABSTRACT_REFERENCE ?=
+
 check-abstract: scripts/check_abstract.py
-	mkdir -p build/checks
-	python3 scripts/check_abstract.py --lef build/final/nador_l1d.lef --def build/final/nador_l1d.def 2>&1 \
-		| tee build/checks/check_abstract.log
+	mkdir -p $(patsubst %/,%,$(dir $(ABSTRACT_LOG)))
+	python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) \
+		$(if $(ABSTRACT_REFERENCE),--reference $(ABSTRACT_REFERENCE)) 2>&1 | tee $(ABSTRACT_LOG)
 
 # Unit clock gates closed in idle and open with work, in every bench run
 # The check reaches inside the design, which the sign-off bench must not, so
 # it runs the bench from a top of its own.
-gate-check:
-	mkdir -p build/checks/gate_check
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/checks/gate_check/runs.txt
+GATE_FILES ?= tb/nador_l1d_gate_tb.f
+GATE_WORK ?= build/checks/gate_check
+
+gate-check: $(GATE_FILES)
+	mkdir -p $(GATE_WORK)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(GATE_WORK)/runs.txt
 	index=0; while read -r plusargs; do \
 		index=$$((index + 1)); \
 		echo "gate_check: run $$index, $$plusargs"; \
-		$(SIMULATE_CHECK) rtl tb/nador_l1d_gate_tb.f nador_l1d_gate_tb 1 $$plusargs > build/checks/gate_check/run$$index.log 2>&1 \
-			|| { tail -5 build/checks/gate_check/run$$index.log; echo "gate_check: FAIL in run $$index"; exit 1; }; \
-		grep -q "^BENCH PASS" build/checks/gate_check/run$$index.log || { echo "gate_check: no BENCH PASS in run $$index"; exit 1; }; \
-	done < build/checks/gate_check/runs.txt; \
+		$(SIMULATE_CHECK) rtl $(GATE_FILES) nador_l1d_gate_tb 1 $$plusargs > $(GATE_WORK)/run$$index.log 2>&1 \
+			|| { tail -5 $(GATE_WORK)/run$$index.log; echo "gate_check: FAIL in run $$index"; exit 1; }; \
+		grep -q "^BENCH PASS" $(GATE_WORK)/run$$index.log || { echo "gate_check: no BENCH PASS in run $$index"; exit 1; }; \
+	done < $(GATE_WORK)/runs.txt; \
 	[ $$index -gt 0 ] || { echo "gate_check: no bench runs in design.json"; exit 1; }; \
 	echo "gate_check: PASS, $$index runs"
