@@ -8,7 +8,8 @@ documents. Each fault below was shown with a concrete failing case, and the
 plan was fixed before the specification was written. A second review of the
 fixed plan worked the pipeline's hazards through again and found six more
 cases, rows 14 to 19, which the specification adopts. No requirement was
-eased.
+eased. Row 20 reviews the bus gating of the first functional ECO of release
+1.1, which must change no outcome at any port.
 
 Every row names the test or run that covers it. The bench runs are those of
 the project testbench (``+test=name``), the models are described in the
@@ -203,3 +204,30 @@ where the check is made, not its current result, which the run records give.
        bit is in the tag row: while the store is in SE or RS, and while its
        dirty operation waits in the dirty queue or is in W1.
      - The model (pipeline variant), ``+test=dirty``, ``+test=hazards``
+   * - 20
+     - ECO 1 gates the request buses of each port (``addr``, ``op``,
+       ``wdata``, ``be``, ``id``) with ``core_reqN_valid`` and the fill bus
+       (``data``, ``chunk``, ``id``) with ``l2_fill_valid``. An outcome would
+       change if any logic read a gated bus while valid is low. The RTL was
+       worked through for a request with valid and data in the same cycle, a
+       configuration packet on port 0 whose decode reads ``wdata``, valid high
+       with ready low, valid or a fill beat at the reset edge and in the first
+       cycle after reset, a fill beat at the edge of a credit return, and the
+       candidate bypass of the request queue. The queue entries take the bus
+       and its decoded class only when a request is accepted, which needs
+       valid and ready, and the candidate bypass selects the bus only then.
+       The fill slots take the bus only with ``l2_fill_valid``. Beats reach the banks only from the slots, and the
+       unit clock gates and the credits read valid alone. No other logic in
+       the RTL reads these buses.
+     - none
+     - No change is needed. Note that gating with ready instead of valid
+       would be equivalent as well, because a request is taken only while
+       ready is high.
+     - Equivalence of the v1.0 synthesized netlist with the patched RTL
+       (``tools/eco_equivalence.sh``), with the claim of the release proof.
+       Every power-up state of the netlist acts as a state of the patched
+       RTL, with ``scan_en`` low, an x of the RTL free, and the 19 RAMs
+       compared at their pins. It passes, and it fails with the fill data
+       gated by ``l2_fill_credit``. A register-by-register claim was not
+       reached, because the reference gives most registers generated names.
+       The testbench has not been run on the patched RTL in this review.
