@@ -1,6 +1,13 @@
 include = "signoff/nador_l1d.limits.toml"
 design = "design.json"
 
+# Time-outs three times the command's own
+# The timing audit searches from each of the 394 inputs twice, one search at
+# a time, and each search takes 3 to 11 s on this flat layout (func, SS). A
+# whole audit took about 55 minutes here against the 60-minute time-out, and
+# did not finish within it on a slower machine.
+patience = 3
+
 [files]
 synth = "build/synth/nador_l1d.v"
 def = "build/final/nador_l1d.def"
@@ -166,21 +173,21 @@ needs = ["build/power/full.vcd", "build/power/idle.vcd", "build/power/idle_rando
 
 # Committed hand-off views, each equal to the one just rebuilt
 [[rebuilt]]
-committed = "views/nador_l1d.lef"
+committed = "views/1.0/nador_l1d.lef"
 built = "build/final/nador_l1d.lef"
 
 [[rebuilt]]
-committed = "views/nador_l1d.sdc"
+committed = "views/1.0/nador_l1d.sdc"
 built = "build/final/nador_l1d.sdc"
 
 [[rebuilt]]
-committed = "views/nador_l1d_slow.lib"
+committed = "views/1.0/nador_l1d_slow.lib"
 built = "build/final/nador_l1d_slow.lib"
 
 [[rebuilt]]
-committed = "views/nador_l1d_typical.lib"
+committed = "views/1.0/nador_l1d_typical.lib"
 built = "build/final/nador_l1d_typical.lib"
 
 [[rebuilt]]
-committed = "views/nador_l1d_fast.lib"
+committed = "views/1.0/nador_l1d_fast.lib"
 built = "build/final/nador_l1d_fast.lib"
