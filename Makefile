@@ -114,15 +114,18 @@ model:
 # ECO 1 on the v1.0 routed design
 -include eco/eco.mk
 
-# Full rebuild and sign-off, outside CI
+# Full rebuild and sign-off of v1.0 and ECO 1, outside CI
 # Every stage from synthesis to the GDS and the views is rebuilt where its
-# inputs changed, then the sign-off command and the project's own checks run.
-# Idle power runs first, because a sign-off fault plants its random-bus dump.
-signoff: views
+# inputs changed, for v1.0 and then for ECO 1 on v1.0's routed design. The two
+# sign-off runs go side by side, and the project's own checks follow.
+# Idle power runs first, because sign-off faults plant its dumps.
+signoff: views eco1-views
 	$(MAKE) idle-power
-	$(MAKE) signoff-full
+	$(MAKE) idle-power-eco1
+	$(MAKE) -j 2 signoff-full signoff-eco1
 	$(MAKE) checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v
 	$(MAKE) outline ram-hold clock-report hold-classes check-model check-abstract
+	$(MAKE) eco1-checks
 
 # Test command of the README
 ci: bench-mutants bench-eco1 gate-check ci-flow

@@ -1,6 +1,6 @@
 # ECO 1: idle bus gating on the v1.0 routed design
 
-.PHONY: bench-eco1 eco1-rtl eco1-synth eco1-layout eco1-final eco1-views idle-power-eco1 signoff-eco1 eco1-checks
+.PHONY: bench-eco1 eco1-equivalence eco1-rtl eco1-synth eco1-layout eco1-final eco1-views idle-power-eco1 signoff-eco1 eco1-checks
 
 ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/nador_l1d_eco1.json"))["files"]))' 2>/dev/null)
 
@@ -66,3 +66,16 @@ signoff-eco1: eco1-views
 # Bench runs on the patched RTL, as CI runs them
 bench-eco1: build/eco1/rtl/patched
 	signoff run signoff/nador_l1d_eco1.toml --only lock,design,bench --out build/signoff/eco1-bench
+
+# Equivalence of the ECO's final netlist with the patched RTL
+# Synthesis is proved against the patched RTL, and the final netlist against
+# synthesis, register by register.
+eco1-equivalence: build/eco1/equivalence/passed
+
+build/eco1/equivalence/passed: build/eco1/final/nador_l1d.def build/eco1/synth/nador_l1d.v build/eco1/synth/files.f
+	$(PROVE_EQUIVALENCE) build/eco1/final/nador_l1d.v build/eco1/synth/nador_l1d.v build/eco1/synth/files.f build/eco1/synth/hints \
+		build/eco1/equivalence/run
+	touch $@
+
+# Own checks of the ECO 1 layout
+include eco/checks.mk

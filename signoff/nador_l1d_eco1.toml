@@ -1,6 +1,13 @@
 include = "signoff/nador_l1d_eco1.limits.toml"
 design = "eco/nador_l1d_eco1.json"
 
+# Time-outs three times the command's own
+# The timing audit searches from each of the 394 inputs twice, one search at
+# a time, and each search takes 3 to 11 s on this flat layout (func, SS). A
+# whole audit took about 55 minutes here against the 60-minute time-out, and
+# did not finish within it on a slower machine.
+patience = 3
+
 [files]
 synth = "build/eco1/synth/nador_l1d.v"
 def = "build/eco1/final/nador_l1d.def"
@@ -76,3 +83,15 @@ built = "build/eco1/final/nador_l1d_typical.lib"
 [[rebuilt]]
 committed = "views/nador_l1d_fast.lib"
 built = "build/eco1/final/nador_l1d_fast.lib"
+
+# Idle power
+# The random-bus idle dump carries full-load activity with every valid held
+# low, so only the judgement of the random window can catch it. make -o
+# keeps the dumps and the layout that the copy holds.
+[[fault]]
+name = "idle_random_full_load"
+build = "python3 tests/cases/idle_random_full_load.py build/eco1/power/full.vcd build/eco1/power/idle_random.vcd"
+command = "make -o build/eco1/final/nador_l1d.def -o build/eco1/power/full.vcd idle-power POWER_DESIGN=build/eco1/final/nador_l1d POWER_DIR=build/eco1/power POWER_LEVEL=nador_l1d_eco1"
+says = "idle_power: FAIL: idle with random buses is"
+needs = ["build/eco1/power/full.vcd", "build/eco1/power/idle.vcd", "build/eco1/power/idle_random.vcd",
+         "build/eco1/final/nador_l1d.def", "build/eco1/final/nador_l1d.v", "build/eco1/final/nador_l1d.spef"]
