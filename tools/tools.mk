@@ -20,3 +20,6 @@ POWER_ACTIVITY = tools/power_activity.sh
 
 # Simulator
 SIMULATOR_VERSION = poppy --version
+
+# Equivalence of an ECO's RTL with a frozen or resynthesized netlist
+PROVE_ECO_EQUIVALENCE = tools/eco_equivalence.sh
