@@ -532,8 +532,22 @@ stage. Of the 0.36 mW in idle, 0.23 mW is the clock network, its buffers and
 clock gates. Run 2026-12-21-idle-power-routed explains how they compare with
 the sign-off power check.
 
-Release 1.1 has no figures here yet. Its held-bus and random-bus figures will
-be given in a table of their own, with the run that measured them.
+The figures of release 1.1 are below. ECO 1 holds each request bus at zero
+while its valid is low, and the fill bus while ``l2_fill_valid`` is low, with
+AND gates right behind the first buffer of each bus input.
+
+===================  ===============  ==============
+Window               Standard cells   Of full load
+===================  ===============  ==============
+Full load            10.44 mW         100%
+Idle, held buses     0.36 mW          3.4%
+Idle, random buses   0.50 mW          4.8%
+===================  ===============  ==============
+
+They come from ``make idle-power-eco1`` on the ECO 1 layout of commit
+51efc89, with the release 1.0 figures of the same session beside them in run
+2026-12-21-eco1-layout. Full-load power is 3.5% below release 1.0's, because
+the gates also hold the buses still between requests.
 
 Sizes and margins
 -----------------
