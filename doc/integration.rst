@@ -5,8 +5,57 @@ Nador-L1D is a hard block of 225 x 195.12 um with its origin at its lower
 left corner. You place it once per core, with the core's load/store unit on
 its west side and the cluster's L2 on its east side. The block contains its 19
 RAMs, its clock tree, its scan chains and its power grid, and it is timed as
-one Liberty cell at each corner. The figures below come from run
-signoff-bf05dbd, on the layout whose views are kept in ``views/``.
+one Liberty cell at each corner. Release 1.1 is the current one, and its
+views are kept in ``views/``. It is release 1.0 with ECO 1, which the section
+Release 1.1 describes. The figures of the other sections come from run
+signoff-bf05dbd of release 1.0, whose views are kept in ``views/1.0/``, and
+ECO 1 leaves them as they are unless that section says otherwise.
+
+Release 1.1
+-----------
+
+ECO 1 holds each request bus at zero while its valid is low, and the fill bus
+while ``l2_fill_valid`` is low. A load/store unit or an L2 that leaves its
+buses toggling while valid is low then costs the block little power: idle
+standard-cell power with random buses fell from 19.6% to 4.8% of full load
+(Nador-L1D specification, section Idle power). Nothing changes at the
+ports. The block takes a request or a fill beat only with its valid, and the
+gates pass the bus unchanged then (Nador-L1D design review, row 20).
+
+The change was made on the routed database of release 1.0. 365 AND gates
+sit right behind the first buffer of each bus input, and 35 buffers drive
+their enables from the three valids. No cell of release 1.0 moved or
+changed, sign-off's frozen check found the clock tree, pins and outline
+unchanged, and the outline, the orientation rules,
+the placement steps, the halo, the supply grid, the clock pin, the scan
+chains and the reset are those of release 1.0. The abstract and the
+constraints view are the same files as release 1.0's below their first
+line. Only the three timing models are new, and you should replace the
+release 1.0 models with them.
+
+The boundary timing of release 1.1 is below, from ``make check-model`` on
+the ECO 1 layout (run 2026-12-21-eco1-own-checks), in the form of the table
+in the section Boundary timing. Each enable reaches its gates through two
+buffers, so the request inputs lost setup margin at SS and gained some hold
+margin. The worst input hold slacks now sit on the valids.
+
+======================  ======  ========  =======  ========  =======  ========  =======
+Group                   Budget  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+======================  ======  ========  =======  ========  =======  ========  =======
+Core requests (in)      445     46.5      29.0     219.9     25.2     312.6     18.7
+Core responses (out)    445     199.4     122.9    337.6     84.1     420.0     63.6
+L2 inputs               555     61.0      33.8     203.2     24.0     278.3     12.2
+L2 outputs              555     172.2     98.7     282.4     66.8     348.7     50.9
+Reset and scan          555     92.4      35.5     221.1     27.9     291.7     17.6
+======================  ======  ========  =======  ========  =======  ========  =======
+
+The model check of release 1.1 fails on one group. At SS the L2 inputs' worst
+hold slack is 33.8 ps in the model against 44.3 ps in the routed block, both
+on ``l2_fill_valid``, 10.6 ps apart against the check's 8 ps. The model
+writer gives that port hold arcs about 7.4 ps larger than the block's own
+requirement, which release 1.0 hid because another L2 input had less slack.
+The model is the pessimistic one, so it can only cost you hold buffers that
+the block does not need, up to about 10 ps on ``l2_fill_valid``.
 
 Views
 -----
