@@ -117,12 +117,14 @@ model:
 # Full rebuild and sign-off of v1.0 and ECO 1, outside CI
 # Every stage from synthesis to the GDS and the views is rebuilt where its
 # inputs changed, for v1.0 and then for ECO 1 on v1.0's routed design. The two
-# sign-off runs go side by side, and the project's own checks follow.
+# sign-off runs go side by side, four jobs each, because at six jobs each,
+# with other work on the machine, one of them ran out of memory. The
+# project's own checks follow.
 # Idle power runs first, because sign-off faults plant its dumps.
 signoff: views eco1-views
 	$(MAKE) idle-power
 	$(MAKE) idle-power-eco1
-	$(MAKE) -j 2 signoff-full signoff-eco1
+	$(MAKE) -j 2 signoff-full signoff-eco1 SIGNOFF_JOBS=4
 	$(MAKE) checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v
 	$(MAKE) outline ram-hold clock-report hold-classes check-model check-abstract
 	$(MAKE) eco1-checks

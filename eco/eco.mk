@@ -61,7 +61,7 @@ idle-power-eco1: build/eco1/final/nador_l1d.def
 
 # Sign-off of ECO 1
 signoff-eco1: eco1-views
-	signoff run signoff/nador_l1d_eco1.toml -j 6 $(SIGNOFF_ARGS) --out build/signoff/eco1
+	signoff run signoff/nador_l1d_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco1
 
 # Bench runs on the patched RTL, as CI runs them
 bench-eco1: build/eco1/rtl/patched

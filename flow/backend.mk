@@ -73,9 +73,10 @@ build/final/nador_l1d_units.png: build/final/nador_l1d.def flow/unit_picture.py
 # Add SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
 # moves the main figures.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
 
 signoff-full: build/final/nador_l1d.gds
-	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full
 
 signoff-timing: build/final/nador_l1d.def
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only slack,electrical --out build/signoff/timing
