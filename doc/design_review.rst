@@ -230,4 +230,5 @@ where the check is made, not its current result, which the run records give.
        compared at their pins. It passes, and it fails with the fill data
        gated by ``l2_fill_credit``. A register-by-register claim was not
        reached, because the reference gives most registers generated names.
-       The testbench has not been run on the patched RTL in this review.
+       The testbench was not run in this review. ``make bench-eco1`` later
+       ran its nine runs on the patched RTL, and all passed.
