@@ -7,8 +7,9 @@ ECO1_NETLIST = $(ECO1_CHECKS)/final/nador_l1d.v
 .PHONY: eco1-checks eco1-scan-shift eco1-reset-unknown eco1-gate-check eco1-check-floorplan eco1-ram-hold eco1-clock-report \
 	eco1-hold-classes eco1-check-model eco1-check-abstract
 
+# The model check runs last, so that a miss there leaves the others run.
 eco1-checks: eco1-scan-shift eco1-reset-unknown eco1-gate-check eco1-check-floorplan eco1-ram-hold eco1-clock-report \
-	eco1-hold-classes eco1-check-model eco1-check-abstract
+	eco1-hold-classes eco1-check-abstract eco1-check-model
 
 # Scan shift and SLVT share
 eco1-scan-shift: $(ECO1_FINAL).def $(ECO1_NETLIST)
