@@ -1,6 +1,6 @@
 # ECO 1: idle bus gating on the v1.0 routed design
 
-.PHONY: bench-eco1 eco1-equivalence eco1-rtl eco1-synth eco1-layout eco1-final eco1-views idle-power-eco1 signoff-eco1 eco1-checks
+.PHONY: bench-eco1 eco1-equivalence eco1-unit-picture eco1-rtl eco1-synth eco1-layout eco1-final eco1-views idle-power-eco1 signoff-eco1 eco1-checks
 
 ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/nador_l1d_eco1.json"))["files"]))' 2>/dev/null)
 
@@ -81,3 +81,9 @@ build/eco1/equivalence/passed: build/eco1/synth/nador_l1d.v build/eco1/synth/fil
 
 # Own checks of the ECO 1 layout
 include eco/checks.mk
+
+# Picture of the units, with the ECO's gates in a colour of their own
+eco1-unit-picture: build/eco1/final/nador_l1d_units.png
+
+build/eco1/final/nador_l1d_units.png: build/eco1/final/nador_l1d.def flow/unit_picture.py
+	python3 flow/unit_picture.py build/eco1/final/nador_l1d.def $@ 2>&1 | tee build/eco1/final/unit_picture.log

@@ -24,6 +24,7 @@ units = [
     ("u_response", "response", "#17becf"),
     ("u_config", "config", "#393b79"),
     ("u_plru", "PLRU", "#f2c300"),
+    ("eco1_", "ECO 1 bus gates", "#7fff00"),
 ]
 support_label, support_colour = "clock, hold and repair cells", "#b4b4b4"
 support_names = re.compile(r"^(clkbuf_|clockgate|hold|rebuffer|net\d|input\d|output\d|load_slew|ram_clock_buffer_|split|wire\d|max_length|reset_unit|rst_q|link_up)")
