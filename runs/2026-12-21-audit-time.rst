@@ -68,3 +68,26 @@ Fix
 Both sign-off configurations set ``patience = 3``, which triples every
 time-out of the command, with the measured durations as the reason. The
 audit then has 180 minutes.
+
+Result
+------
+
+``signoff run signoff/nador_l1d.toml`` at commit c926cd2, on the same
+rebuilt v1.0 layout, ran beside the ECO 1 sign-off with other jobs on the
+machine. Its audits took 101 minutes (func) and 90 minutes (shift) against
+the 180-minute time-out, and the run gave SIGNOFF PASS with 31 checks
+passed and the 24 recorded figures within their bars::
+
+    PASS  clocks       10 of 10 items passed, 7050 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS nador_l1d: 31 passed; not applicable: frozen, antenna, levels
+
+The clocks-only run of the morning, with the old time-out, ended::
+
+    ERROR clocks       0 of 1 items passed, 4120 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The audit's time grows with the load on the machine: 39 minutes for a
+census in the morning, about 55 in the side-by-side run. A machine that is
+much slower or more loaded can still exceed three hours, so the margin is
+about 1.8 times the time seen here.
