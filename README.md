@@ -5,94 +5,157 @@ a four-core embedded processor. It takes loads and stores on two ports, keeps
 up to 16 misses open towards L2, and answers every load hit in four cycles.
 Its sixteen data banks (fakeram_256x64), two tag copies (fakeram7_64x256) and
 eviction buffer (fakeregfile_64x64) are placed flat with about 48,000 standard
-cells in ASAP7, for a 900 MHz clock. The hand-off views are in `views/`, and
-`doc/integration.rst` tells you how to place the block.
+cells in ASAP7, for a 900 MHz clock. `doc/integration.rst` tells you how to
+place the block.
 
-![Layout by unit](runs/2026-12-21-layout-units.png)
+There are two levels. `nador_l1d` is release 1.0. `nador_l1d_eco1` is ECO 1,
+a functional ECO on the routed database of release 1.0, which holds the
+request and fill buses at zero while their valids are low, so that idle
+power also meets its target when a core or L2 leaves those buses toggling.
+ECO 1 is to become release 1.1. Its hand-off views are in `views/`, and
+those of release 1.0 in `views/1.0/`.
 
-The picture shows the layout of run `signoff-bf05dbd` (`make unit-picture`): the die,
-the RAMs, the pins by group and the standard cells coloured by unit. Most
-logic cells carry no unit in their names, so their colour comes from the
-registers they feed and is approximate. The routed picture is
+![Layout by unit, ECO 1](runs/2026-12-21-eco1-units.png)
+
+The picture shows the ECO 1 layout (`make eco1-unit-picture`): the die, the
+RAMs, the pins by group and the standard cells coloured by unit, with the 365
+bus gates and their 35 enable buffers in light green beside the request and
+fill pins. Most logic cells carry no unit in their names, so their colour
+comes from the registers they feed and is approximate. The picture of release
+1.0 is `runs/2026-12-21-layout-units.png`, and its routed picture
 `runs/2026-12-21-routed.png` (`make route-picture`).
 
 ## Targets
 
-The RTL is frozen at commit 8cf05ee. Every figure below comes from run
-`signoff-bf05dbd`, in which `make signoff SIGNOFF_ARGS=--record` rebuilt the design
-from a clean clone of commit bf05dbd, with an empty build folder and an empty
-home folder, to the GDS and the views, ran the whole sign-off and then the
-project's own checks. Records are in `runs/`. RAM timing and power rest on
-typical-only views and are estimates.
+The RTL of release 1.0 is frozen at commit 8cf05ee, and ECO 1 changes it only
+by the patch `eco/nador_l1d_eco1.patch`. The v1.0 column comes from run
+`signoff-bf05dbd`, in which `make signoff SIGNOFF_ARGS=--record` rebuilt the
+design from a clean clone of commit bf05dbd. The ECO 1 column comes from run
+`signoff-eco1-c926cd2`, `signoff run signoff/nador_l1d_eco1.toml --record` on
+the ECO 1 layout built at commit 51efc89, and from `make idle-power-eco1` and
+`make eco1-checks` on the same layout (runs 2026-12-21-eco1-layout and
+2026-12-21-eco1-own-checks). RAM timing and power rest on typical-only views
+and are estimates.
 
-| Target (specification) | Limit | Measured (run `signoff-bf05dbd`) |
-|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | +58.8 ps (TT +204.0 ps, FF +278.2 ps) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +15.3 ps SS, +16.3 ps TT, +12.0 ps FF, in both modes |
-| Scan shift at 100 MHz | slack >= 0 | setup +6.44 ns at SS, hold as above |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 48.0 ps at SS |
-| Load hit latency, every bank | at most 5, all equal | 4 on all 16 banks |
-| Hits per cycle, ports in different halves | 2 (100%) | 100% |
-| 64-byte fill | 4 cycles | 4 (dirty victims: 4) |
-| Idle standard-cell power | at most 15% of full load | 3.3% at TT with the request buses held (0.36 of 10.82 mW), 19.6% with random idle buses (not judged) |
-| SLVT share of cells | at most 32% | 1.5% of the routed cells |
-| Static IR drop per rail | at most 3% | 1.60% on VDD, 1.65% on VSS |
-| Utilization at RTL freeze | 53% | 52.7% at the floorplan, 54.7% routed |
-| Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 |
-| Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) |
-| Signal layers | M1 to M7 | routing passed, M7 on top |
-| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws |
-| Slew, capacitance, fanout | Liberty and SDC limits | electrical passed |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 |
+| Target (specification) | Limit | v1.0 (run `signoff-bf05dbd`) | ECO 1 (run `signoff-eco1-c926cd2`) |
+|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 (ECO 1: +30 ps) | +58.8 ps (TT +204.0 ps, FF +278.2 ps) | +53.7 ps (TT +199.2 ps, FF +277.8 ps) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (ECO 1: +10 ps) | +15.3 ps SS, +16.3 ps TT, +12.0 ps FF, in both modes | +23.2 ps SS, +16.3 ps TT, +11.0 ps FF, in both modes |
+| Scan shift at 100 MHz | slack >= 0 | setup +6.44 ns at SS, hold as above | setup +6.39 ns at SS, hold as above |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 48.0 ps at SS | 48.0 ps at SS |
+| Load hit latency, every bank | at most 5, all equal | 4 on all 16 banks | 4 on all 16 banks |
+| Hits per cycle, ports in different halves | 2 (100%) | 100% | 100% |
+| 64-byte fill | 4 cycles | 4 (dirty victims: 4) | 4 (dirty victims: 4) |
+| Idle standard-cell power, request and fill buses held | at most 15% of full load | 3.3% at TT (0.36 of 10.82 mW) | 3.4% at TT (0.36 of 10.44 mW) |
+| Idle standard-cell power, random buses, valids low | at most 15% of full load (judged from ECO 1) | 19.6% (2.12 mW), not judged in v1.0 | 4.8% (0.50 mW) |
+| Full-load standard-cell power | ECO 1: at most 2% above v1.0 | 10.82 mW (idle-power check, TT) | 10.44 mW, 3.5% below v1.0 |
+| Hold buffers | ECO 1: only what the change needs | 2,575 | 2,575, none added (run 2026-12-21-eco1-own-checks) |
+| ECO 1 frozen database | ports, pins, pin order, outline, clock tree, placement of v1.0 | | unchanged; 400 cells added, none moved or removed |
+| SLVT share of cells | at most 32% | 1.5% of the routed cells | 1.4% of the routed cells |
+| Static IR drop per rail | at most 3% | 1.60% on VDD, 1.65% on VSS | 1.65% on the worst rail |
+| Utilization at RTL freeze | 53% | 52.7% at the floorplan, 54.7% routed | 54.8% routed |
+| Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same |
+| Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout |
+| Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top |
+| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) |
 
-## Release 1.0
+The idle-power rows come from `make idle-power` and `make idle-power-eco1` on
+this session's builds (run 2026-12-21-eco1-layout); the v1.0 figures equal
+those of run `signoff-bf05dbd`. Limits marked ECO 1 are the targets of
+release 1.1 beside the specification's.
+
+## Releases
 
 Release 1.0 is commit b4005f3, tagged `v1.0`. From a clean clone of it, with
 an empty build folder and an empty home folder, `make signoff
 SIGNOFF_ARGS=--release` gave SIGNOFF PASS in run `release-b4005f3` (31
 checks passed, the figures within the release bars of the committed
-`runs/signoff.csv`, nothing open), and every own check passed. Its layout is
-byte-identical to run `signoff-bf05dbd`'s. The record, with the checksums of
-the GDS, netlists and parasitics, is `runs/2026-12-21-release-1.0.rst`. Still
-open: 145 of the 460 DRC windows have not been checked, and the weak points
-listed under Status stand. After the release, the committed views were
-written again without the view writer's own generated-by line (commit
-65a5ba3). Below their first line they are the same as in v1.0.
+`runs/signoff.csv`, nothing open), and every own check passed. The record,
+with the checksums of the GDS, netlists and parasitics, is
+`runs/2026-12-21-release-1.0.rst`. `make views` at commit e0c966a rebuilt the
+release 1.0 GDS this session with the checksum of that record
+(`0f21ed3d...`), and the DEF, netlists and parasitics too. After the release,
+the committed views were written again without the view writer's own
+generated-by line (commit 65a5ba3), and they moved to `views/1.0/` when ECO 1
+took `views/`. Below their first line they are the same as in v1.0.
+
+Release 1.1, ECO 1, is not cut yet. Its layout passed `signoff run` (`signoff-eco1-c926cd2`,
+above), but the release run, `make signoff SIGNOFF_ARGS=--release` from a
+clean clone with an empty build folder and an empty home folder, has not
+been made. It builds both levels and runs both sign-offs, which took 146
+and 157 minutes side by side here, and it is the next step, followed by the
+record and the tag `v1.1`. `make signoff` builds release 1.0, then ECO 1 on its routed
+database, measures idle power of both, runs the two sign-offs side by side
+and then the own checks of both layouts.
 
 ## Status
 
-The design is **signed off** at the layout of commit bf05dbd: `signoff run`
-gave SIGNOFF PASS in run `signoff-bf05dbd` (30 checks passed, figures
-recorded in `runs/signoff.csv`), with `signoff/pending` empty, and every own
-check passed: scan shift through all sixteen chains, the four-state reset
-simulation, the SLVT share, the clock-gate check, idle power, the outline, the
-hold buffers at the RAMs, the clock report, the hold classes, the model check
-and the abstract check. Sign-off also planted the fourteen faults of
-`tests/cases/` and saw each own check fail on its own, and found the committed
-views equal to the rebuilt ones. Later commits change records, documents and
-the DRC window report only. CI passed on a clean clone of commit d470107 with
-an empty home folder (10.2 minutes), and on b4005f3 (21.6 minutes, with a
-full sign-off run and three DRC draws beside it). The run record is
-`runs/2026-12-21-signoff-bf05dbd.rst`.
+Release 1.0 stays **signed off** as released. `signoff run` of the v1.0
+configuration at commit c926cd2 gave SIGNOFF PASS again on the layout
+rebuilt this session (31 checks passed, the 24 recorded figures within
+their bars), and every own check passed on it. The commits since release
+1.0 change no file that the v1.0 layout is built from, so `make views`
+rebuilds its GDS with the release checksum.
 
-What stays weak, in short:
+ECO 1 is **signed off** at the layout of commit 51efc89, but not yet
+released. `signoff run` of the ECO 1 configuration gave SIGNOFF PASS in run `signoff-eco1-c926cd2` (31 checks passed, its 22 figures recorded in `runs/signoff.csv`, `signoff/pending` empty), with its frozen check holding the v1.0 ports, pins, pin order, outline, clock tree and placement (`runs/2026-12-21-signoff-c926cd2.rst`). Its own checks pass but one: scan shift through the
+sixteen chains, the four-state reset on the patched RTL and the ECO
+netlist, the SLVT share (1.4%), the clock-gate check on the patched RTL,
+the floorplan and scan check, the RAM hold count (0), the clock report, the
+hold classes (2,575 buffers, none added), idle power with held and random
+buses, and the abstract check against release 1.0's abstract. The model
+check fails on ECO 1 (below). `make ci` passed on a clean clone of commit
+196642b with an empty home folder in 20.3 minutes, with a sign-off run
+beside it.
 
-- DRC: 24 draws of 92 windows each, the run's and seeds 2 to 24, all clean, checked 315 of the die's 460 windows (`runs/2026-12-21-drc-windows.txt`). The rest lie mostly over RAMs or in empty margins, which the
-  draws seldom pick.
+The sign-off time-outs are tripled (`patience = 3`) in both
+configurations. The timing audit searches from each input twice a mode, 3
+to 11 s a search, and took 90 to 101 minutes a mode in this session's runs,
+against the command's own 60 (run 2026-12-21-audit-time). A clocks-only run
+with the old time-out timed out on the rebuilt v1.0 layout, as a run of
+e0c966a did on another machine.
+
+Open, in short:
+
+- Release 1.1 is not cut. It needs `make signoff SIGNOFF_ARGS=--release`
+  from a clean clone, which builds both levels and runs both sign-offs
+  (about three hours in all here), then the record and the tag `v1.1`.
+- The model check fails on ECO 1. At SS the L2 inputs' worst hold slack is
+  33.8 ps in the timing model against 44.3 ps in the routed block, both on
+  `l2_fill_valid`, 10.6 ps apart against the check's 8 ps. The model writer
+  gives that port hold arcs about 7.4 ps larger than the block's own
+  requirement, and `core_req1_addr[4]` about 12.6 ps; on v1.0 another L2
+  input was the group's worst, which hid it. The models err on the safe
+  side. The writer is not the project's, and the check was not widened.
+- The rtl check rests 20 of 32,991 compare points on random cycles in
+  ECO 1 (v1.0: 16). A run with `--only` and four jobs earlier left 11,523
+  undecided. Beside it, sign-off's equiv check proves the ECO's final netlist
+  equal to the patched synthesis, and `make eco1-equivalence` proves that
+  synthesis equal to the patched RTL.
+- The core request inputs lost setup margin in ECO 1: 45.1 ps at SS in the
+  routed block against 102.6 ps in v1.0, because each valid reaches its
+  gates through two buffers. The worst setup path of the ECO is now port 0's
+  decode into `entry_kind`.
+
+Weak points that release 1.0 already had, and ECO 1 keeps:
+
+- DRC: 24 draws of 92 windows each on the v1.0 layout, the run's and seeds
+  2 to 24, all clean, checked 315 of the die's 460 windows
+  (`runs/2026-12-21-drc-windows.txt`). The ECO 1 layout had the run's one
+  draw. The rest lie mostly over RAMs or in empty margins.
 - The port registers' clock spread is 48.0 ps against the 55.6 ps limit,
-  up from 22.1 ps, because the input registers' leaf gates were tapped
-  earlier to cut their hold buffers.
+  because the input registers' leaf gates were tapped earlier to cut their
+  hold buffers.
 - 2,575 hold buffers remain. Scan links between leaf nets need about one
   each, and the inputs about 2.5 each, because their hold paths start at the
   mean flop's early arrival with no common clock path to credit
-  (run 2026-12-21-hold-buffers).
-- Idle power with random values on the idle request buses is 19.6% of full
-  load, above the 15% limit. The specification judges the target with the
-  buses held, as a core in wait-for-interrupt leaves them.
-- The timing models agree with the block within 3.3 ps on every port group,
-  but one port, `core_req1_addr[4]`, reads 11 to 13 ps less hold slack in the
-  models, with 39 ps or more on both sides. The cause was not found.
+  (run 2026-12-21-hold-buffers). 896 of them sit on the gated buses; they
+  are quiet in idle since ECO 1, and only new input budgets or input
+  registers clocked earlier, with a new hold repair, could remove them
+  (run 2026-12-21-idle-power-groups).
 - Mutant survivors 1, 16 and 20 (and 91, 103, 105 in control logic) are not
   proved equivalent. The clock-gate check catches 105 (a held-open miss table
   gate), but it reaches inside the design, so it runs apart from the
@@ -106,10 +169,9 @@ What stays weak, in short:
   sign-off's Verilator run, because the bench makes several random draws in
   one argument list, so the two power figures rest on different traffic.
 - RAM timing, power and IR drop rest on typical-only views and are estimates.
-- The rtl check rests 16 of 32,991 compare points on random cycles.
 
-The design review and its second round are in `doc/design_review.rst`, and
-the protocol models in `doc/models.rst`.
+The design review and its second round are in `doc/design_review.rst` (row 20
+reviews ECO 1), and the protocol models in `doc/models.rst`.
 
 ## Using the repository
 
@@ -121,12 +183,12 @@ part of this repository. The model checker Rumur is needed only for
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench, coverage and mutants on the RTL (`signoff --only lock,design,bench,coverage,mutants`), the clock-gate check over the nine bench runs, then synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design, and the floorplan and scan check (about 12 minutes) |
+| `make ci` | the test command: the bench, coverage and mutants on the RTL (`signoff --only lock,design,bench,coverage,mutants`), the bench on the patched RTL of ECO 1, the clock-gate check over the nine bench runs, then synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design, and the floorplan and scan check (20 minutes in the last run, with a sign-off run beside it) |
 | `make bench` | the nine testbench runs on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, global and detailed placement into `build/` |
 | `make picture` | the placed layout picture |
 | `make gds views` | clock tree, routing, the timing ECO, GDS, abstract, netlists, parasitics, constraints and timing models in `build/final/` |
-| `make signoff` | everything to the GDS and the views, idle power, the full sign-off run, and the project's own checks, about 80 minutes; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or `--release` for a release |
+| `make signoff` | everything to the GDS and the views of v1.0 and of ECO 1, idle power of both, the two sign-off runs side by side, and the project's own checks on both layouts; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or `--release` for a release |
 | `make checks` | scan shift through every chain, the four-state reset simulation, the SLVT share and the clock-gate check |
 | `make idle-power` | idle and full-load standard-cell power of the routed design at TT |
 | `make check-model`, `make check-abstract` | the three timing models against the routed block, and the abstract against the floorplan |
@@ -135,6 +197,9 @@ part of this repository. The model checker Rumur is needed only for
 | `make clock-report` | clock insertion delay and spread of the flops and RAMs at SS, TT and FF |
 | `make unit-picture`, `make route-picture` | the layout by unit, and the routed layout |
 | `make model` | the two protocol models (outside CI) |
+| `make eco1-views` | ECO 1: the patched copy of the RTL in `build/eco1/rtl/`, its synthesis, the edit of the v1.0 routed design and the ECO's GDS and views in `build/eco1/final/` |
+| `make idle-power-eco1`, `make eco1-checks` | idle power of the ECO 1 layout, judged with held and random buses, and the own checks on it |
+| `make bench-eco1`, `make eco1-equivalence` | the nine bench runs on the patched RTL through `signoff`, and the proof of its synthesis against it |
 
 `build/` holds every generated file and is never committed.
 
@@ -146,9 +211,10 @@ part of this repository. The model checker Rumur is needed only for
 | `model/` | the Murphi models of the L2 channels and of the pipeline |
 | `constraints/` | the timing constraints of both modes |
 | `flow/` | the layout stages, one Tcl script each, from the floorplan to the timing ECO and the views |
+| `eco/` | ECO 1: the RTL patch, its file list, the edit of the v1.0 routed design, its final views and its own checks |
 | `scripts/` | the project's own checks and reports |
-| `views/` | the committed hand-off views: abstract, constraints and timing models |
+| `views/` | the committed hand-off views of release 1.1 (abstract, constraints and timing models), and those of release 1.0 in `views/1.0/` |
 | `tests/cases/` | the planted faults that sign-off shows each own check failing on |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the specification's locked limits, and the open items |
+| `signoff/` | the sign-off configurations of v1.0 and ECO 1, the specification's locked limits, and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
