@@ -5,9 +5,9 @@ Nador-L1D is a hard block of 225 x 195.12 um with its origin at its lower
 left corner. You place it once per core, with the core's load/store unit on
 its west side and the cluster's L2 on its east side. The block contains its 19
 RAMs, its clock tree, its scan chains and its power grid, and it is timed as
-one Liberty cell at each corner. Release 1.1 is the current one, and its
-views are kept in ``views/``. It is release 1.0 with ECO 1, which the section
-Release 1.1 describes. The figures of the other sections come from run
+one Liberty cell at each corner. Release 1.1, release 1.0 with ECO 1, is
+signed off but not yet cut, and its views are kept in ``views/``. The
+section Release 1.1 describes it. The figures of the other sections come from run
 signoff-bf05dbd of release 1.0, whose views are kept in ``views/1.0/``, and
 ECO 1 leaves them as they are unless that section says otherwise.
 
@@ -25,9 +25,8 @@ gates pass the bus unchanged then (Nador-L1D design review, row 20).
 The change was made on the routed database of release 1.0. 365 AND gates
 sit right behind the first buffer of each bus input, and 35 buffers drive
 their enables from the three valids. No cell of release 1.0 moved or
-changed, sign-off's frozen check found the clock tree, pins and outline
-unchanged, and the outline, the orientation rules,
-the placement steps, the halo, the supply grid, the clock pin, the scan
+changed, and sign-off's frozen check found the clock tree, pins and outline
+unchanged. The orientation rules, the placement steps, the halo, the supply grid, the clock pin, the scan
 chains and the reset are those of release 1.0. The abstract and the
 constraints view are the same files as release 1.0's below their first
 line. Only the three timing models are new, and you should replace the

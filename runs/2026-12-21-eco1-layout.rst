@@ -86,4 +86,6 @@ passed on the ECO layout: ``frozen`` found the ports, pins, pin order,
 outline, clock tree and placement of v1.0 unchanged, and ``equiv`` proved
 the final netlist equal to the synthesized patched RTL. The ``rtl`` check
 passed, but rests 11,523 of its 32,991 compare points on random cycles, most
-of them RAM inputs and the registers behind them, where v1.0 rested 16.
+of them RAM inputs and the registers behind them, where v1.0 rested 16. The
+whole sign-off run of the ECO later rested 20 (run
+2026-12-21-signoff-c926cd2).
