@@ -36,7 +36,7 @@ The boundary timing of release 1.1 is below, from ``make check-model`` on
 the ECO 1 layout (run 2026-12-21-eco1-own-checks), in the form of the table
 in the section Boundary timing. Each enable reaches its gates through two
 buffers, so the request inputs lost setup margin at SS and gained some hold
-margin. The worst input hold slacks now sit on the valids.
+margin.
 
 ======================  ======  ========  =======  ========  =======  ========  =======
 Group                   Budget  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
