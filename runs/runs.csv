@@ -33,3 +33,7 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-21,signoff-bf05dbd,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,bf05dbd (SIGNOFF PASS from a clean clone by make signoff --record; 30 passed; own checks passed; 99 min; 2,575 hold buffers)
 2026-12-21,drc-seeds,signoff,,,,,0 judged in 23 more draws (--seed 2 to 24),,,layout of bf05dbd (315 of 460 windows checked in 24 draws; runs/2026-12-21-drc-windows.txt)
 2026-12-21,release-b4005f3,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,b4005f3 tagged v1.0 (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; own checks passed; 81 min)
+2026-12-21,clocks-e0c966a,signoff,,,,,,,,e0c966a on the rebuilt v1.0 layout (signoff --only clocks without patience: the func SS audit timed out at 60 minutes in its second census; runs/2026-12-21-audit-time.rst)
+2026-12-21,eco1-layout,eco,43.9,0.0,12.6,,0,,,51efc89 on the v1.0 routed database (layout timer; 365 AND gates and 35 buffers added; none moved; idle 4.8% of full load with random buses)
+2026-12-21,signoff-v10-c926cd2,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,c926cd2 on the rebuilt v1.0 layout (SIGNOFF PASS with patience = 3; 31 passed; record compared; audits 101 and 90 min; 146 min)
+2026-12-21,signoff-eco1-c926cd2,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,c926cd2 on the ECO 1 layout of 51efc89 (SIGNOFF PASS with --record; 31 passed; frozen passed; 157 min at -j 4)
