@@ -5,6 +5,10 @@ layouts that the draw leaves in its drc folder, and their union over the die.
 Run with the Python that has the klayout module:
 
     $PYTHON_EXE scripts/drc_windows.py build/final/nador_l1d.def DRC_FOLDER...
+
+With --cells PREFIX first, it also lists the windows that hold cells whose
+names begin with PREFIX, such as an ECO's new cells, and which of them the
+draws checked.
 """
 import glob
 import math
@@ -67,6 +71,19 @@ def cells_by_window(def_path, die, scale):
     return counts
 
 
+def named_windows(def_path, die, scale, prefix):
+    """Count the cells whose names begin with prefix in each window."""
+    counts = {}
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if not match or not match.group(1).startswith(prefix):
+                continue
+            window = window_of(int(match.group(3)) / scale, int(match.group(4)) / scale, die)
+            counts[window] = counts.get(window, 0) + 1
+    return counts
+
+
 def draw_windows(folder, die):
     columns, rows = grid(die)
     files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
@@ -113,6 +130,10 @@ ROUTING_LAYERS = set()
 
 def main():
     ROUTING_LAYERS.update(routing_layers())
+    prefix = None
+    if sys.argv[1:2] == ["--cells"]:
+        prefix = sys.argv[2]
+        del sys.argv[1:3]
     if len(sys.argv) < 3:
         sys.exit(__doc__)
     die, scale = die_size(sys.argv[1])
@@ -135,6 +156,16 @@ def main():
               f"the others {sum(unchecked)} cells in all")
         print(f"drc_windows: checked windows hold {min(checked)} to {max(checked)} logic cells, "
               f"unchecked ones {min(unchecked)} to {max(unchecked)}")
+    if prefix is not None:
+        named = named_windows(sys.argv[1], die, scale, prefix)
+        if not named:
+            sys.exit(f"drc_windows: no cell of {sys.argv[1]} begins with {prefix}")
+        checked = sorted(window for window in named if window in union)
+        unchecked = sorted(window for window in named if window not in union)
+        print(f"drc_windows: {sum(named.values())} {prefix}* cells lie in {len(named)} windows, "
+              f"{len(checked)} of them checked, holding {sum(named[window] for window in checked)} of those cells")
+        print("drc_windows: unchecked " + prefix + "* windows: "
+              + (" ".join(f"{column},{row}" for column, row in unchecked) or "none"))
 
 
 if __name__ == "__main__":
