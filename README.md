@@ -152,10 +152,10 @@ Weak points that release 1.0 already had, and ECO 1 keeps:
 - 2,575 hold buffers remain. Scan links between leaf nets need about one
   each, and the inputs about 2.5 each, because their hold paths start at the
   mean flop's early arrival with no common clock path to credit
-  (run 2026-12-21-hold-buffers). 896 of them sit on the gated buses; they
-  are quiet in idle since ECO 1, and only new input budgets or input
-  registers clocked earlier, with a new hold repair, could remove them
-  (run 2026-12-21-idle-power-groups).
+  (run 2026-12-21-hold-buffers). 896 of them sit on the gated buses. Since
+  ECO 1 those behind the bus gates stay still in idle. Only new input
+  budgets or input registers clocked earlier, with a new hold repair, could
+  remove them (run 2026-12-21-idle-power-groups).
 - Mutant survivors 1, 16 and 20 (and 91, 103, 105 in control logic) are not
   proved equivalent. The clock-gate check catches 105 (a held-open miss table
   gate), but it reaches inside the design, so it runs apart from the
