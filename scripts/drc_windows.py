@@ -58,26 +58,16 @@ def routing_layers():
     return layers
 
 
-def cells_by_window(def_path, die, scale):
-    """Count the logic cells whose origin lies in each window, fill and taps left out."""
+def cells_by_window(def_path, die, scale, keep=None):
+    """Count the cells whose origin lies in each window: the logic cells, fill
+    and taps left out, or those whose name and master keep accepts."""
+    if keep is None:
+        keep = lambda name, master: not re.match(r"(FILLER|DECAP|TAPCELL)", master)
     counts = {}
     with open(def_path) as handle:
         for line in handle:
             match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
-            if not match or re.match(r"(FILLER|DECAP|TAPCELL)", match.group(2)):
-                continue
-            window = window_of(int(match.group(3)) / scale, int(match.group(4)) / scale, die)
-            counts[window] = counts.get(window, 0) + 1
-    return counts
-
-
-def named_windows(def_path, die, scale, prefix):
-    """Count the cells whose names begin with prefix in each window."""
-    counts = {}
-    with open(def_path) as handle:
-        for line in handle:
-            match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
-            if not match or not match.group(1).startswith(prefix):
+            if not match or not keep(match.group(1), match.group(2)):
                 continue
             window = window_of(int(match.group(3)) / scale, int(match.group(4)) / scale, die)
             counts[window] = counts.get(window, 0) + 1
@@ -157,7 +147,7 @@ def main():
         print(f"drc_windows: checked windows hold {min(checked)} to {max(checked)} logic cells, "
               f"unchecked ones {min(unchecked)} to {max(unchecked)}")
     if prefix is not None:
-        named = named_windows(sys.argv[1], die, scale, prefix)
+        named = cells_by_window(sys.argv[1], die, scale, lambda name, master: name.startswith(prefix))
         if not named:
             sys.exit(f"drc_windows: no cell of {sys.argv[1]} begins with {prefix}")
         checked = sorted(window for window in named if window in union)
