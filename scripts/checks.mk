@@ -18,7 +18,7 @@ build/checks/%/nador_l1d.v: build/%/nador_l1d.def scripts/scan_shift/def_netlist
 	mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(OPENROAD) scripts/scan_shift/def_netlist.tcl 2>&1 | tee $(@D)/def_netlist.log
 
-.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report hold-classes gate-check check-model check-abstract
+.PHONY: checks scan-shift reset-unknown slvt-share outline ram-hold clock-report hold-classes gate-check check-model check-abstract model-derate-probe
 
 checks: scan-shift reset-unknown slvt-share gate-check
 
@@ -122,3 +122,11 @@ gate-check: $(GATE_FILES)
 	done < $(GATE_WORK)/runs.txt; \
 	[ $$index -gt 0 ] || { echo "gate_check: no bench runs in design.json"; exit 1; }; \
 	echo "gate_check: PASS, $$index runs"
+
+# Model hold arcs against the block with and without derates (a report)
+# The layout tool writes the views; the model check times the block in the
+# open timer.
+# PROBE_PATHS="port rise|fall ..." also reports those ports' worst hold paths.
+model-derate-probe: scripts/model_check/derate_probe.py scripts/model_check/derate_probe.tcl
+	PROBE_PATHS="$(PROBE_PATHS)" python3 scripts/model_check/derate_probe.py --design $(MODEL_DESIGN) --model $(MODEL_VIEWS)/nador_l1d_slow.lib \
+		--work $(MODEL_WORK)/derate_probe --session "$(LAYOUT)" --reference-session "$(OPENROAD)" 2>&1 | tee $(MODEL_WORK)/derate_probe.log
