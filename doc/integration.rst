@@ -50,11 +50,28 @@ Reset and scan          555     92.4      35.5     221.1     27.9     291.7     
 
 The model check of release 1.1 fails on one group. At SS the L2 inputs' worst
 hold slack is 33.8 ps in the model against 44.3 ps in the routed block, both
-on ``l2_fill_valid``, 10.6 ps apart against the check's 8 ps. The model
-writer gives that port hold arcs about 7.4 ps larger than the block's own
-requirement, which release 1.0 hid because another L2 input had less slack.
-The model is the pessimistic one, so it can only cost you hold buffers that
-the block does not need, up to about 10 ps on ``l2_fill_valid``.
+on ``l2_fill_valid``, 10.6 ps apart against the check's 8 ps. The models are
+written by the layout tool, and the check times the block in OpenROAD's
+timer. The two timers agree within 1 ps on all but six of
+the 774 input hold arcs; on those six the layout tool times a few cells
+faster (on ``l2_fill_valid``, an AO33x2 at 34.4 ps against 41.7 ps, below
+every table of the library for that arc). Its models follow its own timing
+within 0.01 ps, so their hold arcs are larger than the block needs by:
+
+========================  ==========  =============
+Input                     Data edge   Excess at SS
+========================  ==========  =============
+``core_req1_addr[4]``     fall        12.6 ps
+``core_req1_valid``       rise        8.9 ps
+``l2_fill_valid``         rise, fall  7.4 ps
+``core_req0_valid``       rise        4.2 ps
+``l2_wb_ready``           fall        3.3 ps
+========================  ==========  =============
+
+The figures are from ``make model-derate-probe`` (run
+2026-12-21-model-timers). Release 1.0's models carry the same six arcs. The
+models are the pessimistic side: they can only cost you hold buffers that the
+block does not need, on these inputs and by these amounts.
 
 Views
 -----

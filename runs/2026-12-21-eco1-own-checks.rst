@@ -105,7 +105,10 @@ front of the fill data, chunk and ID inputs, and that port now reads
 becomes the group's. The model reads less hold slack than the block, so it
 is pessimistic for the level above. Why this port, and ``core_req1_addr[4]``
 (15.8 ps at SS on ECO 1, 11.3 ps on v1.0), differ by more than the check's
-error budget was not found. No fix was made, and the check stays failed for
+error budget was not found in this run. A later probe found it (run
+2026-12-21-model-timers): the layout tool, which writes the models, times a
+few cells on these inputs' hold paths faster than the open timer in which
+the check times the block. No fix was made, and the check stays failed for
 ECO 1.
 
 Abstract reference

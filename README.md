@@ -125,11 +125,14 @@ Open, in short:
   (about three hours in all here), then the record and the tag `v1.1`.
 - The model check fails on ECO 1. At SS the L2 inputs' worst hold slack is
   33.8 ps in the timing model against 44.3 ps in the routed block, both on
-  `l2_fill_valid`, 10.6 ps apart against the check's 8 ps. The model writer
-  gives that port hold arcs about 7.4 ps larger than the block's own
-  requirement, and `core_req1_addr[4]` about 12.6 ps; on v1.0 another L2
-  input was the group's worst, which hid it. The models err on the safe
-  side. The writer is not the project's, and the check was not widened.
+  `l2_fill_valid`, 10.6 ps apart against the check's 8 ps. The cause is
+  found (run 2026-12-21-model-timers): the layout tool, which writes the
+  models, times a few cells faster than OpenROAD's timer, in which the check
+  times the block. The models follow the layout tool within 0.01 ps, and the
+  two timers differ by more than 1 ps on six of 774 input hold arcs, by up to
+  12.6 ps (`core_req1_addr[4]`) and 7.4 ps on `l2_fill_valid`. On v1.0
+  `l2_fill_id[1]` was the L2 group's worst, which hid it. The models err on
+  the safe side. The check was not widened.
 - The rtl check rests 20 of 32,991 compare points on random cycles in
   ECO 1 (v1.0: 16). A run with `--only` and four jobs earlier left 11,523
   undecided. Beside it, sign-off's equiv check proves the ECO's final netlist
