@@ -37,5 +37,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-21,eco1-layout,eco,43.9,0.0,12.6,,0,,,51efc89 on the v1.0 routed database (layout timer; 365 AND gates and 35 buffers added; none moved; idle 4.8% of full load with random buses)
 2026-12-21,signoff-v10-c926cd2,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,c926cd2 on the rebuilt v1.0 layout (SIGNOFF PASS with patience = 3; 31 passed; record compared; audits 101 and 90 min; 146 min)
 2026-12-21,signoff-eco1-c926cd2,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,c926cd2 on the ECO 1 layout of 51efc89 (SIGNOFF PASS with --record; 31 passed; frozen passed; 157 min at -j 4)
-2026-12-21,eco1-drc-seeds,signoff,,,,,0 judged in 4 more draws (--seed 2 to 5),,,ECO 1 layout of 51efc89 (201 of 460 windows checked in 5 draws; 12 of the 25 windows with ECO cells; runs/2026-12-21-eco1-drc-windows.txt; seeds 6 to 9 were stopped unfinished at the end of the session)
 2026-12-21,model-timers,views,,,,,,,,99c0767 on the ECO 1 and v1.0 layouts (make model-derate-probe; the models follow the layout tool within 0.01 ps; the layout tool and the open timer differ by 3.3 to 12.6 ps on 6 of 774 input hold arcs; runs/2026-12-21-model-timers.rst)
+2026-12-21,eco1-drc-seeds,signoff,,,,,0 judged in 6 more draws (--seed 2 to 7),,,ECO 1 layout of 51efc89 (227 of 460 windows checked in 7 draws; 16 of the 25 windows with ECO cells; runs/2026-12-21-eco1-drc-windows.txt; seeds 6 and 7 ran at -j 2 beside the release run of 271d8f0)
