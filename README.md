@@ -197,6 +197,7 @@ part of this repository. The model checker Rumur is needed only for
 | `make checks` | scan shift through every chain, the four-state reset simulation, the SLVT share and the clock-gate check |
 | `make idle-power` | idle and full-load standard-cell power of the routed design at TT |
 | `make check-model`, `make check-abstract` | the three timing models against the routed block, and the abstract against the floorplan |
+| `make model-derate-probe` | a report: the slow model's hold arcs against the block in the layout tool and in OpenROAD's timer, with and without derates (`MODEL_DESIGN`, `MODEL_VIEWS`, `MODEL_WORK` pick the layout) |
 | `make hold-classes`, `make ram-hold` | the hold buffers by class, and those in front of the RAMs |
 | `make outline` | the utilization of the floorplan's netlist at nearby core heights |
 | `make clock-report` | clock insertion delay and spread of the flops and RAMs at SS, TT and FF |
