@@ -120,8 +120,10 @@ model:
 # sign-off runs go side by side, four jobs each, because at six jobs each,
 # with other work on the machine, one of them ran out of memory. The
 # project's own checks follow.
-# Idle power runs first, because sign-off faults plant its dumps.
-signoff: views eco1-views
+# Idle power runs first, because sign-off faults plant its dumps. The ECO's
+# layout is built from v1.0's database alone, so its patched RTL and
+# synthesis, which its sign-off reads, are built here too.
+signoff: views eco1-views eco1-synth
 	$(MAKE) idle-power
 	$(MAKE) idle-power-eco1
 	$(MAKE) -j 2 signoff-full signoff-eco1 SIGNOFF_JOBS=4

@@ -60,7 +60,8 @@ idle-power-eco1: build/eco1/final/nador_l1d.def
 	$(MAKE) idle-power POWER_DESIGN=build/eco1/final/nador_l1d POWER_DIR=build/eco1/power POWER_LEVEL=nador_l1d_eco1
 
 # Sign-off of ECO 1
-signoff-eco1: eco1-views
+# Its design is the patched RTL and its files.synth that copy's synthesis.
+signoff-eco1: eco1-views eco1-synth
 	signoff run signoff/nador_l1d_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco1
 
 # Bench runs on the patched RTL, as CI runs them
