@@ -82,14 +82,21 @@ the committed views were written again without the view writer's own
 generated-by line (commit 65a5ba3), and they moved to `views/1.0/` when ECO 1
 took `views/`. Below their first line they are the same as in v1.0.
 
-Release 1.1, ECO 1, is not cut yet. Its layout passed `signoff run` (`signoff-eco1-c926cd2`,
-above), but the release run, `make signoff SIGNOFF_ARGS=--release` from a
-clean clone with an empty build folder and an empty home folder, has not
-been made. It builds both levels and runs both sign-offs, which took 146
-and 157 minutes side by side here, and it is the next step, followed by the
-record and the tag `v1.1`. `make signoff` builds release 1.0, then ECO 1 on its routed
-database, measures idle power of both, runs the two sign-offs side by side
-and then the own checks of both layouts.
+Release 1.1, ECO 1, is not cut yet. Its layout passed `signoff run`
+(`signoff-eco1-c926cd2`, above). The first release run, `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit 271d8f0 with an empty
+build folder and an empty home folder, rebuilt both layouts byte for byte
+and gave SIGNOFF PASS for v1.0 (run `release-271d8f0`, 31 checks, record
+compared), but SIGNOFF FAIL for ECO 1: `make signoff` had not built the
+ECO's patched RTL and its synthesis, which the ECO's configuration reads,
+so the thirteen checks that read them stopped with an error, while the
+nineteen that read the layout passed. Commit 0650e0e builds both ahead of
+the ECO's sign-off (`runs/2026-12-21-release-1.1-attempt.rst`). The release
+run is to be made again from a clean clone of main, about three and a half
+hours here, followed by the record and the tag `v1.1`. `make signoff`
+builds release 1.0, then ECO 1 on its routed database, measures idle power
+of both, runs the two sign-offs side by side and then the own checks of
+both layouts.
 
 ## Status
 
@@ -98,7 +105,9 @@ configuration at commit c926cd2 gave SIGNOFF PASS again on the layout
 rebuilt this session (31 checks passed, the 24 recorded figures within
 their bars), and every own check passed on it. The commits since release
 1.0 change no file that the v1.0 layout is built from, so `make views`
-rebuilds its GDS with the release checksum.
+rebuilds its GDS with the release checksum. The release run of commit
+271d8f0 (see Releases) rebuilt it from a clean clone with that checksum and gave
+SIGNOFF PASS with the release bars (run `release-271d8f0`, 31 checks).
 
 ECO 1 is **signed off** at the layout of commit 51efc89, but not yet
 released. `signoff run` of the ECO 1 configuration gave SIGNOFF PASS in run `signoff-eco1-c926cd2` (31 checks passed, its 22 figures recorded in `runs/signoff.csv`, `signoff/pending` empty), with its frozen check holding the v1.0 ports, pins, pin order, outline, clock tree and placement (`runs/2026-12-21-signoff-c926cd2.rst`). Its own checks pass but one: scan shift through the
@@ -108,7 +117,7 @@ the floorplan and scan check, the RAM hold count (0), the clock report, the
 hold classes (2,575 buffers, none added), idle power with held and random
 buses, and the abstract check against release 1.0's abstract. The model
 check fails on ECO 1 (below). `make ci` passed on a clean clone of commit
-196642b with an empty home folder in 20.3 minutes, with a sign-off run
+0650e0e with an empty home folder in 18.6 minutes, with the release run
 beside it.
 
 The sign-off time-outs are tripled (`patience = 3`) in both
@@ -120,9 +129,11 @@ e0c966a did on another machine.
 
 Open, in short:
 
-- Release 1.1 is not cut. It needs `make signoff SIGNOFF_ARGS=--release`
-  from a clean clone, which builds both levels and runs both sign-offs
-  (about three hours in all here), then the record and the tag `v1.1`.
+- Release 1.1 is not cut. Its first release run (271d8f0) failed on ECO 1
+  because `make signoff` did not build the ECO's patched RTL and synthesis;
+  commit 0650e0e fixes that. The run, about three and a half hours here,
+  has to be made again from a clean clone, then the record and the tag
+  `v1.1`.
 - The model check fails on ECO 1. At SS the L2 inputs' worst hold slack is
   33.8 ps in the timing model against 44.3 ps in the routed block, both on
   `l2_fill_valid`, 10.6 ps apart against the check's 8 ps. The cause is
