@@ -42,7 +42,13 @@ Results
   +11.0 ps, as in run signoff-eco1-c926cd2. ``clocks``, which rests on the
   timing audits, passed 7,069 s (118 minutes) into the run; v1.0's passed at
   7,502 s. The audits' time-out is 180 minutes.
-- Make stopped after the two sign-offs, so the own checks did not run.
+- Make stopped after the two sign-offs, so the own checks did not run in it.
+  They were run afterwards on the same build folder, with the same empty
+  home folder, as ``make signoff`` would have run them (13 minutes): every
+  own check of v1.0 passed, model check included, and every own check of
+  ECO 1 passed but its model check, which failed as before (L2 inputs at
+  SS, 33.8 against 44.3 ps; run 2026-12-21-model-timers). Hold classes
+  counted 2,575 hold buffers on both layouts.
 - Idle power (``make idle-power-eco1`` inside the run): 3.4% with held buses
   and 4.8% with random buses, as before.
 
