@@ -38,6 +38,6 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-21,signoff-v10-c926cd2,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,c926cd2 on the rebuilt v1.0 layout (SIGNOFF PASS with patience = 3; 31 passed; record compared; audits 101 and 90 min; 146 min)
 2026-12-21,signoff-eco1-c926cd2,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,c926cd2 on the ECO 1 layout of 51efc89 (SIGNOFF PASS with --record; 31 passed; frozen passed; 157 min at -j 4)
 2026-12-21,model-timers,views,,,,,,,,99c0767 on the ECO 1 and v1.0 layouts (make model-derate-probe; the models follow the layout tool within 0.01 ps; the layout tool and the open timer differ by 3.3 to 12.6 ps on 6 of 774 input hold arcs; runs/2026-12-21-model-timers.rst)
-2026-12-21,eco1-drc-seeds,signoff,,,,,0 judged in 6 more draws (--seed 2 to 7),,,ECO 1 layout of 51efc89 (227 of 460 windows checked in 7 draws; 16 of the 25 windows with ECO cells; runs/2026-12-21-eco1-drc-windows.txt; seeds 6 and 7 ran at -j 2 beside the release run of 271d8f0)
 2026-12-21,release-271d8f0,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,271d8f0 v1.0 level (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; GDS 0f21ed3d as release 1.0; runs/2026-12-21-release-1.1-attempt.rst)
 2026-12-21,release-eco1-271d8f0,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,271d8f0 ECO 1 level (SIGNOFF FAIL with --release from a clean clone: 19 passed; design and synthesis files of the patch not built by make signoff; fixed in 0650e0e; not tagged)
+2026-12-21,eco1-drc-seeds,signoff,,,,,0 judged in 8 more draws (--seed 2 to 9),,,ECO 1 layout of 51efc89 (238 of 460 windows checked in 9 draws; 18 of the 25 windows with ECO cells; runs/2026-12-21-eco1-drc-windows.txt; seeds 6 and 7 at -j 2 beside the release run of 271d8f0, 8 and 9 at -j 6 after it)

@@ -159,8 +159,8 @@ Weak points that release 1.0 already had, and ECO 1 keeps:
 - DRC: 24 draws of 92 windows each on the v1.0 layout, the run's and seeds
   2 to 24, all clean, checked 315 of the die's 460 windows
   (`runs/2026-12-21-drc-windows.txt`). The rest lie mostly over RAMs or in
-  empty margins. On the ECO 1 layout, the run's draw and seeds 2 to 7, all
-  clean, checked 227 windows, 16 of the 25 that hold the ECO's cells (263 of
+  empty margins. On the ECO 1 layout, the run's draw and seeds 2 to 9, all
+  clean, checked 238 windows, 18 of the 25 that hold the ECO's cells (311 of
   its 400 cells; `runs/2026-12-21-eco1-drc-windows.txt`).
 - The port registers' clock spread is 48.0 ps against the 55.6 ps limit,
   because the input registers' leaf gates were tapped earlier to cut their
