@@ -47,7 +47,7 @@ build/eco1/final/nador_l1d.gds: build/eco1/final/nador_l1d.def flow/gds.py
 	$(STREAM_PYTHON) flow/gds.py build/eco1/final/nador_l1d.def $@ 2>&1 | tee build/eco1/final/gds.log
 
 build/eco1/final/nador_l1d_%.lib: build/eco1/final/nador_l1d.def eco/timing_model.tcl flow/one_corner.tcl constraints/nador_l1d.sdc \
-		eco/view_header.tcl
+		eco/view_header.tcl tools/view_hooks.tcl
 	MODEL_CORNER=$* $(BACKEND_LAYOUT) eco/timing_model.tcl 2>&1 | tee build/eco1/final/model_$*.log
 	$(CHECK_STAGE_LOG) build/eco1/final/model_$*.log
 

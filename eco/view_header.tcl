@@ -4,7 +4,7 @@
 # ECO, so that a view rebuilt from a later commit with the same sources is
 # equal to the committed one.
 proc head_view {file opening closing what} {
-    if {[catch { exec git log -1 --format=%h -- rtl constraints {flow/*.tcl} tools/synth.tcl design.json {eco/*.patch} {eco/*.tcl} {eco/*.json} } commit] ||
+    if {[catch { exec git log -1 --format=%h -- rtl constraints {flow/*.tcl} tools/synth.tcl tools/view_hooks.tcl design.json {eco/*.patch} {eco/*.tcl} {eco/*.json} } commit] ||
         $commit eq ""} {
         set commit unknown
     }
