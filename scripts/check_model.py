@@ -23,10 +23,13 @@ GROUPS = (
 # differs by more is printed but not judged: on the layout of commit cf5d62a,
 # core_req1_addr[4] read 11 to 13 ps less hold slack in the model than in the
 # block, with 39 ps or more on both sides, while its group agreed within 3 ps.
-# The cause lies outside the models' error budget below: the layout tool,
-# which writes the models, times a few cells faster than the open timer in
-# which the block is timed here, by up to 12.6 ps on six of 774 input hold
-# arcs (run 2026-12-21-model-timers, make model-derate-probe).
+# Its cause lay outside the error budget below: by default the layout tool,
+# which writes the models, times the inputs of a gate that carry one signal
+# as switching together, which makes some AND-OR cells faster on the early
+# side than the open timer, in which the block is timed here, reads them from
+# their tables (run 2026-12-21-model-joint-inputs). The ECO 1 models are
+# written with each input timed on its own and agree within 4.1 ps on every
+# port; the release 1.0 models were written with the default.
 # The block times the clock port's driver into the extracted clock input net,
 # the top into the model's lumped pin capacitance, so the clock reaches the
 # block 2.4 ps (early) to 2.7 ps (late) sooner on the top at SS, and every

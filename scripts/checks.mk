@@ -127,6 +127,10 @@ gate-check: $(GATE_FILES)
 # The layout tool writes the views; the model check times the block in the
 # open timer.
 # PROBE_PATHS="port rise|fall ..." also reports those ports' worst hold paths.
+# PROBE_HOOKS=tools/view_hooks.tcl times each gate input on its own in the
+# layout tool, as the ECO 1 models are written.
 model-derate-probe: scripts/model_check/derate_probe.py scripts/model_check/derate_probe.tcl
+	mkdir -p $(MODEL_WORK)
 	PROBE_PATHS="$(PROBE_PATHS)" python3 scripts/model_check/derate_probe.py --design $(MODEL_DESIGN) --model $(MODEL_VIEWS)/nador_l1d_slow.lib \
-		--work $(MODEL_WORK)/derate_probe --session "$(LAYOUT)" --reference-session "$(OPENROAD)" 2>&1 | tee $(MODEL_WORK)/derate_probe.log
+		--work $(MODEL_WORK)/derate_probe --session "$(LAYOUT)" --reference-session "$(OPENROAD)" \
+		--session-hooks "$(PROBE_HOOKS)" 2>&1 | tee $(MODEL_WORK)/derate_probe.log

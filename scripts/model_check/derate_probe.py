@@ -55,11 +55,12 @@ def hold_tables(path):
     return tables
 
 
-def run_probe(session, options, work):
+def run_probe(session, options, work, hooks=""):
     """Block margins of one timing session, derated and underated."""
     os.makedirs(work, exist_ok=True)
     log_path = os.path.join(work, "derate_probe.log")
-    env = dict(os.environ, PROBE_CORNER=options.corner, PROBE_DESIGN=options.design, PROBE_WORK=work)
+    env = dict(os.environ, PROBE_CORNER=options.corner, PROBE_DESIGN=options.design, PROBE_WORK=work,
+               PROBE_HOOKS=hooks)
     words = shlex.split(session)
     while words and re.fullmatch(r"\w+=\S*", words[0]):
         key, value = words.pop(0).split("=", 1)
@@ -130,13 +131,15 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--session", required=True, help="command that runs a layout tool session")
     parser.add_argument("--reference-session", required=True, help="command that runs an open timer session")
+    parser.add_argument("--session-hooks", default="",
+                        help="hook file that the layout tool session sources to time gate inputs one by one")
     parser.add_argument("--limit", type=float, default=1.0, help="differences listed beyond this, ps")
     options = parser.parse_args()
 
     layout_work = os.path.join(options.work, "layout")
     reference_work = os.path.join(options.work, "reference")
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        layout_run = pool.submit(run_probe, options.session, options, layout_work)
+        layout_run = pool.submit(run_probe, options.session, options, layout_work, options.session_hooks)
         reference_run = pool.submit(run_probe, options.reference_session, options, reference_work)
         layout, reference = layout_run.result(), reference_run.result()
 

@@ -20,6 +20,14 @@ read_sdc constraints/nador_l1d.sdc
 read_spef $design.spef
 puts "derate_probe: $design at the $corner corner, mode func"
 
+# The ECO 1 models are written with each gate input timed on its own. For
+# those, PROBE_HOOKS names the layout tool's hook file that times them so,
+# and only the layout tool's session gets it.
+if {[info exists ::env(PROBE_HOOKS)] && $::env(PROBE_HOOKS) ne ""} {
+    source $::env(PROBE_HOOKS)
+    time_inputs_one_by_one
+}
+
 set inputs {}
 foreach port [all_inputs -no_clocks] {
     if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} continue
