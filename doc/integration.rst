@@ -5,9 +5,9 @@ Nador-L1D is a hard block of 225 x 195.12 um with its origin at its lower
 left corner. You place it once per core, with the core's load/store unit on
 its west side and the cluster's L2 on its east side. The block contains its 19
 RAMs, its clock tree, its scan chains and its power grid, and it is timed as
-one Liberty cell at each corner. Release 1.1, release 1.0 with ECO 1, is
-signed off but not yet cut, and its views are kept in ``views/``. The
-section Release 1.1 describes it. The figures of the other sections come from run
+one Liberty cell at each corner. Release 1.1 is release 1.0 with ECO 1, and
+its views are kept in ``views/``; the README's section Releases says which
+commit each release is. The section Release 1.1 describes it. The figures of the other sections come from run
 signoff-bf05dbd of release 1.0, whose views are kept in ``views/1.0/``, and
 ECO 1 leaves them as they are unless that section says otherwise.
 
@@ -32,46 +32,46 @@ constraints view are the same files as release 1.0's below their first
 line. Only the three timing models are new, and you should replace the
 release 1.0 models with them.
 
-The boundary timing of release 1.1 is below, from ``make check-model`` on
-the ECO 1 layout (run 2026-12-21-eco1-own-checks), in the form of the table
-in the section Boundary timing. Each enable reaches its gates through two
-buffers, so the request inputs lost setup margin at SS and gained some hold
-margin.
+The boundary timing of release 1.1 is below, from ``make eco1-check-model``
+on the ECO 1 layout (run 2026-12-21-model-joint-inputs), in the form of the
+table in the section Boundary timing. Each enable reaches its gates through
+two buffers, so the request inputs lost setup margin at SS and gained some
+hold margin.
 
 ======================  ======  ========  =======  ========  =======  ========  =======
 Group                   Budget  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 ======================  ======  ========  =======  ========  =======  ========  =======
-Core requests (in)      445     46.5      29.0     219.9     25.2     312.6     18.7
+Core requests (in)      445     46.6      29.0     219.9     25.2     312.6     18.7
 Core responses (out)    445     199.4     122.9    337.6     84.1     420.0     63.6
-L2 inputs               555     61.0      33.8     203.2     24.0     278.3     12.2
+L2 inputs               555     61.0      41.2     203.2     28.7     278.3     15.8
 L2 outputs              555     172.2     98.7     282.4     66.8     348.7     50.9
 Reset and scan          555     92.4      35.5     221.1     27.9     291.7     17.6
 ======================  ======  ========  =======  ========  =======  ========  =======
 
-The model check of release 1.1 fails on one group. At SS the L2 inputs' worst
-hold slack is 33.8 ps in the model against 44.3 ps in the routed block, both
-on ``l2_fill_valid``, 10.6 ps apart against the check's 8 ps. The models are
-written by the layout tool, and the check times the block in OpenROAD's
-timer. The two timers agree within 1 ps on all but six of
-the 774 input hold arcs; on those six the layout tool times a few cells
-faster (on ``l2_fill_valid``, an AO33x2 at 34.4 ps against 41.7 ps, below
-every table of the library for that arc). Its models follow its own timing
-within 0.01 ps, so their hold arcs are larger than the block needs by:
+The release 1.1 models are written with each input of a gate timed on its
+own, as sign-off's timer times the block, and the model check finds them
+within 4.1 ps of the routed block on every port at all three corners. The
+layout tool that writes the models by default times inputs of a gate that
+carry one signal as switching together, which makes some AND-OR cells
+faster on the early side. The release 1.0 models were written that way, and
+their hold arcs ask more than the block needs on six inputs (run
+2026-12-21-model-timers, at SS):
 
 ========================  ==========  =============
 Input                     Data edge   Excess at SS
 ========================  ==========  =============
-``core_req1_addr[4]``     fall        12.6 ps
+``core_req1_addr[4]``     fall        8.1 ps
 ``core_req1_valid``       rise        8.9 ps
 ``l2_fill_valid``         rise, fall  7.4 ps
 ``core_req0_valid``       rise        4.2 ps
 ``l2_wb_ready``           fall        3.3 ps
 ========================  ==========  =============
 
-The figures are from ``make model-derate-probe`` (run
-2026-12-21-model-timers). Release 1.0's models carry the same six arcs. The
-models are the pessimistic side: they can only cost you hold buffers that the
-block does not need, on these inputs and by these amounts.
+Those release 1.0 figures err on the safe side: they can only cost you hold
+buffers that the block does not need, on these inputs and by these amounts.
+With the release 1.1 models that excess is gone: the L2 inputs read 41.2 ps
+of hold at SS, where ECO 1 models written with the layout tool's default
+read 33.8 ps.
 
 Views
 -----
@@ -107,7 +107,9 @@ and compares every port group with the routed block. In run signoff-bf05dbd the
 worst slacks of every group agreed within 3.3 ps at every corner, against a
 tolerance of 8 ps. One port differs more: the models give
 ``core_req1_addr[4]`` 11 to 13 ps less hold slack than the block, with 39 ps
-or more on both sides.
+or more on both sides. That is the layout tool's joint-input reading, which
+the section Release 1.1 describes; the release 1.1 models are written
+without it.
 
 Placement
 ---------

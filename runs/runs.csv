@@ -41,3 +41,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-21,release-271d8f0,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,271d8f0 v1.0 level (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; GDS 0f21ed3d as release 1.0; runs/2026-12-21-release-1.1-attempt.rst)
 2026-12-21,release-eco1-271d8f0,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,271d8f0 ECO 1 level (SIGNOFF FAIL with --release from a clean clone: 19 passed; design and synthesis files of the patch not built by make signoff; fixed in 0650e0e; not tagged)
 2026-12-21,eco1-drc-seeds,signoff,,,,,0 judged in 8 more draws (--seed 2 to 9),,,ECO 1 layout of 51efc89 (238 of 460 windows checked in 9 draws; 18 of the 25 windows with ECO cells; runs/2026-12-21-eco1-drc-windows.txt; seeds 6 and 7 at -j 2 beside the release run of 271d8f0, 8 and 9 at -j 6 after it)
+2026-12-21,model-joint-inputs,views,,,,,,,,be478cb on the ECO 1 layout (make eco1-views wrote the models with gate inputs timed one by one; make eco1-check-model PASS, every port within 4.1 ps; the layout tool and the open timer within 0.22 ps on all 774 input hold arcs; DEF and GDS unchanged; runs/2026-12-21-model-joint-inputs.rst)

@@ -110,15 +110,19 @@ rebuilds its GDS with the release checksum. The release run of commit
 SIGNOFF PASS with the release bars (run `release-271d8f0`, 31 checks).
 
 ECO 1 is **signed off** at the layout of commit 51efc89, but not yet
-released. `signoff run` of the ECO 1 configuration gave SIGNOFF PASS in run `signoff-eco1-c926cd2` (31 checks passed, its 22 figures recorded in `runs/signoff.csv`, `signoff/pending` empty), with its frozen check holding the v1.0 ports, pins, pin order, outline, clock tree and placement (`runs/2026-12-21-signoff-c926cd2.rst`). Its own checks pass but one: scan shift through the
+released. `signoff run` of the ECO 1 configuration gave SIGNOFF PASS in run `signoff-eco1-c926cd2` (31 checks passed, its 22 figures recorded in `runs/signoff.csv`, `signoff/pending` empty), with its frozen check holding the v1.0 ports, pins, pin order, outline, clock tree and placement (`runs/2026-12-21-signoff-c926cd2.rst`). Its own checks pass: scan shift through the
 sixteen chains, the four-state reset on the patched RTL and the ECO
 netlist, the SLVT share (1.4%), the clock-gate check on the patched RTL,
 the floorplan and scan check, the RAM hold count (0), the clock report, the
 hold classes (2,575 buffers, none added), idle power with held and random
-buses, and the abstract check against release 1.0's abstract. The model
-check fails on ECO 1 (below). `make ci` passed on a clean clone of commit
-0650e0e with an empty home folder in 18.6 minutes, with the release run
-beside it.
+buses, and the abstract check against release 1.0's abstract (run
+2026-12-21-eco1-own-checks). The model check failed there, and passes since
+commit be478cb, which writes the ECO 1 models with each gate input timed on
+its own, as sign-off times the block: every port within 4.1 ps of the
+routed block at SS, TT and FF (run 2026-12-21-model-joint-inputs). The
+layout and its GDS did not change. `make ci` passed on a clean clone of
+commit 0650e0e with an empty home folder in 18.6 minutes, with the release
+run beside it.
 
 The sign-off time-outs are tripled (`patience = 3`) in both
 configurations. The timing audit searches from each input twice a mode, 3
@@ -134,16 +138,14 @@ Open, in short:
   commit 0650e0e fixes that. The run, about three and a half hours here,
   has to be made again from a clean clone, then the record and the tag
   `v1.1`.
-- The model check fails on ECO 1. At SS the L2 inputs' worst hold slack is
-  33.8 ps in the timing model against 44.3 ps in the routed block, both on
-  `l2_fill_valid`, 10.6 ps apart against the check's 8 ps. The cause is
-  found (run 2026-12-21-model-timers): the layout tool, which writes the
-  models, times a few cells faster than OpenROAD's timer, in which the check
-  times the block. The models follow the layout tool within 0.01 ps, and the
-  two timers differ by more than 1 ps on six of 774 input hold arcs, by up to
-  12.6 ps (`core_req1_addr[4]`) and 7.4 ps on `l2_fill_valid`. On v1.0
-  `l2_fill_id[1]` was the L2 group's worst, which hid it. The models err on
-  the safe side. The check was not widened.
+- Release 1.0's timing models, kept as released in `views/1.0/`, were
+  written with the layout tool's default, which times inputs of a gate that
+  carry one signal as switching together. Their hold arcs ask 3.3 to
+  8.9 ps more than the block needs on six inputs (runs 2026-12-21-model-timers
+  and 2026-12-21-model-joint-inputs). ECO 1's models are written without it.
+  The block's own hold is still repaired against the layout tool's default
+  reading; whether that reading or sign-off's is closer to the cells was not
+  examined.
 - The rtl check rests 20 of 32,991 compare points on random cycles in
   ECO 1 (v1.0: 16). A run with `--only` and four jobs earlier left 11,523
   undecided. Beside it, sign-off's equiv check proves the ECO's final netlist
@@ -208,7 +210,7 @@ part of this repository. The model checker Rumur is needed only for
 | `make checks` | scan shift through every chain, the four-state reset simulation, the SLVT share and the clock-gate check |
 | `make idle-power` | idle and full-load standard-cell power of the routed design at TT |
 | `make check-model`, `make check-abstract` | the three timing models against the routed block, and the abstract against the floorplan |
-| `make model-derate-probe` | a report: the slow model's hold arcs against the block in the layout tool and in OpenROAD's timer, with and without derates (`MODEL_DESIGN`, `MODEL_VIEWS`, `MODEL_WORK` pick the layout) |
+| `make model-derate-probe` | a report: the slow model's hold arcs against the block in the layout tool and in OpenROAD's timer, with and without derates (`MODEL_DESIGN`, `MODEL_VIEWS`, `MODEL_WORK` pick the layout; `PROBE_HOOKS=tools/view_hooks.tcl` times gate inputs one by one in the layout tool, as the ECO 1 models are written) |
 | `make hold-classes`, `make ram-hold` | the hold buffers by class, and those in front of the RAMs |
 | `make outline` | the utilization of the floorplan's netlist at nearby core heights |
 | `make clock-report` | clock insertion delay and spread of the flops and RAMs at SS, TT and FF |
