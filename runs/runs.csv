@@ -42,3 +42,8 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-21,release-eco1-271d8f0,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,271d8f0 ECO 1 level (SIGNOFF FAIL with --release from a clean clone: 19 passed; design and synthesis files of the patch not built by make signoff; fixed in 0650e0e; not tagged)
 2026-12-21,eco1-drc-seeds,signoff,,,,,0 judged in 8 more draws (--seed 2 to 9),,,ECO 1 layout of 51efc89 (238 of 460 windows checked in 9 draws; 18 of the 25 windows with ECO cells; runs/2026-12-21-eco1-drc-windows.txt; seeds 6 and 7 at -j 2 beside the release run of 271d8f0, 8 and 9 at -j 6 after it)
 2026-12-21,model-joint-inputs,views,,,,,,,,be478cb on the ECO 1 layout (make eco1-views wrote the models with gate inputs timed one by one; make eco1-check-model PASS, every port within 4.1 ps; the layout tool and the open timer within 0.22 ps on all 774 input hold arcs; DEF and GDS unchanged; runs/2026-12-21-model-joint-inputs.rst)
+2026-12-21,release-5a585d1,signoff,,,,,,,,5a585d1 (make signoff SIGNOFF_ARGS=--release from a clean clone; stopped by hand after 27 min in ECO 1's idle-power step when the ECO 1 models were to be written again (be478cb); no verdict)
+2026-12-21,ci-b1d2057,ci,,,,,,,,b1d2057 (make ci through .ci/run on a clean clone with an empty HOME: passed in 15.3 min beside the release run of the same commit)
+2026-12-22,eco1-drc-seeds-10-12,signoff,,,,,0 judged in 3 more draws (--seed 10 to 12),,,ECO 1 layout of 51efc89 (260 of 460 windows checked in 12 draws; 20 of the 25 windows with ECO cells; runs/2026-12-21-eco1-drc-windows.txt; at -j 4 beside the release run of b1d2057)
+2026-12-22,release-b1d2057,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,b1d2057 v1.0 level (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; GDS 0f21ed3d as release 1.0; release 1.1 tagged v1.1; runs/2026-12-22-release-1.1.rst)
+2026-12-22,release-eco1-b1d2057,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,b1d2057 ECO 1 level (SIGNOFF PASS with --release from a clean clone by make signoff; 32 passed; record compared; frozen passed; every own check passed, model check included; GDS 2e75ed8b; release 1.1 tagged v1.1; runs/2026-12-22-release-1.1.rst)
