@@ -12,8 +12,8 @@ There are two levels. `nador_l1d` is release 1.0. `nador_l1d_eco1` is ECO 1,
 a functional ECO on the routed database of release 1.0, which holds the
 request and fill buses at zero while their valids are low, so that idle
 power also meets its target when a core or L2 leaves those buses toggling.
-ECO 1 is to become release 1.1. Its hand-off views are in `views/`, and
-those of release 1.0 in `views/1.0/`.
+ECO 1 is release 1.1 (commit b1d2057, tag `v1.1`). Its hand-off views are
+in `views/`, and those of release 1.0 in `views/1.0/`.
 
 ![Layout by unit, ECO 1](runs/2026-12-21-eco1-units.png)
 
@@ -34,8 +34,10 @@ design from a clean clone of commit bf05dbd. The ECO 1 column comes from run
 `signoff-eco1-c926cd2`, `signoff run signoff/nador_l1d_eco1.toml --record` on
 the ECO 1 layout built at commit 51efc89, and from `make idle-power-eco1` and
 `make eco1-checks` on the same layout (runs 2026-12-21-eco1-layout and
-2026-12-21-eco1-own-checks). RAM timing and power rest on typical-only views
-and are estimates.
+2026-12-21-eco1-own-checks). The release run of commit b1d2057 (runs
+`release-b1d2057` and `release-eco1-b1d2057`, `runs/2026-12-22-release-1.1.rst`)
+rebuilt both layouts byte for byte and gave the same figures in both
+columns. RAM timing and power rest on typical-only views and are estimates.
 
 | Target (specification) | Limit | v1.0 (run `signoff-bf05dbd`) | ECO 1 (run `signoff-eco1-c926cd2`) |
 |---|---|---|---|
@@ -57,7 +59,7 @@ and are estimates.
 | Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same |
 | Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout |
 | Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top |
-| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows |
+| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 260 windows checked clean in 12 draws |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) |
@@ -82,47 +84,54 @@ the committed views were written again without the view writer's own
 generated-by line (commit 65a5ba3), and they moved to `views/1.0/` when ECO 1
 took `views/`. Below their first line they are the same as in v1.0.
 
-Release 1.1, ECO 1, is not cut yet. Its layout passed `signoff run`
-(`signoff-eco1-c926cd2`, above). The first release run, `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of commit 271d8f0 with an empty
-build folder and an empty home folder, rebuilt both layouts byte for byte
-and gave SIGNOFF PASS for v1.0 (run `release-271d8f0`, 31 checks, record
-compared), but SIGNOFF FAIL for ECO 1: `make signoff` had not built the
-ECO's patched RTL and its synthesis, which the ECO's configuration reads,
-so the thirteen checks that read them stopped with an error, while the
-nineteen that read the layout passed. Commit 0650e0e builds both ahead of
-the ECO's sign-off (`runs/2026-12-21-release-1.1-attempt.rst`). The release
-run is to be made again from a clean clone of main, about three and a half
-hours here, followed by the record and the tag `v1.1`. `make signoff`
-builds release 1.0, then ECO 1 on its routed database, measures idle power
-of both, runs the two sign-offs side by side and then the own checks of
-both layouts.
+Release 1.1, release 1.0 with ECO 1, is commit b1d2057, tagged `v1.1`.
+From a clean clone of it, with an empty build folder and an empty home
+folder, `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.0 and ECO 1
+on its routed database, measured idle power of both, and gave SIGNOFF PASS
+with the release bars for both levels: run `release-b1d2057` for
+`nador_l1d` (31 checks passed, GDS `0f21ed3d...` as in release 1.0) and run
+`release-eco1-b1d2057` for `nador_l1d_eco1` (32 checks passed, frozen
+included), each with its recorded figures compared and nothing open. Every
+own check then passed on both layouts, the model check included, and make
+ended with exit 0 after 174 minutes. The record, with the checksums of the
+GDS, netlists and parasitics of both levels, is
+`runs/2026-12-22-release-1.1.rst`. Two earlier release runs did not cut it:
+that of 271d8f0 failed on ECO 1 because `make signoff` did not build the
+ECO's patched RTL and synthesis (`runs/2026-12-21-release-1.1-attempt.rst`),
+and that of 5a585d1 was stopped before its sign-offs when the ECO 1 models
+were to be written again (run 2026-12-21-model-joint-inputs).
+
+What stays open in release 1.1 is listed under Status: DRC windows without
+a draw, the lower core-request setup margin of ECO 1, the rtl check's
+compare points on random cycles, release 1.0's models, and the weak points
+that release 1.0 already had.
 
 ## Status
 
-Release 1.0 stays **signed off** as released. `signoff run` of the v1.0
-configuration at commit c926cd2 gave SIGNOFF PASS again on the layout
-rebuilt this session (31 checks passed, the 24 recorded figures within
-their bars), and every own check passed on it. The commits since release
-1.0 change no file that the v1.0 layout is built from, so `make views`
-rebuilds its GDS with the release checksum. The release run of commit
-271d8f0 (see Releases) rebuilt it from a clean clone with that checksum and gave
-SIGNOFF PASS with the release bars (run `release-271d8f0`, 31 checks).
+Release 1.0 stays **signed off** as released. The release run of 1.1
+(commit b1d2057, see Releases) rebuilt it from a clean clone with the
+release 1.0 checksums and gave SIGNOFF PASS with the release bars (run
+`release-b1d2057`, 31 checks), and every own check passed on it. The commits
+since release 1.0 change no file that the v1.0 layout is built from.
 
-ECO 1 is **signed off** at the layout of commit 51efc89, but not yet
-released. `signoff run` of the ECO 1 configuration gave SIGNOFF PASS in run `signoff-eco1-c926cd2` (31 checks passed, its 22 figures recorded in `runs/signoff.csv`, `signoff/pending` empty), with its frozen check holding the v1.0 ports, pins, pin order, outline, clock tree and placement (`runs/2026-12-21-signoff-c926cd2.rst`). Its own checks pass: scan shift through the
-sixteen chains, the four-state reset on the patched RTL and the ECO
-netlist, the SLVT share (1.4%), the clock-gate check on the patched RTL,
+Release 1.1, ECO 1, is **signed off and released**: SIGNOFF PASS with the
+release bars in run `release-eco1-b1d2057` (32 checks passed, the 24
+recorded figures of run `signoff-eco1-c926cd2` within their bars,
+`signoff/pending` empty), with its frozen check holding the v1.0 ports,
+pins, pin order, outline, clock tree and placement (400 cells added, none
+moved or removed). Its own checks all pass in the same run: scan shift
+through the sixteen chains, the four-state reset on the patched RTL and the
+ECO netlist, the SLVT share (1.4%), the clock-gate check on the patched RTL,
 the floorplan and scan check, the RAM hold count (0), the clock report, the
-hold classes (2,575 buffers, none added), idle power with held and random
-buses, and the abstract check against release 1.0's abstract (run
-2026-12-21-eco1-own-checks). The model check failed there, and passes since
-commit be478cb, which writes the ECO 1 models with each gate input timed on
-its own, as sign-off times the block: every port within 4.1 ps of the
-routed block at SS, TT and FF (run 2026-12-21-model-joint-inputs). The
-layout and its GDS did not change. `make ci` passed on a clean clone of
-commit 0650e0e with an empty home folder in 18.6 minutes, with the release
-run beside it.
+hold classes (2,575 buffers, none added), idle power with held (3.4%) and
+random (4.8%) buses, the model check and the abstract check against release
+1.0's abstract. The model check had failed on ECO 1 (run
+2026-12-21-eco1-own-checks) and passes since commit be478cb, which writes
+the ECO 1 models with each gate input timed on its own, as sign-off times
+the block: every port within 4.1 ps of the routed block at SS, TT and FF
+(run 2026-12-21-model-joint-inputs). The layout and its GDS did not change.
+`make ci` passed on a clean clone of the release commit b1d2057 with an
+empty home folder in 15.3 minutes, beside the release run.
 
 The sign-off time-outs are tripled (`patience = 3`) in both
 configurations. The timing audit searches from each input twice a mode, 3
@@ -133,11 +142,6 @@ e0c966a did on another machine.
 
 Open, in short:
 
-- Release 1.1 is not cut. Its first release run (271d8f0) failed on ECO 1
-  because `make signoff` did not build the ECO's patched RTL and synthesis;
-  commit 0650e0e fixes that. The run, about three and a half hours here,
-  has to be made again from a clean clone, then the record and the tag
-  `v1.1`.
 - Release 1.0's timing models, kept as released in `views/1.0/`, were
   written with the layout tool's default, which times inputs of a gate that
   carry one signal as switching together. Their hold arcs ask 3.3 to
@@ -161,9 +165,10 @@ Weak points that release 1.0 already had, and ECO 1 keeps:
 - DRC: 24 draws of 92 windows each on the v1.0 layout, the run's and seeds
   2 to 24, all clean, checked 315 of the die's 460 windows
   (`runs/2026-12-21-drc-windows.txt`). The rest lie mostly over RAMs or in
-  empty margins. On the ECO 1 layout, the run's draw and seeds 2 to 9, all
-  clean, checked 238 windows, 18 of the 25 that hold the ECO's cells (311 of
-  its 400 cells; `runs/2026-12-21-eco1-drc-windows.txt`).
+  empty margins. On the ECO 1 layout, the release run's draw and seeds 2 to
+  12, all clean, checked 260 windows, 20 of the 25 that hold the ECO's cells
+  (347 of its 400 cells; `runs/2026-12-21-eco1-drc-windows.txt`); windows
+  0,14 3,13 3,14 5,5 and 22,7 have no draw.
 - The port registers' clock spread is 48.0 ps against the 55.6 ps limit,
   because the input registers' leaf gates were tapped earlier to cut their
   hold buffers.
