@@ -107,3 +107,9 @@ model written in this probe (``reference/nador_l1d_slow_underated.lib``)
 holds scalar hold arcs, with no slew tables (1,548 scalar constraints
 against 2 in the layout tool's), and the open timer's writer was not tried
 with derates. The check was not widened and stays failed on ECO 1.
+
+Later: run 2026-12-21-model-joint-inputs found the cause. The layout tool by
+default times the inputs of a gate that carry one signal as switching
+together and takes 7.65 ps off the early delay of that AO33x2 arc; the open
+timer makes no such correction. The ECO 1 models are now written with each
+gate input timed on its own, and the model check passes.
