@@ -49,3 +49,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,release-eco1-b1d2057,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,b1d2057 ECO 1 level (SIGNOFF PASS with --release from a clean clone by make signoff; 32 passed; record compared; frozen passed; every own check passed, model check included; GDS 2e75ed8b; release 1.1 tagged v1.1; runs/2026-12-22-release-1.1.rst)
 2026-12-22,eco1-drc-seeds-13-15,signoff,,,,,0 judged in 3 more draws (--seed 13 to 15),,,ECO 1 layout of 51efc89 (277 of 460 windows checked in 15 draws; 21 of the 25 windows with ECO cells, 353 of its 400 cells; runs/2026-12-21-eco1-drc-windows.txt; three draws side by side at -j 4)
 2026-12-22,ci-da0fb2a,ci,,,,,,,,da0fb2a (make ci through .ci/run on a clean clone with an empty HOME: passed in 18.5 min beside three DRC draws)
+2026-12-22,eco1-drc-seeds-16-18,signoff,,,,,0 judged in 3 more draws (--seed 16 to 18),,,ECO 1 layout of 51efc89 (295 of 460 windows checked in 18 draws; 23 of the 25 windows with ECO cells, 384 of its 400 cells; runs/2026-12-21-eco1-drc-windows.txt; three draws side by side at -j 4)

@@ -59,7 +59,7 @@ columns. RAM timing and power rest on typical-only views and are estimates.
 | Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same |
 | Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout |
 | Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top |
-| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 277 windows checked clean in 15 draws |
+| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) |
@@ -166,9 +166,9 @@ Weak points that release 1.0 already had, and ECO 1 keeps:
   2 to 24, all clean, checked 315 of the die's 460 windows
   (`runs/2026-12-21-drc-windows.txt`). The rest lie mostly over RAMs or in
   empty margins. On the ECO 1 layout, the release run's draw and seeds 2 to
-  15, all clean, checked 277 windows, 21 of the 25 that hold the ECO's cells
-  (353 of its 400 cells; `runs/2026-12-21-eco1-drc-windows.txt`); windows
-  0,14 3,13 5,5 and 22,7 have no draw.
+  18, all clean, checked 295 windows, 23 of the 25 that hold the ECO's cells
+  (384 of its 400 cells; `runs/2026-12-21-eco1-drc-windows.txt`); windows
+  3,13 and 5,5 have no draw.
 - The port registers' clock spread is 48.0 ps against the 55.6 ps limit,
   because the input registers' leaf gates were tapped earlier to cut their
   hold buffers.
