@@ -115,7 +115,7 @@ release 1.0 checksums and gave SIGNOFF PASS with the release bars (run
 since release 1.0 change no file that the v1.0 layout is built from.
 
 Release 1.1, ECO 1, is **signed off and released**: SIGNOFF PASS with the
-release bars in run `release-eco1-b1d2057` (32 checks passed, the 24
+release bars in run `release-eco1-b1d2057` (32 checks passed, the 22
 recorded figures of run `signoff-eco1-c926cd2` within their bars,
 `signoff/pending` empty), with its frozen check holding the v1.0 ports,
 pins, pin order, outline, clock tree and placement (400 cells added, none
