@@ -47,6 +47,19 @@ close $handle
 read_rtl -top nador_l1d {*}$sources
 link_design nador_l1d
 
+# Keep the idle bus gates of the compact derivative
+# Without this, synthesis folds the AND gate of each request and fill bus bit
+# into the enable of the register behind it, and an idle bus toggles the
+# register inputs again. Release 1.1 adds the gates in its layout instead.
+if {[info exists ::env(SYNTH_KEEP_BUS_GATES)]} {
+    set bus_nets [get_nets -hierarchical {u_port?.request_addr* u_port?.request_op* u_port?.request_wdata*
+        u_port?.request_be* u_port?.request_id* u_fill.fill_data* u_fill.fill_chunk* u_fill.fill_id*}]
+    if {[llength $bus_nets] != 365} {
+        error "synth: found [llength $bus_nets] gated bus nets, expected 365"
+    }
+    set_dont_touch $bus_nets
+}
+
 # Read constraints
 set ::env(NADOR_SDC_MODE) func
 read_sdc -read_dir /opt/signoff constraints/nador_l1d.sdc
