@@ -4,7 +4,7 @@ source flow/corners.tcl
 set_thread_count 6
 
 set_dont_use $dont_use_cells
-read_db build/place/nador_l1d.odb
+read_db $build_dir/place/nador_l1d.odb
 set ::env(NADOR_SDC_MODE) layout
 read_sdc constraints/nador_l1d.sdc
 source $platform/setRC.tcl
@@ -264,8 +264,8 @@ dict for {gate root} $roots {
 }
 estimate_parasitics -placement
 
-file mkdir build/cts
-set report [open build/cts/ram_clocks.rpt w]
+file mkdir $build_dir/cts
+set report [open $build_dir/cts/ram_clocks.rpt w]
 puts $report [format "%-34s %-4s %9s %9s %9s" RAM pin launch_ps ram_ps lead_ps]
 foreach ram $rams {
     lassign $ram iterm mean
@@ -280,11 +280,11 @@ set ::clock_tree_built 1
 read_sdc constraints/nador_l1d.sdc
 
 # Report the tree before repair
-report_clock_skew -scenes slow > build/cts/skew_before_repair.rpt
-report_clock_skew -scenes fast >> build/cts/skew_before_repair.rpt
-report_wns > build/cts/summary_before_repair.rpt
-report_tns >> build/cts/summary_before_repair.rpt
-report_worst_slack -min >> build/cts/summary_before_repair.rpt
+report_clock_skew -scenes slow > $build_dir/cts/skew_before_repair.rpt
+report_clock_skew -scenes fast >> $build_dir/cts/skew_before_repair.rpt
+report_wns > $build_dir/cts/summary_before_repair.rpt
+report_tns >> $build_dir/cts/summary_before_repair.rpt
+report_worst_slack -min >> $build_dir/cts/summary_before_repair.rpt
 
 # Repair setup
 # Hold is left to the routing stage, whose global-route parasitics give
@@ -306,18 +306,18 @@ global_connect
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 foreach corner {slow fast} {
-    report_clock_skew -scenes $corner > build/cts/skew_$corner.rpt
-    report_clock_latency -scenes $corner > build/cts/latency_$corner.rpt
-    report_clock_skew -hold -scenes $corner >> build/cts/skew_$corner.rpt
+    report_clock_skew -scenes $corner > $build_dir/cts/skew_$corner.rpt
+    report_clock_latency -scenes $corner > $build_dir/cts/latency_$corner.rpt
+    report_clock_skew -hold -scenes $corner >> $build_dir/cts/skew_$corner.rpt
 }
-report_checks -path_delay max -group_path_count 20 -format end > build/cts/timing_end.rpt
-report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > build/cts/timing_paths.rpt
-report_checks -path_delay min -group_path_count 10 -scenes fast > build/cts/timing_hold.rpt
-report_wns > build/cts/summary.rpt
-report_tns >> build/cts/summary.rpt
-report_worst_slack -min >> build/cts/summary.rpt
-report_design_area >> build/cts/summary.rpt
-report_cell_usage > build/cts/cells.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $build_dir/cts/timing_end.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > $build_dir/cts/timing_paths.rpt
+report_checks -path_delay min -group_path_count 10 -scenes fast > $build_dir/cts/timing_hold.rpt
+report_wns > $build_dir/cts/summary.rpt
+report_tns >> $build_dir/cts/summary.rpt
+report_worst_slack -min >> $build_dir/cts/summary.rpt
+report_design_area >> $build_dir/cts/summary.rpt
+report_cell_usage > $build_dir/cts/cells.rpt
 
-write_db build/cts/nador_l1d.odb
-write_def build/cts/nador_l1d.def
+write_db $build_dir/cts/nador_l1d.odb
+write_def $build_dir/cts/nador_l1d.def

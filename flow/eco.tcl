@@ -6,10 +6,10 @@ set_thread_count 4
 set started [clock seconds]
 
 set_dont_use $dont_use_cells
-set input build/route/nador_l1d.odb
-set output build/eco/nador_l1d.odb
-file mkdir build/eco
-foreach file [glob -nocomplain build/eco/timing_* build/eco/session_*] { file delete $file }
+set input $build_dir/route/nador_l1d.odb
+set output $build_dir/eco/nador_l1d.odb
+file mkdir $build_dir/eco
+foreach file [glob -nocomplain $build_dir/eco/timing_* $build_dir/eco/session_*] { file delete $file }
 read_db $input
 set block [ord::get_db_block]
 source $platform/setRC.tcl
@@ -35,14 +35,14 @@ proc time_design {database tag} {
     set results {}
     foreach mode {func shift} {
         foreach corner {slow typical fast} {
-            set figures build/eco/timing_${tag}_${mode}_$corner.txt
+            set figures $::build_dir/eco/timing_${tag}_${mode}_$corner.txt
             file delete $figures
             set ::env(ECO_DATABASE) $database
             set ::env(ECO_MODE) $mode
             set ::env(ECO_CORNER) $corner
-            set ::env(ECO_REPORTS) build/eco/timing_$tag
+            set ::env(ECO_REPORTS) $::build_dir/eco/timing_$tag
             set ::env(ECO_FIGURES) $figures
-            set log build/eco/timing_${tag}_${mode}_$corner.log
+            set log $::build_dir/eco/timing_${tag}_${mode}_$corner.log
             if {[catch { exec [info nameofexecutable] -exit flow/eco_timing.tcl > $log 2>@1 }]} {
                 error "eco: timing of $database in $mode at $corner failed, see $log"
             }
@@ -137,7 +137,7 @@ while {[llength $open_misses] && $round < $max_rounds} {
     }
     foreach corner {slow typical fast} {
         report_checks -path_delay min -scenes $corner -group_path_count 5 -format end \
-            > build/eco/session_round${round}_$corner.rpt
+            > $build_dir/eco/session_round${round}_$corner.rpt
     }
     progress [format "round %d before repair: setup %.2f ps, hold %.2f ps, all corners" $round \
         [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -181,7 +181,7 @@ while {[llength $open_misses] && $round < $max_rounds} {
 
     # Route the changed nets
     global_route -end_incremental
-    detailed_route -output_drc build/eco/drc_route.rpt -or_seed 0 -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build_dir/eco/drc_route.rpt -or_seed 0 -droute_end_iter 64 -verbose 1
     progress "round $round routed"
 
     # Fill the rows again
@@ -190,16 +190,16 @@ while {[llength $open_misses] && $round < $max_rounds} {
     check_placement
 
     # Check the routing with the fill in place
-    detailed_route -check_only -output_drc build/eco/drc.rpt
+    detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
     set drc_count [detailed_route_num_drvs]
     set wiring_faults [wiring_faults]
     if {$drc_count > 0 || $wiring_faults > 0} {
-        error "eco: round $round leaves $drc_count routing violations and $wiring_faults wiring faults (build/eco/drc.rpt)"
+        error "eco: round $round leaves $drc_count routing violations and $wiring_faults wiring faults ($build_dir/eco/drc.rpt)"
     }
 
     # Save before the next extraction, which drops the router's patches
     write_db $output
-    write_def build/eco/nador_l1d.def
+    write_def $build_dir/eco/nador_l1d.def
 
     set results [time_design $output round$round]
     set open_misses [misses $results]
@@ -215,8 +215,8 @@ while {[llength $open_misses] && $round < $max_rounds} {
 # Copy the routed design when nothing needs repair
 if {$round == 0} {
     file copy -force $input $output
-    write_def build/eco/nador_l1d.def
-    detailed_route -check_only -output_drc build/eco/drc.rpt
+    write_def $build_dir/eco/nador_l1d.def
+    detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
     set drc_count [detailed_route_num_drvs]
     set wiring_faults [wiring_faults]
     progress "nothing to repair: $output is a copy of $input"
@@ -241,7 +241,7 @@ foreach inst [$block getInsts] {
 dict for {name entry} $original {
     if {![dict exists $present $name]} { lappend removed [list $name [lindex $entry 0]] }
 }
-set changes [open build/eco/changes.rpt w]
+set changes [open $build_dir/eco/changes.rpt w]
 puts $changes [format "%-9s %-44s %-26s %s" change instance from to]
 foreach master [lsort [dict keys $added]] {
     foreach name [lsort [dict get $added $master]] {
@@ -295,7 +295,7 @@ if {[llength $open_misses]} {
     lappend lines "Every aim is met."
 }
 lappend lines "Run time: [expr {[clock seconds] - $started}] s"
-set summary [open build/eco/summary.rpt w]
+set summary [open $build_dir/eco/summary.rpt w]
 puts $summary [join $lines \n]
 close $summary
 puts [join $lines \n]

@@ -14,10 +14,13 @@
 # start at the mean flop's early arrival with no delay outside, and end at
 # the register's late arrival with no common clock path to credit, so at the
 # mean they needed three to five hold buffers per input. Their setup paths
-# have the whole cycle less the port budget.
+# have the whole cycle less the port budget. A level's settings may aim them
+# earlier.
 set block [ord::get_db_block]
 set min_excess_ps 10.0
-set input_lead_ps 25.0
+if {![info exists input_lead_ps]} {
+    set input_lead_ps 25.0
+}
 set max_tap_um 60.0
 set max_overshoot_ps 15.0
 set dbu [$block getDbUnitsPerMicron]

@@ -5,7 +5,7 @@ set_thread_count 8
 
 foreach file $lib_files { read_liberty $file }
 set_dont_use $dont_use_cells
-read_db build/floorplan/nador_l1d.odb
+read_db $build_dir/floorplan/nador_l1d.odb
 set ::env(NADOR_SDC_MODE) layout
 read_sdc constraints/nador_l1d.sdc
 source $platform/setRC.tcl
@@ -23,11 +23,11 @@ source flow/scan_stitch.tcl
 buffer_ports
 
 # Check macros, supplies and endpoints
-file mkdir build/global
+file mkdir $build_dir/global
 set check_timing 1
-set check_dir build/global
+set check_dir $build_dir/global
 source flow/checks.tcl
 
-write_db build/global/nador_l1d.odb
-write_def build/global/nador_l1d.def
-write_verilog build/global/nador_l1d.v
+write_db $build_dir/global/nador_l1d.odb
+write_def $build_dir/global/nador_l1d.def
+write_verilog $build_dir/global/nador_l1d.v

@@ -34,13 +34,19 @@ if {[dict size $banks] != 16 || [dict size $tags] != 2 || $evict eq ""} {
 # A bank pair is two banks mirrored about a shared channel for the output
 # registers and the way select. The east bank of each row is flush with the
 # core edge; the slack of the row goes to the tag copy's inset on the west.
-set bank_width 16.72
-set bank_height 42.0
-set tag_width 33.25
-set tag_height 46.8
-set evict_width 8.36
-set evict_height 28.0
+# The channel is 10 um unless the level's settings give pair_channel.
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+lassign [master_size fakeram_256x64] bank_width bank_height
+lassign [master_size fakeram7_64x256] tag_width tag_height
+lassign [master_size fakeregfile_64x64] evict_width evict_height
 set channel 10.0
+if {[info exists pair_channel]} {
+    set channel $pair_channel
+}
 set pair_pitch [expr {2 * $bank_width + $channel}]
 set row_west [expr {$core_right - 4 * $pair_pitch - $tag_width}]
 set tag_inset [expr {$row_west - $core_left}]

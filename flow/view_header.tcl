@@ -4,9 +4,20 @@
 # rebuilt from a later commit with the same sources is equal to the
 # committed one. The writer's own generated-by line is dropped, since the
 # views are committed and the origin line says where they come from.
+# A level's settings may name other sources, its title and its make target.
+if {![info exists view_sources]} {
+    set view_sources {rtl constraints {flow/*.tcl} tools/synth.tcl design.json}
+}
+if {![info exists view_title]} {
+    set view_title Nador-L1D
+}
+if {![info exists view_target]} {
+    set view_target "make views"
+}
+
 proc head_view {file opening closing what} {
-    if {[catch { exec git log -1 --format=%h -- rtl constraints {flow/*.tcl} tools/synth.tcl design.json } commit] ||
-        $commit eq ""} {
+    global view_sources view_title view_target
+    if {[catch { exec git log -1 --format=%h -- {*}$view_sources } commit] || $commit eq ""} {
         set commit unknown
     }
     set channel [open $file]
@@ -14,7 +25,7 @@ proc head_view {file opening closing what} {
     close $channel
     regsub {^[^\n]*generated-by:[^\n]*\n} $text {} text
     set channel [open $file w]
-    set line "$opening Nador-L1D $what, written by make views from the sources of commit $commit"
+    set line "$opening $view_title $what, written by $view_target from the sources of commit $commit"
     if {$closing ne ""} { append line " $closing" }
     puts $channel $line
     puts -nonewline $channel $text

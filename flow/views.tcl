@@ -4,6 +4,18 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
 
+# Build folder and stage settings of the level
+# The stages after the floorplan serve every layout of the block. A level
+# other than v1.0 names its own folder and a file of the settings that it
+# changes.
+set build_dir build
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build_dir $::env(FLOW_BUILD)
+}
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
+
 # Liberty at the slow corner
 set lib_files {}
 foreach vt {LVT SLVT} {

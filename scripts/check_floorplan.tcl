@@ -21,8 +21,26 @@ proc microns {value} {
 }
 puts "check_floorplan: reading $def"
 
+# Targets of the outline
+# Release 1.0's unless the compact derivative gives its own.
+set target_utilization 53.0
+if {[info exists ::env(FLOORPLAN_UTILIZATION)]} { set target_utilization $::env(FLOORPLAN_UTILIZATION) }
+set pair_channel 10.0
+if {[info exists ::env(FLOORPLAN_CHANNEL)]} { set pair_channel $::env(FLOORPLAN_CHANNEL) }
+set max_die_area 43902.0
+if {[info exists ::env(FLOORPLAN_MAX_DIE)]} { set max_die_area $::env(FLOORPLAN_MAX_DIE) }
+
+# Check the die
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+puts [format "check_floorplan: die %.3f x %.3f um, %.1f um2, aspect %.3f" $die_width $die_height \
+    [expr {$die_width * $die_height}] $aspect]
+if {$die_width * $die_height > $max_die_area} { fault "the die is larger than $max_die_area um2" }
+if {$aspect > 1.3} { fault "the aspect ratio is above 1.3" }
+
 # Check the utilization
-# Cells, taps and macros over the core, held to the 53% target within 3 points.
+# Cells, taps and macros over the core, held to the target within 3 points.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -40,8 +58,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "check_floorplan: utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     $utilization $cell_area $macro_area $core_area]
-if {$utilization < 50.0 || $utilization > 56.0} {
-    fault [format "utilization %.1f%% is outside 53%% +/- 3" $utilization]
+if {abs($utilization - $target_utilization) > 3.0} {
+    fault [format "utilization %.1f%% is outside %.0f%% +/- 3" $utilization $target_utilization]
 }
 
 # Check macro orientation and edge distance
@@ -60,7 +78,8 @@ foreach inst $macros {
 }
 
 # Check the bank pairs
-# Each pair is an FN bank west of an N bank, with a channel of 9 to 11 um.
+# Each pair is an FN bank west of an N bank, with a channel within 1 um of the
+# floorplan's.
 foreach half {even odd} {
     for {set pair 0} {$pair < 4} {incr pair} {
         set west [$block findInst "u_row_$half.u_bank_w[expr {2 * $pair}].u_ram"]
@@ -70,7 +89,7 @@ foreach half {even odd} {
             continue
         }
         set channel [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
-        if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0" || $channel < 9 * $dbu || $channel > 11 * $dbu} {
+        if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0" || abs($channel - $pair_channel * $dbu) > $dbu} {
             fault "bank pair $pair of the $half half: [$west getOrient]/[$east getOrient] with a [microns $channel] um channel"
         }
     }

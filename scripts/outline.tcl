@@ -34,6 +34,7 @@ set core_width [expr {double([$core dx]) / $dbu}]
 set die [$block getDieArea]
 set margin_y [expr {(double([$die dy]) - [$core dy]) / $dbu}]
 set target 53.0
+if {[info exists ::env(OUTLINE_TARGET)]} { set target $::env(OUTLINE_TARGET) }
 set wanted_rows [expr {$used / ($target / 100.0) / $core_width / 0.270}]
 puts [format "outline: core width %.3f um, %.1f rows give %.1f%%" $core_width $wanted_rows $target]
 set base [expr {int($wanted_rows / 8) * 8}]
