@@ -114,6 +114,9 @@ model:
 # ECO 1 on the v1.0 routed design
 -include eco/eco.mk
 
+# Compact derivative
+-include compact/compact.mk
+
 # Full rebuild and sign-off of v1.0 and ECO 1, outside CI
 # Every stage from synthesis to the GDS and the views is rebuilt where its
 # inputs changed, for v1.0 and then for ECO 1 on v1.0's routed design. The two
