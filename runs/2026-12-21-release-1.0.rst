@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Nador-L1D is commit b4005f3, tagged ``v1.0``. From a clean
+Release 1.0 of Nador-L1D is commit b4005f3. From a clean
 clone of that commit, with an empty build folder and an empty home folder,
 ``make signoff SIGNOFF_ARGS=--release`` rebuilt the design from synthesis
 through the timing ECO to the GDS and the views, measured idle power, ran the

@@ -96,6 +96,6 @@ Not done
 --------
 
 The release run was not made again: from a clean clone it takes about three
-and a half hours here, which did not fit in this session. Nothing was
-tagged. Next: ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
-main, then the record, the README and the tag ``v1.1``.
+and a half hours here, which did not fit in this session. Next: ``make signoff
+SIGNOFF_ARGS=--release`` from a clean clone of main, then the record and the
+README.

@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 of Nador-L1D, release 1.0 with ECO 1, is commit b1d2057, tagged
-``v1.1``. From a clean clone of that commit, with an empty build folder and
+Release 1.1 of Nador-L1D, release 1.0 with ECO 1, is commit b1d2057. From
+a clean clone of that commit, with an empty build folder and
 an empty home folder, ``make signoff SIGNOFF_ARGS=--release`` rebuilt release
 1.0 from synthesis through the timing ECO to the GDS and the views, built
 ECO 1 on its routed database (the patched RTL, its synthesis, the edit, the

@@ -32,21 +32,21 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-21,signoff-61b65d9,signoff,,,,,,,,61b65d9 (make signoff --record on a clean clone; stopped in the faults check because the model check then judged single ports and failed on core_req1_addr[4] in the clean copy; the check now judges port groups, bf05dbd)
 2026-12-21,signoff-bf05dbd,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,bf05dbd (SIGNOFF PASS from a clean clone by make signoff --record; 30 passed; own checks passed; 99 min; 2,575 hold buffers)
 2026-12-21,drc-seeds,signoff,,,,,0 judged in 23 more draws (--seed 2 to 24),,,layout of bf05dbd (315 of 460 windows checked in 24 draws; runs/2026-12-21-drc-windows.txt)
-2026-12-21,release-b4005f3,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,b4005f3 tagged v1.0 (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; own checks passed; 81 min)
+2026-12-21,release-b4005f3,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,b4005f3, release 1.0 (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; own checks passed; 81 min)
 2026-12-21,clocks-e0c966a,signoff,,,,,,,,e0c966a on the rebuilt v1.0 layout (signoff --only clocks without patience: the func SS audit timed out at 60 minutes in its second census; runs/2026-12-21-audit-time.rst)
 2026-12-21,eco1-layout,eco,43.9,0.0,12.6,,0,,,51efc89 on the v1.0 routed database (layout timer; 365 AND gates and 35 buffers added; none moved; idle 4.8% of full load with random buses)
 2026-12-21,signoff-v10-c926cd2,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,c926cd2 on the rebuilt v1.0 layout (SIGNOFF PASS with patience = 3; 31 passed; record compared; audits 101 and 90 min; 146 min)
 2026-12-21,signoff-eco1-c926cd2,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,c926cd2 on the ECO 1 layout of 51efc89 (SIGNOFF PASS with --record; 31 passed; frozen passed; 157 min at -j 4)
 2026-12-21,model-timers,views,,,,,,,,99c0767 on the ECO 1 and v1.0 layouts (make model-derate-probe; the models follow the layout tool within 0.01 ps; the layout tool and the open timer differ by 3.3 to 12.6 ps on 6 of 774 input hold arcs; runs/2026-12-21-model-timers.rst)
 2026-12-21,release-271d8f0,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,271d8f0 v1.0 level (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; GDS 0f21ed3d as release 1.0; runs/2026-12-21-release-1.1-attempt.rst)
-2026-12-21,release-eco1-271d8f0,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,271d8f0 ECO 1 level (SIGNOFF FAIL with --release from a clean clone: 19 passed; design and synthesis files of the patch not built by make signoff; fixed in 0650e0e; not tagged)
+2026-12-21,release-eco1-271d8f0,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,271d8f0 ECO 1 level (SIGNOFF FAIL with --release from a clean clone: 19 passed; design and synthesis files of the patch not built by make signoff; fixed in 0650e0e)
 2026-12-21,eco1-drc-seeds,signoff,,,,,0 judged in 8 more draws (--seed 2 to 9),,,ECO 1 layout of 51efc89 (238 of 460 windows checked in 9 draws; 18 of the 25 windows with ECO cells; runs/2026-12-21-eco1-drc-windows.txt; seeds 6 and 7 at -j 2 beside the release run of 271d8f0, 8 and 9 at -j 6 after it)
 2026-12-21,model-joint-inputs,views,,,,,,,,be478cb on the ECO 1 layout (make eco1-views wrote the models with gate inputs timed one by one; make eco1-check-model PASS, every port within 4.1 ps; the layout tool and the open timer within 0.22 ps on all 774 input hold arcs; DEF and GDS unchanged; runs/2026-12-21-model-joint-inputs.rst)
 2026-12-21,release-5a585d1,signoff,,,,,,,,5a585d1 (make signoff SIGNOFF_ARGS=--release from a clean clone; stopped by hand after 27 min in ECO 1's idle-power step when the ECO 1 models were to be written again (be478cb); no verdict)
 2026-12-21,ci-b1d2057,ci,,,,,,,,b1d2057 (make ci through .ci/run on a clean clone with an empty HOME: passed in 15.3 min beside the release run of the same commit)
 2026-12-22,eco1-drc-seeds-10-12,signoff,,,,,0 judged in 3 more draws (--seed 10 to 12),,,ECO 1 layout of 51efc89 (260 of 460 windows checked in 12 draws; 20 of the 25 windows with ECO cells; runs/2026-12-21-eco1-drc-windows.txt; at -j 4 beside the release run of b1d2057)
-2026-12-22,release-b1d2057,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,b1d2057 v1.0 level (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; GDS 0f21ed3d as release 1.0; release 1.1 tagged v1.1; runs/2026-12-22-release-1.1.rst)
-2026-12-22,release-eco1-b1d2057,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,b1d2057 ECO 1 level (SIGNOFF PASS with --release from a clean clone by make signoff; 32 passed; record compared; frozen passed; every own check passed, model check included; GDS 2e75ed8b; release 1.1 tagged v1.1; runs/2026-12-22-release-1.1.rst)
+2026-12-22,release-b1d2057,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,b1d2057 v1.0 level (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; record compared; GDS 0f21ed3d as release 1.0; release 1.1; runs/2026-12-22-release-1.1.rst)
+2026-12-22,release-eco1-b1d2057,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,b1d2057 ECO 1 level (SIGNOFF PASS with --release from a clean clone by make signoff; 32 passed; record compared; frozen passed; every own check passed, model check included; GDS 2e75ed8b; release 1.1; runs/2026-12-22-release-1.1.rst)
 2026-12-22,eco1-drc-seeds-13-15,signoff,,,,,0 judged in 3 more draws (--seed 13 to 15),,,ECO 1 layout of 51efc89 (277 of 460 windows checked in 15 draws; 21 of the 25 windows with ECO cells, 353 of its 400 cells; runs/2026-12-21-eco1-drc-windows.txt; three draws side by side at -j 4)
 2026-12-22,ci-da0fb2a,ci,,,,,,,,da0fb2a (make ci through .ci/run on a clean clone with an empty HOME: passed in 18.5 min beside three DRC draws)
 2026-12-22,eco1-drc-seeds-16-18,signoff,,,,,0 judged in 3 more draws (--seed 16 to 18),,,ECO 1 layout of 51efc89 (295 of 460 windows checked in 18 draws; 23 of the 25 windows with ECO cells, 384 of its 400 cells; runs/2026-12-21-eco1-drc-windows.txt; three draws side by side at -j 4)

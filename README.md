@@ -12,7 +12,7 @@ There are two levels. `nador_l1d` is release 1.0. `nador_l1d_eco1` is ECO 1,
 a functional ECO on the routed database of release 1.0, which holds the
 request and fill buses at zero while their valids are low, so that idle
 power also meets its target when a core or L2 leaves those buses toggling.
-ECO 1 is release 1.1 (commit b1d2057, tag `v1.1`). Its hand-off views are
+ECO 1 is release 1.1 (commit b1d2057). Its hand-off views are
 in `views/`, and those of release 1.0 in `views/1.0/`.
 
 ![Layout by unit, ECO 1](runs/2026-12-21-eco1-units.png)
@@ -71,7 +71,7 @@ release 1.1 beside the specification's.
 
 ## Releases
 
-Release 1.0 is commit b4005f3, tagged `v1.0`. From a clean clone of it, with
+Release 1.0 is commit b4005f3. From a clean clone of it, with
 an empty build folder and an empty home folder, `make signoff
 SIGNOFF_ARGS=--release` gave SIGNOFF PASS in run `release-b4005f3` (31
 checks passed, the figures within the release bars of the committed
@@ -84,7 +84,7 @@ the committed views were written again without the view writer's own
 generated-by line (commit 65a5ba3), and they moved to `views/1.0/` when ECO 1
 took `views/`. Below their first line they are the same as in v1.0.
 
-Release 1.1, release 1.0 with ECO 1, is commit b1d2057, tagged `v1.1`.
+Release 1.1, release 1.0 with ECO 1, is commit b1d2057.
 From a clean clone of it, with an empty build folder and an empty home
 folder, `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.0 and ECO 1
 on its routed database, measured idle power of both, and gave SIGNOFF PASS
