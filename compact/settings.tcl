@@ -7,10 +7,6 @@ set pair_channel 7.5
 set target_utilization 65.0
 set max_die_area 35800.0
 
-# Clock tree
-# Nador-L1D compact floorplan, Port registers and hold.
-set input_lead_ps 35.0
-
 # Views
 # The models time each gate input on its own, as sign-off does, and the
 # views are headed with the derivative's sources.

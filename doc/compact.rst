@@ -19,9 +19,10 @@ Content
 -------
 
 The content is counted as at RTL freeze: standard cells after the scan swap,
-taps and RAMs, over the core. Synthesis keeps the idle bus gates of ECO 1
-(see Idle bus gates), which adds 85 cells and 16.8 um2 to the netlist of
-release 1.0.
+taps and RAMs, over the core. Synthesis keeps the 365 idle bus gates of ECO 1
+(see Idle bus gates). The netlist has 85 cells and 16.8 um2 more than
+release 1.0's, because the gates take the place of the enable logic that
+synthesis built in front of the registers without them.
 
 ===========================  ==========  ===================================
 Item                         Area (um2)  Source
@@ -76,10 +77,11 @@ than that of release 1.1 (43,902 um2). ``compact/floorplan.tcl`` derives the
 core width from the RAM masters and the row above, and the rows from the
 content at 65%.
 
-A width of 7.5 um per channel is the most that the row can take. With 8 um
-channels the core is 213.03 um wide, and no whole step of rows then gives
-both an aspect of 1.3 or less and a die of 35,800 um2 or less (600 rows:
-aspect 1.305; 608 rows: 35,933 um2).
+The channel could be 7.75 um at most: the core is then 3,927 sites wide and
+608 rows give a die of 35,783 um2, but the content fills only 64.8% of that
+core. With 8 um channels no whole step of rows gives both an aspect of 1.3 or
+less and a die of 35,800 um2 or less (600 rows: aspect 1.305; 608 rows:
+35,945 um2). The channels are therefore 7.5 um.
 
 RAM placement
 -------------
@@ -106,25 +108,29 @@ Farthest bank
 -------------
 
 A load reads its tag copy and the eight banks of its half in IS and RD. In
-SE the hit vector runs east along the row from beside the tag copy, each
-pair channel selects its two banks' registered outputs, and the OR chain
-brings 64 bits back to the row's west end. In RS the half-to-port crossbar
-takes them to the response register in the port's band of the west edge.
-The farthest bank is the east bank of pair 3, and its worst port is the one
-whose response band lies farther from its row. The distances below are
-Manhattan, from the pair channel's middle to the middle of the response band.
+SE the hit vector runs from its register beside the tag copy to each pair
+channel of the addressed half, each pair channel selects its two banks'
+registered outputs, and the OR chain brings 64 bits back to the row's west
+end. In RS the half-to-port crossbar takes them to the response register in
+the port's band of the west edge. The longest SE path is port 1's hit
+vector, from beside tag copy 1 in the south-west, to the even row's pair 3
+channel in the north-east, and the OR chain back west along the row. The
+distances below are Manhattan.
 
 ======================================  ============  ============
 Path                                    Release 1.0   Compact
 ======================================  ============  ============
+Tag copy 1 east edge, x                 50.2 um       48.3 um
+Hit register beside it, y               49 um         49 um
 Pair 3 channel, x                       202.3 um      191.6 um
 Even row middle, y                      173.4 um      145.3 um
-Port 1 response band middle, y          79.7 um       68.2 um
-Even pair 3 to port 1 response          291 um        264 um
-Odd pair 3 to port 0 response           289 um        262 um
+Hit vector to even pair 3               276 um        240 um
+OR chain back to the row's west end     152 um        143 um
+SE path                                 428 um        383 um
+RS, even row to port 1 response band    about 140 um  about 125 um
 ======================================  ============  ============
 
-The farthest path is 9% shorter than in release 1.0, and the SE and RS stages
+The SE path is 10% shorter than in release 1.0, and the SE and RS stages
 keep their registers. Release 1.1 met setup at the slow corner with 53.7 ps
 in all (run release-eco1-b1d2057), so the shorter path needs no change of
 the pipeline. Placed timing at the slow corner confirms it on the first
@@ -151,8 +157,14 @@ Sum                     about 8,600
 ==============  ======  ============  ===================================
 
 The 1,112 crossing signals take 13% of the north-south tracks at that cut.
-Each pair channel holds the pins of two banks, 278 signals, against 156 M5
-tracks in 7.5 um and the M5 tracks over the banks next to their pin edges.
+The pair channels are the densest spot. The odd banks stand at the south
+edge with their read data pins at the outer end, so a cut across an odd
+channel just north of the write data pins is crossed by 256 signals of its
+two banks, and by up to 16 scan pins, against about 265 M5 and M7 tracks of
+the channel's own (about 355 in release 1.0's 10 um channels). The RAMs
+block M4 over them, so the rest leave the channel through M6 jogs to M5 and
+M7 over the banks, or on M3 in the 1.5 um halos. The global route's usage in
+the channels is read on the congestion map of the first compact route.
 Along the row, the OR chain, the hit vector and the store data run east and
 west on M4 and M6 in the center band, about 300 signals a half against 1,250
 M6 tracks in the band's 80.16 um.
@@ -160,7 +172,8 @@ M6 tracks in the band's 80.16 um.
 Standard cells take the center band, the port logic and the row ends. The
 core less the RAMs and their 1.5 um halos leaves about 18,160 um2 for cells,
 so the cells fill about 44% of the area open to them at the floorplan and
-about 49% with the buffers of release 1.0's routed layout. Global placement
+about 52% with the 1,414 um2 that release 1.0 added from the floorplan to the
+routed layout. Global placement
 keeps its target density of 60%.
 
 Pins
@@ -181,7 +194,7 @@ Scan               32     south, M5 and M7        pair channels 0, 2 and 3
 The core groups take the west edge in the order port 0 request, port 0
 response, port 1 response and port 1 request, from north to south, each band
 as long as its share of the 384 pins (Nador-L1D floorplan, Pins). The L2
-pitch of 0.21 um is four M4 tracks, and place_pins spreads the pins over M4
+pitch of 0.21 um is 4.4 M4 tracks, and place_pins spreads the pins over M4
 and M6.
 
 Taps and power grid
@@ -191,40 +204,41 @@ Taps, end caps and the 1.5 um row cut around the RAMs are as in release 1.0
 (``tapcell -distance 25``). The grid is the one of release 1.0
 (``flow/power.tcl``): M1 and M2 rails, M5 straps every 5.4 um over the whole
 core, the RAMs included, and an M8 and M9 mesh of 1.6 um straps at a 10.8 um
-pitch whose M9 straps are the supply pins. The die holds 19 M9 strap pairs
-(23 in release 1.0).
+pitch whose M9 straps are the supply pins. The compact die holds 19 M9
+strap pairs, against 21 in release 1.0.
 
 The IR estimate scales release 1.0's sign-off result. With the stated RAM
 powers (16 x 1.2, 2 x 2.5 and 1.0 mW, 25.2 mW in all) and the standard cells,
-sign-off found 1.60% on VDD and 1.65% on VSS. The same power over an area
-18.9% smaller, with the same grid, raises the current through each strap
-and via stack by the area ratio, 1.233, so the estimate is 2.0% on the worse
-rail, against the 3% limit.
+sign-off found 1.60% on VDD and 1.65% on VSS. The RAMs keep their power per
+area, but the standard cells' power is packed into the area open to cells,
+which shrinks from 26,448 to 18,240 um2, so the current through the rails and
+via stacks above the cells rises by up to 1.45 times. The estimate is 2.4% on
+the worse rail, against the 3% limit.
 
 Port registers and hold
 -----------------------
 
-In release 1.0 each input bit needed about 2.5 hold buffers, 899 on 365 core
-and 136 L2 input bits (run 2026-12-21-hold-buffers). An input's hold path
+In release 1.0 the 376 input bits (238 core and 138 L2) needed 899 hold
+buffers, 2.4 a bit (run 2026-12-21-hold-buffers). An input's hold path
 starts at the mean flop's early clock arrival, with no delay outside the
 block, and ends at the register's late arrival with no common clock path to
 credit, so the register's distance from the mean, with 5% derate on each
-side, is what the path must make up. Three changes serve hold on the inputs:
+side, is what the path must make up. The tightest corner is the fast one.
 
-- The leaf gates of the input registers, those of the request queues and
-  the fill slots, aim 35 ps before the mean of all flops instead of 25 ps.
-  Sign-off holds every port register within 5% of the period of that mean,
-  55.6 ps, and a gate is tapped at most 15 ps past its aim, so the input
-  registers stay within 50 ps. On the late side, release 1.0's latest port
-  register came 48.0 ps after the mean at the slow corner.
-- The bus gates stand on the input paths before hold is repaired, each
-  about one buffer's delay at the slow corner.
+The input registers keep release 1.0's lead of 25 ps before the mean, taken
+at the slow corner. A larger lead would gain little at the fast corner,
+where leads are about half as long, and it would bring the request queues
+and fill slots ahead of the even banks' RAM clocks, which lead the mean by
+only 30 to 34 ps, so that the RAM inputs would need hold buffers again.
+Two changes serve hold on the inputs instead:
+
+- The bus gates stand on 365 input paths before hold is repaired. An
+  AND2x2 is about 17 ps at the fast corner, about one hold buffer.
 - The smaller die shortens the clock tree, and with it the derated part of
   each clock path.
 
-Setup on the inputs keeps the cycle less the 445 ps core port budget, less
-the 35 ps lead. The hold buffers are counted by class at the end
-(``make compact-hold-classes``), each class against release 1.0's.
+The hold buffers are counted by class at the end (``make
+compact-hold-classes``), each class against release 1.0's 2,575.
 
 Idle bus gates
 --------------
@@ -234,7 +248,10 @@ Release 1.1 holds each request and fill bus at zero while its valid is low
 of the register behind it, since the register loads only with valid, and an
 idle bus would then toggle the register inputs again, as in release 1.0.
 The compact synthesis therefore keeps the gated bus nets, and the gates are
-placed with the rest of the logic rather than beside the pins.
+placed with the rest of the logic rather than beside the pins. An idle bus
+then still toggles its input buffer and the wire to its gate, so idle power
+is judged with random buses as well as with held ones (``make
+idle-power-compact``).
 
 What stays
 ----------

@@ -9,7 +9,10 @@ plan was fixed before the specification was written. A second review of the
 fixed plan worked the pipeline's hazards through again and found six more
 cases, rows 14 to 19, which the specification adopts. No requirement was
 eased. Row 20 reviews the bus gating of the first functional ECO of release
-1.1, which must change no outcome at any port.
+1.1, which must change no outcome at any port. Rows 21 to 25 come from the
+review of the compact derivative's floorplan (Nador-L1D compact floorplan),
+by a reviewer who had no part in it and was given only the requirements, the
+specification and that plan, with the kit's views to recompute its figures.
 
 Every row names the test or run that covers it. The bench runs are those of
 the project testbench (``+test=name``), the models are described in the
@@ -232,3 +235,70 @@ where the check is made, not its current result, which the run records give.
        reached, because the reference gives most registers generated names.
        The testbench was not run in this review. ``make bench-eco1`` later
        ran its nine runs on the patched RTL, and all passed.
+   * - 21
+     - Compact plan: the input registers aim 35 ps before the mean and may
+       be tapped up to 15 ps past it, 50 ps against the 55.6 ps bound, with
+       no corner stated. A lead is made of skipped tree stages and scales
+       with cell delay (slow to typical about 1.45, slow to fast about 1.95),
+       so a window set at the typical corner reaches 51 to 73 ps at the slow
+       one. One tap step is 43 to 52 ps at the slow corner, wider than the
+       15 ps window.
+     - serious
+     - The lead stays at release 1.0's 25 ps, taken at the slow corner,
+       whose port registers came within 48.0 ps of the mean.
+     - Sign-off's port register check at every corner of the compact
+       layout (``clocks``)
+   * - 22
+     - Compact plan: a larger input lead gains about 5 ps at the fast
+       corner, a third of a hold buffer, while it brings the request queues
+       and fill slots, which drive RAM inputs, ahead of the even banks' RAM
+       clocks (30 to 34 ps lead). Release 1.0 needed 495 RAM input hold
+       buffers with a 14 to 18 ps RAM lead. It also takes 10 ps of setup
+       from every internal path that ends at those registers.
+     - serious
+     - As row 21: the lead stays at 25 ps. Input hold is served by the bus
+       gates on the input paths, about 17 ps at the fast corner, and by the
+       shorter tree. The plan predicts no class count and compares each
+       class with release 1.0's at the end.
+     - ``make compact-hold-classes`` and ``make compact-ram-hold`` on the
+       final layout; setup at the slow corner at sign-off
+   * - 23
+     - Compact plan: no idle-power check serves the compact level (the
+       check knows only ``nador_l1d`` and ``nador_l1d_eco1``), and the bus
+       gates leave the pins, so a random idle bus toggles the input buffer,
+       the wire to the gate and any hold buffer in front of it. Estimated
+       8 to 10% with random buses, against 4.8% in release 1.1.
+     - serious
+     - The check takes ``nador_l1d_compact`` and judges both windows
+       against 15%. The gates stay where placement puts them unless the
+       random window fails.
+     - ``make idle-power-compact``, and the planted fault
+       ``idle_random_full_load`` of the compact sign-off
+   * - 24
+     - Compact plan: 7.5 um is not the widest channel that fits (7.75 um
+       gives 35,783 um2), and the odd row's channels are crossed by 256
+       signals of their banks plus up to 16 scan pins, against about 265
+       tracks of their own (about 355 in release 1.0), while the plan gave
+       13% for the row as a whole.
+     - minor
+     - 7.75 um channels leave the content at 64.8% of the core, under the
+       65% target, so the channels stay 7.5 um. The plan now names the
+       channels as the densest spot and says how their wires leave it.
+     - Global route overflow and the congestion map of the first compact
+       route
+   * - 25
+     - Compact plan: wrong figures. The inputs are 376 bits, so release
+       1.0 had 2.4 hold buffers a bit, not 2.5 on 501; the L2 pitch is 4.4
+       M4 tracks, not four; routed cells would fill 52% of the open area, not
+       49%; release 1.0 has 21 M9 strap pairs, not 23; the 8 um channel die
+       is 35,945 um2; the farthest-bank table measured no stage's path; the
+       IR scaling used the die ratio (1.233) where the cells' power is packed
+       into the open area (1.45, 2.4%).
+     - minor
+     - Figures corrected in the plan. The SE path is now port 1's hit
+       vector to the even row's pair 3 and the OR chain back, 383 um against
+       428 um in release 1.0. The reviewer's count of 371 gated bits holds
+       36 address bits, of which bits [2:0] are unread and ungated, so the
+       gated bits are 365.
+     - Synthesis cell count and ``make compact-outline``; placed timing at
+       the slow corner; sign-off's IR check
