@@ -135,7 +135,7 @@ signoff: views eco1-views eco1-synth
 	$(MAKE) eco1-checks
 
 # Test command of the README
-ci: bench-mutants bench-eco1 gate-check ci-flow
+ci: bench-mutants bench-eco1 gate-check ci-flow compact-ci-flow
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -83,6 +83,9 @@ $(COMPACT)/final/nador_l1d.def: $(COMPACT)/eco/nador_l1d.odb $(COMPACT_SETTINGS)
 	$(COMPACT_LAYOUT_ENV) $(BACKEND_LAYOUT) flow/final.tcl 2>&1 | tee $(COMPACT)/final/final.log
 	$(CHECK_STAGE_LOG) $(COMPACT)/final/final.log
 
+# The final stage writes the database with the DEF
+$(COMPACT)/final/nador_l1d.odb: $(COMPACT)/final/nador_l1d.def
+
 $(COMPACT)/final/nador_l1d.gds: $(COMPACT)/final/nador_l1d.def flow/gds.py
 	$(STREAM_PYTHON) flow/gds.py $(COMPACT)/final/nador_l1d.def $@ 2>&1 | tee $(COMPACT)/final/gds.log
 
@@ -136,3 +139,6 @@ idle-power-compact: $(COMPACT)/final/nador_l1d.def
 # Sign-off of the derivative
 signoff-compact: compact-views eco1-synth $(COMPACT)/synth/nador_l1d.v
 	signoff run signoff/nador_l1d_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/compact
+
+# Own checks of the compact layout
+include compact/checks.mk

@@ -2,15 +2,17 @@
 
 # Choose what the level judges
 # Release 1.0 judges the held-bus window only. From release 1.1 the random-bus
-# window is judged as well, so an unset or unknown level stops the check.
+# window is judged as well, also in the compact derivative, so an unset or
+# unknown level stops the check.
 if {![info exists ::env(POWER_LEVEL)]} {
-    error "idle_power: POWER_LEVEL is not set (nador_l1d or nador_l1d_eco1)"
+    error "idle_power: POWER_LEVEL is not set (nador_l1d, nador_l1d_eco1 or nador_l1d_compact)"
 }
 set level $::env(POWER_LEVEL)
 switch -exact -- $level {
     nador_l1d { set judge_random 0 }
     nador_l1d_eco1 { set judge_random 1 }
-    default { error "idle_power: unknown POWER_LEVEL '$level' (nador_l1d or nador_l1d_eco1)" }
+    nador_l1d_compact { set judge_random 1 }
+    default { error "idle_power: unknown POWER_LEVEL '$level' (nador_l1d, nador_l1d_eco1 or nador_l1d_compact)" }
 }
 puts "idle_power: level $level, random-bus window [expr {$judge_random ? {judged} : {not judged}}]"
 
