@@ -19,20 +19,50 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Hold is aimed 3 ps further in this timer, because on short scan paths it
 # read up to 2.8 ps more slack than sign-off at the typical and fast
 # corners. Setup needs no such allowance: it read 18 ps less than sign-off.
-set hold_aim_ps 13.0
-set setup_aim_ps 30.0
+# A level's settings may aim either further.
+if {![info exists hold_aim_ps]} {
+    set hold_aim_ps 13.0
+}
+if {![info exists setup_aim_ps]} {
+    set setup_aim_ps 30.0
+}
 set max_rounds 3
 
 proc progress {text} {
     puts [format "eco: %4d s  %s" [expr {[clock seconds] - $::started}] $text]
 }
 
+# Extract a saved DEF in the open tool
+# A level that sets reference_extraction times the ECO with these
+# parasitics. On the compact layout this tool's own extraction read up to
+# 5.8 ps more hold slack than the open tool's, which sign-off uses, where
+# release 1.0 saw 2.8 ps.
+proc reference_spef {def spef} {
+    set ::env(REFERENCE_DEF) $def
+    set ::env(REFERENCE_SPEF) $spef
+    set log [file rootname $spef].log
+    if {[catch { exec openroad -no_init -exit flow/reference_parasitics.tcl > $log 2>@1 }] ||
+        ![file exists $spef]} {
+        error "eco: extraction of $def failed, see $log"
+    }
+    progress "extracted $def into $spef"
+}
+
+proc use_reference {} {
+    expr {[info exists ::reference_extraction] && $::reference_extraction}
+}
+
 # Time a saved design one corner and mode at a time
 # Every corner and mode gets a session of its own, as at sign-off. With
 # several corners loaded, the SDC's port reference is one register for all
 # of them, and input hold paths then read 0.5 to 1.4 ps off in trials.
-proc time_design {database tag} {
+proc time_design {database def tag} {
     set results {}
+    unset -nocomplain ::env(ECO_SPEF)
+    if {[use_reference]} {
+        reference_spef $def $::build_dir/eco/reference_$tag.spef
+        set ::env(ECO_SPEF) $::build_dir/eco/reference_$tag.spef
+    }
     foreach mode {func shift} {
         foreach corner {slow typical fast} {
             set figures $::build_dir/eco/timing_${tag}_${mode}_$corner.txt
@@ -90,7 +120,7 @@ proc placement_of {inst} {
 }
 
 # Time the routed design
-set before [time_design $input before]
+set before [time_design $input $build_dir/route/nador_l1d.def before]
 set results $before
 set open_misses [misses $results]
 foreach miss $open_misses { progress "to repair: $miss" }
@@ -125,8 +155,13 @@ while {[llength $open_misses] && $round < $max_rounds} {
 
     # Extract the present wires
     # The SDC comes after the first extraction, because it takes the port
-    # reference from the clock arrivals with wires.
-    extract_for_timing $platform/rcx_patterns.rules
+    # reference from the clock arrivals with wires. With the reference
+    # extraction, the last timing's parasitics are those of this design.
+    if {[use_reference]} {
+        read_spef $::env(ECO_SPEF)
+    } else {
+        extract_for_timing $platform/rcx_patterns.rules
+    }
     if {!$parasitics_read} {
         unset -nocomplain ::env(SIGNOFF_MODE)
         set ::env(NADOR_SDC_MODE) layout
@@ -201,7 +236,7 @@ while {[llength $open_misses] && $round < $max_rounds} {
     write_db $output
     write_def $build_dir/eco/nador_l1d.def
 
-    set results [time_design $output round$round]
+    set results [time_design $output $build_dir/eco/nador_l1d.def round$round]
     set open_misses [misses $results]
     foreach miss $open_misses { progress "left after round $round: $miss" }
 

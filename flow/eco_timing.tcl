@@ -11,7 +11,11 @@ read_db $::env(ECO_DATABASE)
 # The SDC takes its port reference from the clock arrivals at read time,
 # so the wires must be known by then.
 source $platform/setRC.tcl
-extract_for_timing $platform/rcx_patterns.rules
+if {[info exists ::env(ECO_SPEF)]} {
+    read_spef $::env(ECO_SPEF)
+} else {
+    extract_for_timing $platform/rcx_patterns.rules
+}
 
 # Read the mode
 unset -nocomplain ::env(SIGNOFF_MODE)
