@@ -117,22 +117,24 @@ model:
 # Compact derivative
 -include compact/compact.mk
 
-# Full rebuild and sign-off of v1.0 and ECO 1, outside CI
+# Full rebuild and sign-off of v1.0, ECO 1 and the compact derivative, outside CI
 # Every stage from synthesis to the GDS and the views is rebuilt where its
-# inputs changed, for v1.0 and then for ECO 1 on v1.0's routed design. The two
-# sign-off runs go side by side, four jobs each, because at six jobs each,
-# with other work on the machine, one of them ran out of memory. The
-# project's own checks follow.
+# inputs changed: v1.0, ECO 1 on v1.0's routed design, and the compact
+# layout from its own synthesis. The three sign-off runs go side by side,
+# four jobs each, because at six jobs each, with other work on the machine,
+# one of two such runs ran out of memory. The project's own checks follow.
 # Idle power runs first, because sign-off faults plant its dumps. The ECO's
 # layout is built from v1.0's database alone, so its patched RTL and
 # synthesis, which its sign-off reads, are built here too.
-signoff: views eco1-views eco1-synth
+signoff: views eco1-views eco1-synth compact-views
 	$(MAKE) idle-power
 	$(MAKE) idle-power-eco1
-	$(MAKE) -j 2 signoff-full signoff-eco1 SIGNOFF_JOBS=4
+	$(MAKE) idle-power-compact
+	$(MAKE) -j 3 signoff-full signoff-eco1 signoff-compact SIGNOFF_JOBS=4
 	$(MAKE) checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v
 	$(MAKE) outline ram-hold clock-report hold-classes check-model check-abstract
 	$(MAKE) eco1-checks
+	$(MAKE) compact-outline compact-checks
 
 # Test command of the README
 ci: bench-mutants bench-eco1 gate-check ci-flow compact-ci-flow

@@ -70,7 +70,7 @@ $(COMPACT)/route/nador_l1d.odb: $(COMPACT)/cts/nador_l1d.odb $(COMPACT_SETTINGS)
 compact-eco: $(COMPACT)/eco/nador_l1d.odb
 
 $(COMPACT)/eco/nador_l1d.odb: $(COMPACT)/route/nador_l1d.odb $(COMPACT_SETTINGS) flow/one_corner.tcl flow/eco_corners.tcl \
-		flow/eco_timing.tcl flow/eco.tcl tools/eco_hooks.tcl
+		flow/eco_timing.tcl flow/eco.tcl flow/reference_parasitics.tcl tools/eco_hooks.tcl
 	mkdir -p $(@D)
 	$(COMPACT_LAYOUT_ENV) $(BACKEND_LAYOUT) flow/eco.tcl 2>&1 | tee $(COMPACT)/eco/eco.log
 	$(CHECK_STAGE_LOG) $(COMPACT)/eco/eco.log $(COMPACT)/eco/timing_*.log

@@ -44,7 +44,12 @@ set tap_area_per_row [expr {8.1 * [area_of $tap_master]}]
 # Size the core width by the bank row
 # A row holds the tag copy 14 um in from the west edge, then four mirrored
 # bank pairs with a channel each (Nador-L1D compact floorplan, Outline).
-set site [$db findSite asap7sc7p5t]
+set site ""
+foreach library [$db getLibs] {
+    set found [$library findSite asap7sc7p5t]
+    if {$found ne "NULL"} { set site $found }
+}
+if {$site eq ""} { error "floorplan: no site asap7sc7p5t" }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set bank [$db findMaster fakeram_256x64]
