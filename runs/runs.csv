@@ -50,3 +50,10 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,eco1-drc-seeds-13-15,signoff,,,,,0 judged in 3 more draws (--seed 13 to 15),,,ECO 1 layout of 51efc89 (277 of 460 windows checked in 15 draws; 21 of the 25 windows with ECO cells, 353 of its 400 cells; runs/2026-12-21-eco1-drc-windows.txt; three draws side by side at -j 4)
 2026-12-22,ci-da0fb2a,ci,,,,,,,,da0fb2a (make ci through .ci/run on a clean clone with an empty HOME: passed in 18.5 min beside three DRC draws)
 2026-12-22,eco1-drc-seeds-16-18,signoff,,,,,0 judged in 3 more draws (--seed 16 to 18),,,ECO 1 layout of 51efc89 (295 of 460 windows checked in 18 draws; 23 of the 25 windows with ECO cells, 384 of its 400 cells; runs/2026-12-21-eco1-drc-windows.txt; three draws side by side at -j 4)
+2026-12-22,rebuild-d79cf12,final,,,,,,,,d79cf12 (make views eco1-views in a clean clone after the stages took the build folder and settings: v1.0 and ECO 1 GDS DEF netlists SPEF equal to release 1.1; runs/2026-12-22-release-rebuilds.rst)
+2026-12-22,compact-first,place,44.8,0.0,20.6,0,,23009,,d79cf12 compact floorplan 608 rows x 3908 sites (die 35611.6 um2; content 65.18%; placed at SS; runs/2026-12-22-compact-first-layout.rst)
+2026-12-22,compact-first,eco,32.8,0.0,13.1,0,0,,,d79cf12 compact route (GRT usage 19.0% no overflow) and ECO aiming 13 ps hold in the layout tool's extraction: 242 cells; 1,860 hold buffers
+2026-12-22,compact-timing-first,signoff,35.8,0.0,9.3,,,,,d79cf12 compact (signoff --only slack and timing groups: hold at FF 9.3 ps under the +10 guard on a scan link; extraction gap 5.8 ps; runs/2026-12-22-compact-first-layout.rst)
+2026-12-22,compact-hold-aim-16,eco,32.8,0.0,16.1,0,0,,,working tree (hold aimed 16 ps in the layout tool's extraction: 1,784 cells; rejected)
+2026-12-22,compact-reference,eco,33.2,0.0,12.1,0,0,,,82fae71 compact ECO timed with the open tool's extraction (hold aim 12 setup aim 34: 146 cells added; setup aim missed by 0.84 ps; 1,764 hold buffers)
+2026-12-22,rebuild-2c73d60,final,,,,,,,,2c73d60 (make views eco1-views in a clean clone: v1.0 and ECO 1 GDS DEF netlists SPEF equal to release 1.1; views equal below their first line and committed again)
