@@ -644,3 +644,15 @@ Both lie 0.3 points from 53%. The outline of 712 rows is kept, which is
 225 x 195.12 um, because the clock tree, hold buffers and repair add about
 three points after the floorplan (56% routed, sign-off run of commit
 1cef185). Its aspect ratio of 1.15 is inside the range of 1 to 1.3.
+
+Compact derivative
+------------------
+
+The compact derivative, sign-off level ``nador_l1d_compact``, is the design
+of release 1.1, this specification's RTL with the ECO 1 patch, in a smaller
+outline. Its ports, function, hit latency of four cycles on every bank,
+clock, modes and targets are those of release 1.1, and its die is held to
+35,800 um2. Its outline is derived from the same content at 65% of the core
+instead of 53%, and its floorplan, pins, grid and stage settings are given
+in the Nador-L1D compact floorplan. A change of its RTL would be a patch of
+its own on top of ECO 1's, listed in the Nador-L1D design review.
