@@ -9,7 +9,9 @@ one Liberty cell at each corner. Release 1.1 is release 1.0 with ECO 1, and
 its views are kept in ``views/``; the README's section Releases says which
 commit each release is. The section Release 1.1 describes it. The figures of the other sections come from run
 signoff-bf05dbd of release 1.0, whose views are kept in ``views/1.0/``, and
-ECO 1 leaves them as they are unless that section says otherwise.
+ECO 1 leaves them as they are unless that section says otherwise. The
+section Compact derivative describes the smaller derivative of release 1.1
+and what differs in it.
 
 Release 1.1
 -----------
@@ -72,6 +74,76 @@ buffers that the block does not need, on these inputs and by these amounts.
 With the release 1.1 models that excess is gone: the L2 inputs read 41.2 ps
 of hold at SS, where ECO 1 models written with the layout tool's default
 read 33.8 ps.
+
+Compact derivative
+------------------
+
+The compact derivative is release 1.1 in a die of 213.192 x 167.040 um
+(35,612 um2), 18.9% less area per instance than the 225 x 195.12 um of
+releases 1.0 and 1.1. Its views are kept in ``views/compact/``, and ``make
+compact-views`` builds its GDS, netlists and parasitics in
+``build/compact/final/``. The Nador-L1D compact floorplan derives the
+outline.
+
+What stays the same: the ports and their order, the edges of each group,
+the function and the hit latency of four cycles on every bank, the clock,
+the modes, the reset, the scan ports and chains, the pin layers, the
+supply pins on M9 and the orientation rule (N only). The bus gates of ECO 1
+are in the netlist from synthesis on, so the request and fill buses may
+toggle while their valids are low.
+
+What differs: the outline, every pin position, the timing models and the
+power. The pins lie in these spans of the compact die, from its lower left
+corner:
+
+=================  ====  ==================================  ==========
+Group              Pins  Span                                Layers
+=================  ====  ==================================  ==========
+Port 0 request     120   west, y 114.156 to 165.036 um       M4, M6
+Port 0 response    72    west, y 83.532 to 100.428 um        M4, M6
+Port 1 response    72    west, y 68.076 to 83.472 um         M4, M6
+Port 1 request     120   west, y 2.028 to 52.908 um          M4, M6
+L2 channels        336   east, y 54.156 to 100.524 um        M4, M6
+Clock and reset    3     south, x 107.024 to 107.148 um      M5, M7
+Scan               32    south, x 66.156 to 191.820 um       M5, M7
+=================  ====  ==================================  ==========
+
+The M9 supply straps keep the 10.8 um pitch and 1.6 um width of release
+1.0, 39 straps across the die.
+
+Standard-cell power at TT on the routed compact layout (``make
+idle-power-compact``, commit 82fae71) is 10.10 mW at full load, against
+10.44 mW in release 1.1 and 10.82 mW in release 1.0, 3.3% of it in idle
+with held buses and 8.4% with random buses (release 1.1: 3.4% and 4.8%).
+The random-bus figure is higher than release 1.1's because an idle bus
+still toggles its input buffer and the wire to its gate, which stands with
+the logic rather than beside the pin.
+
+The boundary timing of the compact layout, from ``make compact-check-model``
+on the final layout of commit 82fae71, in ps of slack against the budgets
+(section Boundary timing):
+
+======================  ======  ========  =======  ========  =======  ========  =======
+Group                   Budget  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+======================  ======  ========  =======  ========  =======  ========  =======
+Core requests (in)      445     98.2      23.9     255.8     16.6     342.2     12.0
+Core responses (out)    445     207.7     105.0    341.4     69.4     420.2     48.4
+L2 inputs               555     38.9      29.5     181.6     19.0     259.2     11.5
+L2 outputs              555     169.2     105.0    284.4     71.0     349.4     51.5
+Reset and scan          555     109.8     39.9     233.1     27.8     294.8     21.8
+======================  ======  ========  =======  ========  =======  ========  =======
+
+Note that the core requests have more setup margin than in release 1.1
+(46.6 ps at SS), because their bus gates were placed with the logic and
+not driven through an enable tree along the edge, and the L2 inputs have
+less (61.0 ps), because ``l2_req_ready`` reaches the miss table across a
+narrower center band. The models are written with each gate input timed
+on its own, as release 1.1's, and agree with the routed block within
+3.7 ps on every port at all three corners. They, the model check and the
+table above use the layout tool's extraction, whose hold slacks on some
+internal scan paths read up to 5.8 ps more than sign-off's extraction
+(run 2026-12-22-compact-first-layout); the timing ECO and sign-off use the
+latter.
 
 Views
 -----
