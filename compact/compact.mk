@@ -5,7 +5,7 @@ COMPACT_LAYOUT_ENV = FLOW_BUILD=$(COMPACT) FLOW_SETTINGS=compact/settings.tcl
 COMPACT_SETTINGS = compact/settings.tcl flow/views.tcl constraints/nador_l1d.sdc
 
 .PHONY: compact-synth compact-floorplan compact-global compact-place compact-cts compact-route compact-eco compact-final \
-	compact-views compact-outline compact-picture compact-route-picture compact-unit-picture compact-early \
+	compact-views compact-outline compact-picture compact-route-picture compact-unit-picture compact-early compact-congestion-map \
 	compact-check-floorplan compact-ci-flow idle-power-compact signoff-compact
 
 # Synthesis of the patched RTL, with the idle bus gates kept
@@ -116,6 +116,16 @@ compact-unit-picture: $(COMPACT)/final/nador_l1d_units.png
 
 $(COMPACT)/final/nador_l1d_units.png: $(COMPACT)/final/nador_l1d.def flow/unit_picture.py
 	python3 flow/unit_picture.py $(COMPACT)/final/nador_l1d.def $@ 2>&1 | tee $(COMPACT)/final/unit_picture.log
+
+# Congestion map of the global route at the start of the routing stage
+compact-congestion-map: $(COMPACT)/route/congestion_map.png
+
+$(COMPACT)/route/congestion_map.png: $(COMPACT)/cts/nador_l1d.odb scripts/route_guides.tcl scripts/congestion_map.py
+	mkdir -p $(@D)
+	GUIDES_DB=$(COMPACT)/cts/nador_l1d.odb GUIDES_FILE=$(COMPACT)/route/start.guide $(COMPACT_LAYOUT_ENV) $(LAYOUT) \
+		scripts/route_guides.tcl 2>&1 | tee $(COMPACT)/route/route_guides.log
+	python3 scripts/congestion_map.py $(COMPACT)/route/start.guide $(COMPACT)/cts/nador_l1d.def $@ 2>&1 \
+		| tee $(COMPACT)/route/congestion_map.log
 
 # Constraints and taps before routing
 compact-early: $(COMPACT)/place/nador_l1d.odb

@@ -47,9 +47,33 @@ The global route had no overflow::
 
 Release 1.0 used 14.9% in all, and its tightest area was the same corner, 2
 um west of tag copy 1, at 116%. The pair channels did not show among the
-tight areas. The congestion map was not drawn: the open tool's heat maps
-stayed empty in a batch session, with and without its own global route, so
-the usage above and the tightest area are what was read.
+tight areas.
+
+The open tool's congestion heat maps stayed empty in a batch session, with
+and without its own global route, so ``make compact-congestion-map`` draws
+the map from the guides of the same global route (``scripts/route_guides.tcl``
+on the clock tree stage's database, then ``scripts/congestion_map.py``): each
+0.57 um gcell is coloured by the tracks that its guides cover over the M2 to
+M7 tracks it has, with M2 to M4 taken away over the RAMs
+(``runs/2026-12-22-compact-congestion.png``, blue empty, red full). It counts
+a guide's every gcell as one track and leaves the supply straps in, so it
+reads higher than the router's own usage:
+
+==================================  ============  =======
+Guide cover over tracks             Release 1.0   Compact
+==================================  ============  =======
+all layers                          26.3%         33.8%
+gcells above 80%                    5.3%          7.0%
+gcells above 100%                   1.2%          1.7%
+M5 over its tracks                  14.2%         17.1%
+M7 over its tracks                  10.8%         13.2%
+==================================  ============  =======
+
+The full gcells lie in the strip between the tag copies and the west edge,
+where the port logic meets the 384 core pins and the tag copies' pins, and
+in the miss table in the middle of the center band. The pair channels, the
+densest spot that the plan named, stay blue to green, and the banks' own
+vertical wires over them use M5 and M7 at well under half their tracks.
 
 Hold miss at sign-off
 ---------------------
