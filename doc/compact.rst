@@ -35,7 +35,9 @@ total                        22,570
 
 At 65% the content needs 34,723 um2 of core. ``make compact-outline``
 measures it on the floorplan stage of the derivative and lists the
-utilization at nearby core heights.
+utilization at nearby core heights. On the first layout the floorplan held
+22,580.6 um2, with 150.9 um2 of taps, which is 65.18% of the core below
+(run 2026-12-22-compact-first-layout).
 
 Outline
 -------
