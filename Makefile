@@ -137,7 +137,10 @@ signoff: views eco1-views eco1-synth compact-views
 	$(MAKE) compact-outline compact-checks
 
 # Test command of the README
-ci: bench-mutants bench-eco1 gate-check ci-flow compact-ci-flow
+# The flow slices of release 1.0 and of the compact derivative go side by
+# side, since each spends minutes in one early sign-off thread.
+ci: bench-mutants bench-eco1 gate-check
+	$(MAKE) -j 2 ci-flow compact-ci-flow
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
