@@ -119,10 +119,33 @@ proc placement_of {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
+# Find the inputs that meet logic without a buffer
+# Sign-off wants a buffer at every input that switches. Repair may remove
+# the one that global placement put at a port, as the clock tree stage's
+# repair did once on the compact layout.
+proc unbuffered_inputs {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend found [$bterm getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+
 # Time the routed design
 set before [time_design $input $build_dir/route/nador_l1d.def before]
 set results $before
 set open_misses [misses $results]
+foreach port [unbuffered_inputs] {
+    lappend open_misses "port buffer at $port"
+}
 foreach miss $open_misses { progress "to repair: $miss" }
 
 # Fillers as at routing
@@ -182,6 +205,12 @@ while {[llength $open_misses] && $round < $max_rounds} {
     set placed {}
     foreach inst [$block getInsts] { dict set placed [$inst getName] [placement_of $inst] }
     global_route -start_incremental
+
+    # Buffer the inputs that lost their port buffer
+    foreach port [unbuffered_inputs] {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $port -buffer_name port_buffer
+        progress "buffered input $port"
+    }
 
     # Repair slew and load only where a corner breaks a limit
     if {[lsearch -glob $open_misses {slew *}] >= 0 || [lsearch -glob $open_misses {capacitance *}] >= 0} {
@@ -345,4 +374,8 @@ foreach figures $results {
 }
 if {$drc_count > 0 || $wiring_faults > 0} {
     error "eco: $drc_count routing violations and $wiring_faults wiring faults"
+}
+set unbuffered [unbuffered_inputs]
+if {[llength $unbuffered]} {
+    error "eco: inputs without a port buffer: $unbuffered"
 }
