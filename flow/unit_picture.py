@@ -27,7 +27,7 @@ units = [
     ("eco1_", "ECO 1 bus gates", "#7fff00"),
 ]
 support_label, support_colour = "clock, hold and repair cells", "#b4b4b4"
-support_names = re.compile(r"^(clkbuf_|clockgate|hold|rebuffer|net\d|input\d|output\d|load_slew|ram_clock_buffer_|split|wire\d|max_length|reset_unit|rst_q|link_up)")
+support_names = re.compile(r"^(clkbuf_|clockgate|hold|rebuffer|net\d|input\d|port_buffer|output\d|load_slew|ram_clock_buffer_|split|wire\d|max_length|reset_unit|rst_q|link_up)")
 physical_names = re.compile(r"^(FILLER|PHY_|TAP_)")
 unnamed = re.compile(r"^_\d+_$")
 
