@@ -13,12 +13,12 @@ None of this may change release 1.0 or release 1.1.
 Run
 ---
 
-``make views eco1-views`` ran in two clean clones with empty build folders:
-at commit d79cf12, after the stage scripts took the build folder and
-settings, and at commit 2c73d60, after the ECO stage took the reference
-extraction and the derivative's views were committed. Both gave the
-checksums of the release 1.1 record (runs/2026-12-22-release-1.1.rst) on
-every file that it lists:
+``make views eco1-views`` ran in three clean clones with empty build
+folders: at commit d79cf12, after the stage scripts took the build folder
+and settings; at commit 2c73d60, after the ECO stage took the reference
+extraction; and at commit 84b8208, after the ECO stage took the port buffer
+repair. All three gave the checksums of the release 1.1 record
+(runs/2026-12-22-release-1.1.rst) on every file that it lists:
 
 ==============================  ================
 File                            SHA-256, first 16
@@ -37,8 +37,8 @@ ECO 1 ``nador_l1d.spef``        e384931cae54771e
 
 The abstracts, constraints and timing models of both levels equal the
 committed ones below their first line. That line names the last commit
-that changed their sources, which is now a912f56, so the ten committed
-views were replaced by those of the 2c73d60 build, and sign-off's rebuilt
+that changed their sources, which is now 84e8704, so the ten committed
+views were replaced by those of the 84b8208 build, and sign-off's rebuilt
 check holds them again. The released files at commits b4005f3 and b1d2057
 are unchanged in the history.
 

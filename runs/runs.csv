@@ -58,3 +58,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,compact-reference,eco,33.2,0.0,12.1,0,0,,,82fae71 compact ECO timed with the open tool's extraction (hold aim 12 setup aim 34: 146 cells added; setup aim missed by 0.84 ps; 1,764 hold buffers)
 2026-12-22,rebuild-2c73d60,final,,,,,,,,2c73d60 (make views eco1-views in a clean clone: v1.0 and ECO 1 GDS DEF netlists SPEF equal to release 1.1; views equal below their first line and committed again)
 2026-12-22,ci-f227137,ci,,,,,,,,f227137 (make ci through .ci/run on a clean clone with an empty HOME: passed in 22.7 min with the compact slice in sequence, beside the compact sign-off and a DRC draw)
+2026-12-22,rebuild-84b8208,final,,,,,,,,84b8208 (make views eco1-views in a clean clone after the port buffer repair: v1.0 and ECO 1 GDS DEF netlists SPEF equal to release 1.1; views equal below their first line and committed again)
