@@ -112,15 +112,15 @@ The M9 supply straps keep the 10.8 um pitch and 1.6 um width of release
 1.0, 39 straps across the die.
 
 Standard-cell power at TT on the routed compact layout (``make
-idle-power-compact``, commit 82fae71) is 10.10 mW at full load, against
+idle-power-compact``, commit 84b8208) is 10.10 mW at full load, against
 10.44 mW in release 1.1 and 10.82 mW in release 1.0, 3.3% of it in idle
-with held buses and 8.4% with random buses (release 1.1: 3.4% and 4.8%).
+with held buses and 8.5% with random buses (release 1.1: 3.4% and 4.8%).
 The random-bus figure is higher than release 1.1's because an idle bus
 still toggles its input buffer and the wire to its gate, which stands with
 the logic rather than beside the pin.
 
 The boundary timing of the compact layout, from ``make compact-check-model``
-on the final layout of commit 82fae71, in ps of slack against the budgets
+on the final layout of commit 84b8208, in ps of slack against the budgets
 (section Boundary timing):
 
 ======================  ======  ========  =======  ========  =======  ========  =======
