@@ -255,10 +255,33 @@ then still toggles its input buffer and the wire to its gate, so idle power
 is judged with random buses as well as with held ones (``make
 idle-power-compact``).
 
+Stage settings
+--------------
+
+The derivative runs release 1.0's stage scripts after the floorplan with
+its own build folder and the settings of ``compact/settings.tcl``. Two of
+them came from its first layout (run 2026-12-22-compact-first-layout):
+
+=============================  ==========================  =====================================================
+Setting                        Release 1.0                 Compact
+=============================  ==========================  =====================================================
+Pair channel                   10 um                       7.5 um (Outline)
+Timing ECO parasitics          layout tool's extraction    open tool's extraction with the kit's via resistance,
+                                                           as sign-off extracts
+Timing ECO aims                13 ps hold, 30 ps setup     12 ps hold, 34 ps setup
+Timing models                  inputs switching together   each gate input timed on its own, as release 1.1's
+=============================  ==========================  =====================================================
+
+The layout tool's extraction read up to 5.8 ps more hold slack than
+sign-off's on a scan link behind two clock gates, against 2.8 ps on
+release 1.0, so the first layout missed the +10 ps hold guard at FF (9.3
+ps). Aiming 3 ps further in that extraction cost 1,784 buffers; timing the
+ECO with the open tool's extraction met the guard with 146.
+
 What stays
 ----------
 
-The derivative keeps release 1.1's RTL, constraints, stage scripts after the
-floorplan, clock tree, scan and hold repair. A change of its RTL would follow
-only from a placed or routed report, as a patch on top of ECO 1's, with a row
-in the design review.
+The derivative keeps release 1.1's RTL, constraints, clock tree, scan and
+hold repair. A change of its RTL would follow only from a placed or routed
+report, as a patch on top of ECO 1's, with a row in the design review. None
+was needed.
