@@ -120,13 +120,19 @@ model:
 # Full rebuild and sign-off of v1.0, ECO 1 and the compact derivative, outside CI
 # Every stage from synthesis to the GDS and the views is rebuilt where its
 # inputs changed: v1.0, ECO 1 on v1.0's routed design, and the compact
-# layout from its own synthesis. The three sign-off runs go side by side,
-# four jobs each, because at six jobs each, with other work on the machine,
-# one of two such runs ran out of memory. The project's own checks follow.
-# Idle power runs first, because sign-off faults plant its dumps. The ECO's
-# layout is built from v1.0's database alone, so its patched RTL and
-# synthesis, which its sign-off reads, are built here too.
-signoff: views eco1-views eco1-synth compact-views
+# layout from its own synthesis. The v1.0 and compact layouts are built side
+# by side, since neither reads the other's files; the compact synthesis
+# reads only ECO 1's patched RTL and file list, made first. The ECO's layout
+# is built from v1.0's database alone, so its patched RTL and synthesis,
+# which its sign-off reads, are built here too. Idle power runs next,
+# because sign-off faults plant its dumps. The three sign-off runs go side
+# by side, four jobs each, because at six jobs each, with other work on the
+# machine, one of two such runs ran out of memory. The project's own checks
+# follow.
+signoff:
+	$(MAKE) build/eco1/synth/files.f build/eco1/rtl/patched
+	$(MAKE) -j 2 views compact-views
+	$(MAKE) eco1-views eco1-synth
 	$(MAKE) idle-power
 	$(MAKE) idle-power-eco1
 	$(MAKE) idle-power-compact
