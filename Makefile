@@ -12,7 +12,7 @@ SIGNOFF_CONFIG = signoff/nador_l1d.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_COMMON = flow/views.tcl constraints/nador_l1d.sdc
 
-.PHONY: ci bench-mutants signoff all synth floorplan global place picture ci-flow equivalence early check-floorplan idle-power model bench clean tool-versions
+.PHONY: ci bench-mutants signoff signoff-line-full signoff-line-eco1 all synth floorplan global place picture ci-flow equivalence early check-floorplan idle-power model bench clean tool-versions
 
 all: place
 
@@ -125,22 +125,35 @@ model:
 # reads only ECO 1's patched RTL and file list, made first. The ECO's layout
 # is built from v1.0's database alone, so its patched RTL and synthesis,
 # which its sign-off reads, are built here too. Idle power runs next,
-# because sign-off faults plant its dumps. The three sign-off runs go side
-# by side, four jobs each, because at six jobs each, with other work on the
-# machine, one of two such runs ran out of memory. The project's own checks
-# follow.
+# because sign-off faults plant its dumps.
+# At most two sign-off runs go side by side, four jobs each: each run's own
+# process holds about 9 GB, and with three side by side the machine's 47 GB
+# ran out and one run was killed. One line of work signs off v1.0 and then
+# the compact derivative, with its checks; the other signs off ECO 1, runs
+# its checks, and runs v1.0's once v1.0's sign-off has ended (its marker is
+# written whether it passed or not), so that no check writes into a level's
+# build while that level's sign-off may copy it for its faults.
 signoff:
+	rm -f build/signoff/full.ended
 	$(MAKE) build/eco1/synth/files.f build/eco1/rtl/patched
 	$(MAKE) -j 2 views compact-views
 	$(MAKE) eco1-views eco1-synth
 	$(MAKE) idle-power
 	$(MAKE) idle-power-eco1
 	$(MAKE) idle-power-compact
-	$(MAKE) -j 3 signoff-full signoff-eco1 signoff-compact SIGNOFF_JOBS=4
+	$(MAKE) -j 2 signoff-line-full signoff-line-eco1
+
+signoff-line-full:
+	$(MAKE) signoff-full SIGNOFF_JOBS=4; status=$$?; mkdir -p build/signoff; touch build/signoff/full.ended; exit $$status
+	$(MAKE) signoff-compact SIGNOFF_JOBS=4
+	$(MAKE) compact-outline compact-checks
+
+signoff-line-eco1:
+	$(MAKE) signoff-eco1 SIGNOFF_JOBS=4
+	$(MAKE) eco1-checks
+	while [ ! -e build/signoff/full.ended ]; do sleep 30; done
 	$(MAKE) checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v
 	$(MAKE) outline ram-hold clock-report hold-classes check-model check-abstract
-	$(MAKE) eco1-checks
-	$(MAKE) compact-outline compact-checks
 
 # Test command of the README
 # The flow slices of release 1.0 and of the compact derivative go side by
