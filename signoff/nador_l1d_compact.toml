@@ -82,7 +82,7 @@ needs = ["build/compact/place/nador_l1d.def"]
 [[fault]]
 name = "model_hold_scaled"
 build = "python3 tests/cases/model_hold_scaled.py build/compact/final/nador_l1d_fast.lib"
-command = "make compact-check-model"
+command = "make -o build/compact/final/nador_l1d_slow.lib -o build/compact/final/nador_l1d_typical.lib -o build/compact/final/nador_l1d_fast.lib compact-check-model"
 says = "fast: L2 inputs worst hold slack differs by"
 needs = ["build/compact/final/nador_l1d.def", "build/compact/final/nador_l1d.spef", "build/compact/final/nador_l1d_slow.lib",
          "build/compact/final/nador_l1d_typical.lib", "build/compact/final/nador_l1d_fast.lib"]
@@ -91,7 +91,7 @@ needs = ["build/compact/final/nador_l1d.def", "build/compact/final/nador_l1d.spe
 [[fault]]
 name = "abstract_pins_swapped"
 build = "python3 tests/cases/abstract_pins_swapped.py build/compact/final/nador_l1d.lef"
-command = "make compact-check-abstract"
+command = "make -o build/compact/final/nador_l1d.def compact-check-abstract"
 says = "is outside the port 0 request band"
 needs = ["build/compact/final/nador_l1d.lef", "build/compact/final/nador_l1d.def"]
 
