@@ -59,3 +59,6 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,rebuild-2c73d60,final,,,,,,,,2c73d60 (make views eco1-views in a clean clone: v1.0 and ECO 1 GDS DEF netlists SPEF equal to release 1.1; views equal below their first line and committed again)
 2026-12-22,ci-f227137,ci,,,,,,,,f227137 (make ci through .ci/run on a clean clone with an empty HOME: passed in 22.7 min with the compact slice in sequence, beside the compact sign-off and a DRC draw)
 2026-12-22,rebuild-84b8208,final,,,,,,,,84b8208 (make views eco1-views in a clean clone after the port buffer repair: v1.0 and ECO 1 GDS DEF netlists SPEF equal to release 1.1; views equal below their first line and committed again)
+2026-12-22,release-5bf57e5,signoff,,,,,,,,5bf57e5 (make signoff SIGNOFF_ARGS=--release from a clean clone with an empty home folder: layouts in 20.9 min with v1.0 and ECO 1 GDS as release 1.1; three sign-offs side by side ran the machine out of memory at 45.7 GB and ECO 1's was killed; v1.0's stopped by hand; no release; runs/2026-12-22-release-2.0-attempt.rst)
+2026-12-22,release-compact-5bf57e5,signoff,38.1,0.0,12.2,0,0 judged (75/374 windows),8587,47906,5bf57e5 compact level on the layout of 84b8208 rebuilt (SIGNOFF FAIL with --release: 29 passed; faults failed 2 of 5 because make rebuilt the layout over the planted views; record 24 of 24; 57 min; runs/2026-12-22-compact-signoff.rst)
+2026-12-22,compact-drc-seeds-2-16,signoff,,,,,0 judged in 15 more draws (--seed 2 to 16),,,compact layout of 84b8208 (225 of 374 windows checked in 16 draws; 34 unchecked windows hold 980 logic cells; runs/2026-12-22-compact-drc-windows.txt; two draws side by side at -j 4)
