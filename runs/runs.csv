@@ -62,3 +62,7 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,release-5bf57e5,signoff,,,,,,,,5bf57e5 (make signoff SIGNOFF_ARGS=--release from a clean clone with an empty home folder: layouts in 20.9 min with v1.0 and ECO 1 GDS as release 1.1; three sign-offs side by side ran the machine out of memory at 45.7 GB and ECO 1's was killed; v1.0's stopped by hand; no release; runs/2026-12-22-release-2.0-attempt.rst)
 2026-12-22,release-compact-5bf57e5,signoff,38.1,0.0,12.2,0,0 judged (75/374 windows),8587,47906,5bf57e5 compact level on the layout of 84b8208 rebuilt (SIGNOFF FAIL with --release: 29 passed; faults failed 2 of 5 because make rebuilt the layout over the planted views; record 24 of 24; 57 min; runs/2026-12-22-compact-signoff.rst)
 2026-12-22,compact-drc-seeds-2-16,signoff,,,,,0 judged in 15 more draws (--seed 2 to 16),,,compact layout of 84b8208 (225 of 374 windows checked in 16 draws; 34 unchecked windows hold 980 logic cells; runs/2026-12-22-compact-drc-windows.txt; two draws side by side at -j 4)
+2026-12-22,compact-faults-e7b5a1f,signoff,,,,,,,,e7b5a1f on the compact layout of 84b8208 rebuilt (signoff --only faults: 5 of 5 faults caught once make no longer rebuilt the planted views; 607 s)
+2026-12-22,compact-checks-e7b5a1f,checks,,,,,,,,e7b5a1f on the compact layout of 84b8208 rebuilt (make compact-outline compact-checks: all passed; 65.18% at the floorplan; SLVT 3.1%; 1764 hold buffers; 4 RAM hold buffers; models within 3.7 ps)
+2026-12-22,ci-dd7e33c,ci,,,,,,,,dd7e33c (make ci through .ci/run on a clean clone with an empty HOME: passed in 8.6 min with the v1.0 and compact flow slices side by side; beside the compact sign-off of e7b5a1f)
+2026-12-22,signoff-compact-e7b5a1f,signoff,38.1,0.0,12.2,0,0 judged (75/374 windows),8587,47906,e7b5a1f on the compact layout of 84b8208 rebuilt in the release attempt of 5bf57e5 (SIGNOFF PASS: 30 passed; faults 5 of 5; record 24 of 24; rebuilt 5 of 5; 50 min at -j 4)

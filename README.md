@@ -8,22 +8,30 @@ eviction buffer (fakeregfile_64x64) are placed flat with about 48,000 standard
 cells in ASAP7, for a 900 MHz clock. `doc/integration.rst` tells you how to
 place the block.
 
-There are two levels. `nador_l1d` is release 1.0. `nador_l1d_eco1` is ECO 1,
+There are three levels. `nador_l1d` is release 1.0. `nador_l1d_eco1` is ECO 1,
 a functional ECO on the routed database of release 1.0, which holds the
 request and fill buses at zero while their valids are low, so that idle
 power also meets its target when a core or L2 leaves those buses toggling.
-ECO 1 is release 1.1 (commit b1d2057). Its hand-off views are
-in `views/`, and those of release 1.0 in `views/1.0/`.
+ECO 1 is release 1.1 (commit b1d2057). Its hand-off views are in `views/`,
+and those of release 1.0 in `views/1.0/`. `nador_l1d_compact` is the compact
+derivative: release 1.1's RTL, synthesized and laid out anew in a die of
+213.192 x 167.040 um (35,612 um2, 18.9% less than 43,902 um2) at 65% of the
+core, with the same edges, pin order, clock, modes and hit latency. It is to
+become release 2.0, which has not been made yet (see Releases). Its views are
+in `views/compact/`, and the Nador-L1D compact floorplan (`doc/compact.rst`)
+derives its outline.
 
-![Layout by unit, ECO 1](runs/2026-12-21-eco1-units.png)
+![Compact layout by unit](runs/2026-12-22-compact-units.png)
 
-The picture shows the ECO 1 layout (`make eco1-unit-picture`): the die, the
-RAMs, the pins by group and the standard cells coloured by unit, with the 365
-bus gates and their 35 enable buffers in light green beside the request and
-fill pins. Most logic cells carry no unit in their names, so their colour
-comes from the registers they feed and is approximate. The picture of release
-1.0 is `runs/2026-12-21-layout-units.png`, and its routed picture
-`runs/2026-12-21-routed.png` (`make route-picture`).
+The picture shows the compact layout of commit 84b8208 (`make
+compact-unit-picture`): the die, the RAMs, the pins by group and the
+standard cells coloured by unit. Most logic cells carry no unit in their
+names, so their colour comes from the registers they feed and is
+approximate. Its routed picture is `runs/2026-12-22-compact-routed.png`,
+its placed picture `runs/2026-12-22-compact-placed.png` and its congestion
+map at global route `runs/2026-12-22-compact-congestion.png`. The pictures
+of release 1.1 and 1.0 are `runs/2026-12-21-eco1-units.png`,
+`runs/2026-12-21-layout-units.png` and `runs/2026-12-21-routed.png`.
 
 ## Targets
 
@@ -39,35 +47,49 @@ the ECO 1 layout built at commit 51efc89, and from `make idle-power-eco1` and
 rebuilt both layouts byte for byte and gave the same figures in both
 columns. RAM timing and power rest on typical-only views and are estimates.
 
-| Target (specification) | Limit | v1.0 (run `signoff-bf05dbd`) | ECO 1 (run `signoff-eco1-c926cd2`) |
-|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 (ECO 1: +30 ps) | +58.8 ps (TT +204.0 ps, FF +278.2 ps) | +53.7 ps (TT +199.2 ps, FF +277.8 ps) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (ECO 1: +10 ps) | +15.3 ps SS, +16.3 ps TT, +12.0 ps FF, in both modes | +23.2 ps SS, +16.3 ps TT, +11.0 ps FF, in both modes |
-| Scan shift at 100 MHz | slack >= 0 | setup +6.44 ns at SS, hold as above | setup +6.39 ns at SS, hold as above |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 48.0 ps at SS | 48.0 ps at SS |
-| Load hit latency, every bank | at most 5, all equal | 4 on all 16 banks | 4 on all 16 banks |
-| Hits per cycle, ports in different halves | 2 (100%) | 100% | 100% |
-| 64-byte fill | 4 cycles | 4 (dirty victims: 4) | 4 (dirty victims: 4) |
-| Idle standard-cell power, request and fill buses held | at most 15% of full load | 3.3% at TT (0.36 of 10.82 mW) | 3.4% at TT (0.36 of 10.44 mW) |
-| Idle standard-cell power, random buses, valids low | at most 15% of full load (judged from ECO 1) | 19.6% (2.12 mW), not judged in v1.0 | 4.8% (0.50 mW) |
-| Full-load standard-cell power | ECO 1: at most 2% above v1.0 | 10.82 mW (idle-power check, TT) | 10.44 mW, 3.5% below v1.0 |
-| Hold buffers | ECO 1: only what the change needs | 2,575 | 2,575, none added (run 2026-12-21-eco1-own-checks) |
-| ECO 1 frozen database | ports, pins, pin order, outline, clock tree, placement of v1.0 | | unchanged; 400 cells added, none moved or removed |
-| SLVT share of cells | at most 32% | 1.5% of the routed cells | 1.4% of the routed cells |
-| Static IR drop per rail | at most 3% | 1.60% on VDD, 1.65% on VSS | 1.65% on the worst rail |
-| Utilization at RTL freeze | 53% | 52.7% at the floorplan, 54.7% routed | 54.8% routed |
-| Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same |
-| Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout |
-| Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top |
-| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws |
-| Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) |
+| Target (specification) | Limit | v1.0 (run `signoff-bf05dbd`) | ECO 1 (run `signoff-eco1-c926cd2`) | Compact (run `signoff-compact-e7b5a1f`) |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 (ECO 1 and compact: +30 ps) | +58.8 ps (TT +204.0 ps, FF +278.2 ps) | +53.7 ps (TT +199.2 ps, FF +277.8 ps) | +38.1 ps (TT +180.5 ps, FF +258.1 ps) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (ECO 1 and compact: +10 ps) | +15.3 ps SS, +16.3 ps TT, +12.0 ps FF, in both modes | +23.2 ps SS, +16.3 ps TT, +11.0 ps FF, in both modes | +22.8 ps SS, +17.3 ps TT, +12.2 ps FF, in both modes |
+| Scan shift at 100 MHz | slack >= 0 | setup +6.44 ns at SS, hold as above | setup +6.39 ns at SS, hold as above | setup +6.44 ns at SS, hold as above |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 48.0 ps at SS | 48.0 ps at SS | 49.0 ps at SS |
+| Load hit latency, every bank | at most 5, all equal (compact: 4) | 4 on all 16 banks | 4 on all 16 banks | 4 on all 16 banks |
+| Hits per cycle, ports in different halves | 2 (100%) | 100% | 100% | 100% |
+| 64-byte fill | 4 cycles | 4 (dirty victims: 4) | 4 (dirty victims: 4) | 4 (dirty victims: 4) |
+| Idle standard-cell power, request and fill buses held | at most 15% of full load | 3.3% at TT (0.36 of 10.82 mW) | 3.4% at TT (0.36 of 10.44 mW) | 3.3% at TT (0.335 of 10.10 mW) |
+| Idle standard-cell power, random buses, valids low | at most 15% of full load (judged from ECO 1) | 19.6% (2.12 mW), not judged in v1.0 | 4.8% (0.50 mW) | 8.5% (0.854 mW) |
+| Full-load standard-cell power | ECO 1: at most 2% above v1.0; compact: beside release 1.1 | 10.82 mW (idle-power check, TT) | 10.44 mW, 3.5% below v1.0 | 10.10 mW, 3.3% below ECO 1 |
+| Hold buffers | ECO 1: only what the change needs; compact: fewer than 2,575 | 2,575 | 2,575, none added (run 2026-12-21-eco1-own-checks) | 1,764 (run 2026-12-22-compact-signoff, by class) |
+| ECO 1 frozen database | ports, pins, pin order, outline, clock tree, placement of v1.0 | | unchanged; 400 cells added, none moved or removed | not applicable (a new layout) |
+| SLVT share of cells | at most 32% | 1.5% of the routed cells | 1.4% of the routed cells | 3.1% of the routed cells |
+| Static IR drop per rail | at most 3% | 1.60% on VDD, 1.65% on VSS | 1.65% on the worst rail | 0.91% on VDD, 0.92% on VSS |
+| Utilization at RTL freeze | 53% (compact: 65% at the floorplan) | 52.7% at the floorplan, 54.7% routed | 54.8% routed | 65.18% at the floorplan (`make compact-outline`), 67.3% routed |
+| Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 (compact: 35,800 um2) | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same | 213.192 x 167.040 um, aspect 1.276, 35,611.6 um2 |
+| Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout | 47,906 logic cells (47,964 after synthesis) |
+| Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top | routing passed, M7 on top |
+| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws | both pass; DRC on 75 of 374 windows a draw, 225 windows checked clean in 16 draws; 34 unchecked windows hold logic cells |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed | electrical passed |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) | 98.9% of lines, 98.4% of branches (patched RTL) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) | 27 of 30, 17 of 20 (patched RTL) |
 
-The idle-power rows come from `make idle-power` and `make idle-power-eco1` on
-this session's builds (run 2026-12-21-eco1-layout); the v1.0 figures equal
-those of run `signoff-bf05dbd`. Limits marked ECO 1 are the targets of
-release 1.1 beside the specification's.
+The idle-power rows of v1.0 and ECO 1 come from `make idle-power` and `make
+idle-power-eco1` on the builds of run 2026-12-21-eco1-layout; the v1.0
+figures equal those of run `signoff-bf05dbd`. Limits marked ECO 1 are the
+targets of release 1.1 beside the specification's, and those marked compact
+the derivative's (the specification's locked limits of `nador_l1d_compact`,
+and the guard of release 1.1).
+
+The compact column comes from run `signoff-compact-e7b5a1f`, `signoff run
+signoff/nador_l1d_compact.toml -j 4` at commit e7b5a1f on the compact layout
+that `make signoff SIGNOFF_ARGS=--release` had rebuilt in a clean clone of
+commit 5bf57e5, the layout whose views were committed at 84b8208
+(`runs/2026-12-22-compact-signoff.rst`). Run `release-compact-5bf57e5`, the
+same level with the release bars before the fault fix, gave the same
+figures. Idle power is `make idle-power-compact` in the same clone; the hold
+buffers, the SLVT share and the floorplan figure come from `make compact-
+checks compact-outline` on that layout (run compact-checks-e7b5a1f). The DRC
+row counts the run's draw and 15 draws with `--seed 2` to `16`
+(`runs/2026-12-22-compact-drc-windows.txt`).
 
 ## Releases
 
@@ -78,7 +100,7 @@ checks passed, the figures within the release bars of the committed
 `runs/signoff.csv`, nothing open), and every own check passed. The record,
 with the checksums of the GDS, netlists and parasitics, is
 `runs/2026-12-21-release-1.0.rst`. `make views` at commit e0c966a rebuilt the
-release 1.0 GDS this session with the checksum of that record
+release 1.0 GDS with the checksum of that record
 (`0f21ed3d...`), and the DEF, netlists and parasitics too. After the release,
 the committed views were written again without the view writer's own
 generated-by line (commit 65a5ba3), and they moved to `views/1.0/` when ECO 1
@@ -101,6 +123,15 @@ ECO's patched RTL and synthesis (`runs/2026-12-21-release-1.1-attempt.rst`),
 and that of 5a585d1 was stopped before its sign-offs when the ECO 1 models
 were to be written again (run 2026-12-21-model-joint-inputs).
 
+Release 2.0, the compact derivative, has **not been made**. The release run
+of commit 5bf57e5 (`runs/2026-12-22-release-2.0-attempt.rst`) rebuilt all
+three layouts in 21 minutes, the v1.0 and ECO 1 GDS with the release 1.1
+checksums, but its three sign-offs side by side ran the machine's 47 GB out
+of memory, and ECO 1's was killed. `make signoff` now runs at most two
+side by side; that schedule has not run yet, and its time (about four
+hours by the earlier runs' durations) is an estimate. No commit has been
+tagged: releases are named by commit.
+
 What stays open in release 1.1 is listed under Status: DRC windows without
 a draw, the lower core-request setup margin of ECO 1, the rtl check's
 compare points on random cycles, release 1.0's models, and the weak points
@@ -111,8 +142,11 @@ that release 1.0 already had.
 Release 1.0 stays **signed off** as released. The release run of 1.1
 (commit b1d2057, see Releases) rebuilt it from a clean clone with the
 release 1.0 checksums and gave SIGNOFF PASS with the release bars (run
-`release-b1d2057`, 31 checks), and every own check passed on it. The commits
-since release 1.0 change no file that the v1.0 layout is built from.
+`release-b1d2057`, 31 checks), and every own check passed on it. The stage
+scripts have since taken the compact derivative's settings, and v1.0 and
+ECO 1 still rebuild with the release 1.1 checksums of GDS, DEF, netlists
+and parasitics (run 2026-12-22-release-rebuilds, and the GDS in the release
+attempt of 5bf57e5).
 
 Release 1.1, ECO 1, is **signed off and released**: SIGNOFF PASS with the
 release bars in run `release-eco1-b1d2057` (32 checks passed, the 22
@@ -133,15 +167,59 @@ the block: every port within 4.1 ps of the routed block at SS, TT and FF
 `make ci` passed on a clean clone of the release commit b1d2057 with an
 empty home folder in 15.3 minutes, beside the release run.
 
-The sign-off time-outs are tripled (`patience = 3`) in both
+The compact derivative is **signed off but not released**: SIGNOFF PASS in
+run `signoff-compact-e7b5a1f` (30 checks passed, the record of 24 figures,
+the five planted faults and the rebuilt views included; goals: die 35,612
+um2, hit latency 4 on all 16 banks, two hits a cycle, fills in 4 cycles), on
+its final layout (views of commit 84b8208, rebuilt by the release attempt of
+5bf57e5). That run had no release bars. The run with them in the release
+attempt, `release-compact-5bf57e5`, passed 29 checks and failed the faults
+check, because make had rebuilt the layout over two planted faults in the
+fault copy, so the model and abstract checks saw none; the fault commands
+were fixed in commit e7b5a1f. The derivative's own checks all passed on that
+layout (run compact-checks-e7b5a1f): scan shift through 16 chains of 641
+flops, the four-state reset on the patched RTL and the compact netlist, the
+SLVT share (3.1%), the clock-gate check, the floorplan and scan check with
+the compact outline (67.3% routed), the RAM hold count (4 of at most 50),
+the clock report (mean insertion 346.0 ps at SS), the hold classes (1,764
+buffers against v1.0's 2,575), the abstract check and the model check (every
+port within 3.7 ps), and idle power with held (3.3%) and random (8.5%)
+buses. `signoff/pending` is empty: no locked limit of the derivative
+misstates the requirements.
+
+The sign-off time-outs are tripled (`patience = 3`) in all three
 configurations. The timing audit searches from each input twice a mode, 3
-to 11 s a search, and took 90 to 101 minutes a mode in this session's runs,
+to 11 s a search, and took 90 to 101 minutes a mode in the runs of 2026-12-21,
 against the command's own 60 (run 2026-12-21-audit-time). A clocks-only run
 with the old time-out timed out on the rebuilt v1.0 layout, as a run of
 e0c966a did on another machine.
 
 Open, in short:
 
+- Release 2.0 has not been made: `make signoff SIGNOFF_ARGS=--release` of
+  all three levels from a clean clone, with the two-at-a-time schedule, has
+  not run, so its time and memory under five hours are not yet measured
+  (runs/2026-12-22-release-2.0-attempt.rst).
+- The compact rows of `runs/signoff.csv` were written by `--record` runs on
+  the layouts of 82fae71 and 84b8208 that the machine's stop cut off; they
+  lie within 0.001% of the final layout's figures, and the record check
+  passed on them, but no finished run on the final layout wrote them.
+- DRC on the compact layout: the run's draw and seeds 2 to 16, all clean,
+  checked 225 of the die's 374 windows. 34 unchecked windows hold logic
+  cells, 980 cells in all (`runs/2026-12-22-compact-drc-windows.txt`); the
+  other 115 hold none.
+- The compact layout's timing ECO times with OpenROAD's extraction, as
+  sign-off does, because the layout tool's own read 5.8 ps more hold at FF
+  (run 2026-12-22-compact-first-layout). Its models, the model check and
+  the own timing reports still use the layout tool's extraction. The ECO's
+  setup aim of 34 ps at SS was missed by 0.84 ps in its own timer (33.16
+  ps); sign-off reads +38.1 ps.
+- Idle power of the compact layout with random buses is 8.5% of full load,
+  against 4.8% in release 1.1: the idle bus still toggles its input buffer
+  and the wire to its gate, which stands with the logic rather than beside
+  the pin. Within the 15% limit.
+- The compact port registers' spread from the mean is 49.0 ps against the
+  55.6 ps limit.
 - Release 1.0's timing models, kept as released in `views/1.0/`, were
   written with the layout tool's default, which times inputs of a gate that
   carry one signal as switching together. Their hold arcs ask 3.3 to
@@ -151,7 +229,7 @@ Open, in short:
   reading; whether that reading or sign-off's is closer to the cells was not
   examined.
 - The rtl check rests 20 of 32,991 compare points on random cycles in
-  ECO 1 (v1.0: 16). A run with `--only` and four jobs earlier left 11,523
+  ECO 1 (v1.0: 16; compact: 22). A run with `--only` and four jobs earlier left 11,523
   undecided. Beside it, sign-off's equiv check proves the ECO's final netlist
   equal to the patched synthesis, and `make eco1-equivalence` proves that
   synthesis equal to the patched RTL.
@@ -206,12 +284,12 @@ part of this repository. The model checker Rumur is needed only for
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench, coverage and mutants on the RTL (`signoff --only lock,design,bench,coverage,mutants`), the bench on the patched RTL of ECO 1, the clock-gate check over the nine bench runs, then synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design, and the floorplan and scan check (20 minutes in the last run, with a sign-off run beside it) |
+| `make ci` | the test command: the bench, coverage and mutants on the RTL (`signoff --only lock,design,bench,coverage,mutants`), the bench on the patched RTL of ECO 1, the clock-gate check over the nine bench runs, then synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design, and the floorplan and scan check, with the compact derivative's flow through placement, its `signoff --early` and floorplan check beside them (8.6 minutes in the last run, on a clean clone of dd7e33c with an empty home folder, beside a sign-off run) |
 | `make bench` | the nine testbench runs on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, global and detailed placement into `build/` |
 | `make picture` | the placed layout picture |
 | `make gds views` | clock tree, routing, the timing ECO, GDS, abstract, netlists, parasitics, constraints and timing models in `build/final/` |
-| `make signoff` | everything to the GDS and the views of v1.0 and of ECO 1, idle power of both, the two sign-off runs side by side, and the project's own checks on both layouts; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or `--release` for a release |
+| `make signoff` | everything to the GDS and the views of v1.0, ECO 1 and the compact derivative, idle power of the three, their sign-off runs two at a time, and the project's own checks on the three layouts; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or `--release` for a release |
 | `make checks` | scan shift through every chain, the four-state reset simulation, the SLVT share and the clock-gate check |
 | `make idle-power` | idle and full-load standard-cell power of the routed design at TT |
 | `make check-model`, `make check-abstract` | the three timing models against the routed block, and the abstract against the floorplan |
@@ -224,6 +302,11 @@ part of this repository. The model checker Rumur is needed only for
 | `make eco1-views` | ECO 1: the patched copy of the RTL in `build/eco1/rtl/`, its synthesis, the edit of the v1.0 routed design and the ECO's GDS and views in `build/eco1/final/` |
 | `make idle-power-eco1`, `make eco1-checks` | idle power of the ECO 1 layout, judged with held and random buses, and the own checks on it |
 | `make bench-eco1`, `make eco1-equivalence` | the nine bench runs on the patched RTL through `signoff`, and the proof of its synthesis against it |
+| `make compact-views` | the compact derivative: synthesis of the patched RTL with the bus gates kept, its floorplan, placement, clock tree, routing, timing ECO, GDS and views in `build/compact/final/` (stages `compact-place`, `compact-route` and the rest) |
+| `make compact-outline`, `make compact-ci-flow` | the compact floorplan's utilization; the compact flow through placement with `signoff --early` and the floorplan check, as CI runs it |
+| `make compact-checks`, `make idle-power-compact` | the own checks on the compact layout (scan shift, reset, SLVT share, clock gates, floorplan and scan, RAM hold, clock report, hold classes, abstract and models), and its idle power |
+| `make signoff-compact` | the compact level's sign-off run |
+| `make compact-congestion-map`, `make compact-unit-picture`, `make compact-route-picture` | the congestion map from the global route's guides, and the compact layout's pictures |
 
 `build/` holds every generated file and is never committed.
 
@@ -236,9 +319,10 @@ part of this repository. The model checker Rumur is needed only for
 | `constraints/` | the timing constraints of both modes |
 | `flow/` | the layout stages, one Tcl script each, from the floorplan to the timing ECO and the views |
 | `eco/` | ECO 1: the RTL patch, its file list, the edit of the v1.0 routed design, its final views and its own checks |
+| `compact/` | the compact derivative: its floorplan script, stage settings, make rules and own checks |
 | `scripts/` | the project's own checks and reports |
-| `views/` | the committed hand-off views of release 1.1 (abstract, constraints and timing models), and those of release 1.0 in `views/1.0/` |
+| `views/` | the committed hand-off views of release 1.1 (abstract, constraints and timing models), those of release 1.0 in `views/1.0/` and those of the compact derivative in `views/compact/` |
 | `tests/cases/` | the planted faults that sign-off shows each own check failing on |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of v1.0 and ECO 1, the specification's locked limits, and the open items |
+| `signoff/` | the sign-off configurations of v1.0, ECO 1 and the compact derivative, the specification's locked limits, and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
