@@ -66,3 +66,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,compact-checks-e7b5a1f,checks,,,,,,,,e7b5a1f on the compact layout of 84b8208 rebuilt (make compact-outline compact-checks: all passed; 65.18% at the floorplan; SLVT 3.1%; 1764 hold buffers; 4 RAM hold buffers; models within 3.7 ps)
 2026-12-22,ci-dd7e33c,ci,,,,,,,,dd7e33c (make ci through .ci/run on a clean clone with an empty HOME: passed in 8.6 min with the v1.0 and compact flow slices side by side; beside the compact sign-off of e7b5a1f)
 2026-12-22,signoff-compact-e7b5a1f,signoff,38.1,0.0,12.2,0,0 judged (75/374 windows),8587,47906,e7b5a1f on the compact layout of 84b8208 rebuilt in the release attempt of 5bf57e5 (SIGNOFF PASS: 30 passed; faults 5 of 5; record 24 of 24; rebuilt 5 of 5; 50 min at -j 4)
+2026-12-22,record-compact-85715c6,signoff,38.1,0.0,12.2,,,8587,,85715c6 on the compact layout of 84b8208 rebuilt (signoff --only bench size placement routing power slack constrained exceptions goals --record -j 6: 9 passed; 22 figures written; cell area wire and power rows renewed)

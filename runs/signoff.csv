@@ -30,7 +30,7 @@ nador_l1d_compact,bench_hit_latency_min,4
 nador_l1d_compact,bench_hit_rate_pct,100
 nador_l1d_compact,bench_idle_end_ns,8671
 nador_l1d_compact,bench_idle_start_ns,7004
-nador_l1d_compact,cell_area_um2,8587.33
+nador_l1d_compact,cell_area_um2,8587.4
 nador_l1d_compact,core_area_um2,34643
 nador_l1d_compact,die_area_um2,35611.6
 nador_l1d_compact,excepted_endpoints,0
@@ -38,11 +38,11 @@ nador_l1d_compact,exceptions,2
 nador_l1d_compact,hit_latency_spread,0
 nador_l1d_compact,hold_slack_ns,0.012188
 nador_l1d_compact,period_ns,1.111
-nador_l1d_compact,power_mw,72.7641
+nador_l1d_compact,power_mw,72.7645
 nador_l1d_compact,setup_slack_ns,0.038087
 nador_l1d_compact,synth_cells,47964
 nador_l1d_compact,timed_endpoints,47706
-nador_l1d_compact,wire_length_um,599196
+nador_l1d_compact,wire_length_um,599198
 nador_l1d_eco1,bench_dirty_fill_cycles,4
 nador_l1d_eco1,bench_fill_cycles,4
 nador_l1d_eco1,bench_full_end_ns,6877

@@ -200,10 +200,11 @@ Open, in short:
   all three levels from a clean clone, with the two-at-a-time schedule, has
   not run, so its time and memory under five hours are not yet measured
   (runs/2026-12-22-release-2.0-attempt.rst).
-- The compact rows of `runs/signoff.csv` were written by `--record` runs on
-  the layouts of 82fae71 and 84b8208 that the machine's stop cut off; they
-  lie within 0.001% of the final layout's figures, and the record check
-  passed on them, but no finished run on the final layout wrote them.
+- The compact rows of `runs/signoff.csv` were renewed by run
+  `record-compact-85715c6` (`--only` the nine checks that make them, with
+  `--record`) on the final layout; the SIGNOFF PASS run before it had
+  compared the final layout with rows from the cut-off runs of 82fae71 and
+  84b8208, within 0.001%.
 - DRC on the compact layout: the run's draw and seeds 2 to 16, all clean,
   checked 225 of the die's 374 windows. 34 unchecked windows hold logic
   cells, 980 cells in all (`runs/2026-12-22-compact-drc-windows.txt`); the
