@@ -162,3 +162,10 @@ passed, with the same figures as on the layout of 84b8208 before:
   port;
 - idle standard-cell power at TT: 10.099 mW at full load, 3.3% of it with
   held buses and 8.5% with random buses.
+
+Run ``record-compact-85715c6`` then renewed the compact rows on the final
+layout: ``signoff run signoff/nador_l1d_compact.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,goals
+--record -j 6`` passed its nine checks and wrote 22 figures; cell area,
+wire length and power changed in ``runs/signoff.csv`` (8,587.4 um2,
+599,198 um, 72.7645 mW).
