@@ -86,9 +86,10 @@ commit 5bf57e5, the layout whose views were committed at 84b8208
 (`runs/2026-12-22-compact-signoff.rst`). Run `release-compact-5bf57e5`, the
 same level with the release bars before the fault fix, gave the same
 figures. Idle power is `make idle-power-compact` in the same clone; the hold
-buffers, the SLVT share and the floorplan figure come from `make compact-
-checks compact-outline` on that layout (run compact-checks-e7b5a1f). The DRC
-row counts the run's draw and 15 draws with `--seed 2` to `16`
+buffers, the SLVT share and the floorplan figure come from `make
+compact-checks compact-outline` on that layout (run compact-checks-e7b5a1f).
+The DRC row counts the draw of run `release-compact-5bf57e5` and 15 draws
+with `--seed 2` to `16`
 (`runs/2026-12-22-compact-drc-windows.txt`).
 
 ## Releases
