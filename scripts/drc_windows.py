@@ -9,6 +9,10 @@ Run with the Python that has the klayout module:
 With --cells PREFIX first, it also lists the windows that hold cells whose
 names begin with PREFIX, such as an ECO's new cells, and which of them the
 draws checked.
+
+With --prior FILE first, the draws listed in an earlier output of this
+script on the same layout count as well, for draws whose folders are gone;
+their lines are copied into the new list under their own names.
 """
 import glob
 import math
@@ -118,25 +122,67 @@ def draw_windows(folder, die):
 ROUTING_LAYERS = set()
 
 
+def prior_draws(path, die):
+    """The draws of an earlier output of this script, by their names."""
+    columns, rows = grid(die)
+    draws = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            draw = re.fullmatch(r"drc_windows: (.+): (\d+) windows: ([\d, ]+)", line)
+            summary = re.fullmatch(r"drc_windows: \d+ of (\d+) windows checked in \d+ draws, \d+ unchecked", line)
+            if draw:
+                found = set()
+                for pair in draw.group(3).split():
+                    column, row = (int(value) for value in pair.split(","))
+                    if not (0 <= column < columns and 0 <= row < rows):
+                        sys.exit(f"drc_windows: {path}:{number}: window {pair} lies off the die")
+                    found.add((column, row))
+                if len(found) != int(draw.group(2)):
+                    sys.exit(f"drc_windows: {path}:{number}: {draw.group(2)} windows stated, {len(found)} listed")
+                draws.append((draw.group(1), found))
+            elif summary:
+                if int(summary.group(1)) != columns * rows:
+                    sys.exit(f"drc_windows: {path}:{number}: a die of {summary.group(1)} windows, not {columns * rows}")
+            elif not re.match(r"drc_windows: (unchecked |\d+ of the unchecked|checked windows hold)", line):
+                sys.exit(f"drc_windows: {path}:{number}: line not understood")
+    if not draws:
+        sys.exit(f"drc_windows: no draws in {path}")
+    return draws
+
+
 def main():
     ROUTING_LAYERS.update(routing_layers())
     prefix = None
-    if sys.argv[1:2] == ["--cells"]:
-        prefix = sys.argv[2]
+    prior = None
+    while sys.argv[1:2] in (["--cells"], ["--prior"]) and len(sys.argv) > 2:
+        if sys.argv[1] == "--cells":
+            prefix = sys.argv[2]
+        else:
+            prior = sys.argv[2]
         del sys.argv[1:3]
     if len(sys.argv) < 3:
         sys.exit(__doc__)
     die, scale = die_size(sys.argv[1])
     columns, rows = grid(die)
     union = set()
+    draws = 0
+    for name, found in prior_draws(prior, die) if prior else []:
+        union |= found
+        draws += 1
+        names = " ".join(f"{column},{row}" for column, row in sorted(found))
+        print(f"drc_windows: {name}: {len(found)} windows: {names}")
     for folder in sys.argv[2:]:
         found = draw_windows(folder, die)
         union |= found
+        draws += 1
         names = " ".join(f"{column},{row}" for column, row in sorted(found))
         print(f"drc_windows: {folder}: {len(found)} windows: {names}")
     total = columns * rows
     missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in union]
-    print(f"drc_windows: {len(union)} of {total} windows checked in {len(sys.argv) - 2} draws, {len(missing)} unchecked")
+    print(f"drc_windows: {len(union)} of {total} windows checked in {draws} draws, {len(missing)} unchecked")
     if missing:
         counts = cells_by_window(sys.argv[1], die, scale)
         unchecked = [counts.get(window, 0) for window in missing]
