@@ -67,3 +67,8 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,ci-dd7e33c,ci,,,,,,,,dd7e33c (make ci through .ci/run on a clean clone with an empty HOME: passed in 8.6 min with the v1.0 and compact flow slices side by side; beside the compact sign-off of e7b5a1f)
 2026-12-22,signoff-compact-e7b5a1f,signoff,38.1,0.0,12.2,0,0 judged (75/374 windows),8587,47906,e7b5a1f on the compact layout of 84b8208 rebuilt in the release attempt of 5bf57e5 (SIGNOFF PASS: 30 passed; faults 5 of 5; record 24 of 24; rebuilt 5 of 5; 50 min at -j 4)
 2026-12-22,record-compact-85715c6,signoff,38.1,0.0,12.2,,,8587,,85715c6 on the compact layout of 84b8208 rebuilt (signoff --only bench size placement routing power slack constrained exceptions goals --record -j 6: 9 passed; 22 figures written; cell area wire and power rows renewed)
+2026-12-22,release-f1015ea,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,f1015ea v1.0 level (SIGNOFF PASS with --release from a clean clone by make signoff; 30 passed; lock not applicable in the clone and passed alone; record compared; GDS 0f21ed3d as release 1.0; 67 min; release 2.0; runs/2026-12-22-release-2.0.rst)
+2026-12-22,release-eco1-f1015ea,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,f1015ea ECO 1 level (SIGNOFF PASS with --release from a clean clone by make signoff; 31 passed; lock not applicable in the clone and passed alone; record compared; frozen passed; GDS 2e75ed8b as release 1.1; 66 min; release 2.0; runs/2026-12-22-release-2.0.rst)
+2026-12-22,release-compact-f1015ea,signoff,38.1,0.0,12.2,0,0 judged (75/374 windows),8587,47906,f1015ea compact level (SIGNOFF PASS with --release from a clean clone by make signoff; 30 passed; lock not applicable in the clone and passed alone; record 24 of 24; faults 5 of 5; rebuilt 5 of 5; goals 5 of 5; GDS 2feba674; 58 min; release 2.0; runs/2026-12-22-release-2.0.rst)
+2026-12-22,release-2.0-f1015ea,release,,,,,,,,f1015ea (make signoff SIGNOFF_ARGS=--release from a clean clone with an empty build and home folder: exit 0 in 150 min; two sign-offs at a time; every own check of the three levels passed; memory peak 36.5 GB of 47 with a DRC draw beside it; runs/2026-12-22-release-2.0.rst)
+2026-12-22,lock-f1015ea,signoff,,,,,,,,f1015ea (signoff run --only lock for the three levels from a clone beside the locked limits: 3 of 3 items passed on each)

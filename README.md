@@ -16,9 +16,9 @@ ECO 1 is release 1.1 (commit b1d2057). Its hand-off views are in `views/`,
 and those of release 1.0 in `views/1.0/`. `nador_l1d_compact` is the compact
 derivative: release 1.1's RTL, synthesized and laid out anew in a die of
 213.192 x 167.040 um (35,612 um2, 18.9% less than 43,902 um2) at 65% of the
-core, with the same edges, pin order, clock, modes and hit latency. It is to
-become release 2.0, which has not been made yet (see Releases). Its views are
-in `views/compact/`, and the Nador-L1D compact floorplan (`doc/compact.rst`)
+core, with the same edges, pin order, clock, modes and hit latency. It is
+release 2.0, commit f1015ea (see Releases). Its views are in
+`views/compact/`, and the Nador-L1D compact floorplan (`doc/compact.rst`)
 derives its outline.
 
 ![Compact layout by unit](runs/2026-12-22-compact-units.png)
@@ -45,9 +45,12 @@ the ECO 1 layout built at commit 51efc89, and from `make idle-power-eco1` and
 2026-12-21-eco1-own-checks). The release run of commit b1d2057 (runs
 `release-b1d2057` and `release-eco1-b1d2057`, `runs/2026-12-22-release-1.1.rst`)
 rebuilt both layouts byte for byte and gave the same figures in both
-columns. RAM timing and power rest on typical-only views and are estimates.
+columns, and so did the release 2.0 run of commit f1015ea (runs
+`release-f1015ea`, `release-eco1-f1015ea` and `release-compact-f1015ea`,
+`runs/2026-12-22-release-2.0.rst`) in all three columns. RAM timing and
+power rest on typical-only views and are estimates.
 
-| Target (specification) | Limit | v1.0 (run `signoff-bf05dbd`) | ECO 1 (run `signoff-eco1-c926cd2`) | Compact (run `signoff-compact-e7b5a1f`) |
+| Target (specification) | Limit | v1.0 (run `signoff-bf05dbd`) | ECO 1 (run `signoff-eco1-c926cd2`) | Compact, release 2.0 (runs `signoff-compact-e7b5a1f`, `release-compact-f1015ea`) |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 (ECO 1 and compact: +30 ps) | +58.8 ps (TT +204.0 ps, FF +278.2 ps) | +53.7 ps (TT +199.2 ps, FF +277.8 ps) | +38.1 ps (TT +180.5 ps, FF +258.1 ps) |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (ECO 1 and compact: +10 ps) | +15.3 ps SS, +16.3 ps TT, +12.0 ps FF, in both modes | +23.2 ps SS, +16.3 ps TT, +11.0 ps FF, in both modes | +22.8 ps SS, +17.3 ps TT, +12.2 ps FF, in both modes |
@@ -83,10 +86,11 @@ The compact column comes from run `signoff-compact-e7b5a1f`, `signoff run
 signoff/nador_l1d_compact.toml -j 4` at commit e7b5a1f on the compact layout
 that `make signoff SIGNOFF_ARGS=--release` had rebuilt in a clean clone of
 commit 5bf57e5, the layout whose views were committed at 84b8208
-(`runs/2026-12-22-compact-signoff.rst`). Run `release-compact-5bf57e5`, the
-same level with the release bars before the fault fix, gave the same
-figures. Idle power is `make idle-power-compact` in the same clone; the hold
-buffers, the SLVT share and the floorplan figure come from `make
+(`runs/2026-12-22-compact-signoff.rst`). The release run
+`release-compact-f1015ea` rebuilt that layout byte for byte and gave the
+same figures with the release bars, as did run `release-compact-5bf57e5`
+before the fault fix. Idle power is `make idle-power-compact` in the same
+clone; the hold buffers, the SLVT share and the floorplan figure come from `make
 compact-checks compact-outline` on that layout (run compact-checks-e7b5a1f).
 The DRC row counts the draw of run `release-compact-5bf57e5` and 15 draws
 with `--seed 2` to `16`
@@ -124,14 +128,27 @@ ECO's patched RTL and synthesis (`runs/2026-12-21-release-1.1-attempt.rst`),
 and that of 5a585d1 was stopped before its sign-offs when the ECO 1 models
 were to be written again (run 2026-12-21-model-joint-inputs).
 
-Release 2.0, the compact derivative, has **not been made**. The release run
-of commit 5bf57e5 (`runs/2026-12-22-release-2.0-attempt.rst`) rebuilt all
-three layouts in 21 minutes, the v1.0 and ECO 1 GDS with the release 1.1
-checksums, but its three sign-offs side by side ran the machine's 47 GB out
-of memory, and ECO 1's was killed. `make signoff` now runs at most two
-side by side; that schedule has not run yet, and its time (about four
-hours by the earlier runs' durations) is an estimate. No commit has been
-tagged: releases are named by commit.
+Release 2.0, the compact derivative beside releases 1.0 and 1.1, is commit
+f1015ea. From a clean clone of it, with an empty build folder and an empty
+home folder, `make signoff SIGNOFF_ARGS=--release` rebuilt the three
+layouts, measured idle power of each, and gave SIGNOFF PASS with the
+release bars for all three levels, at most two sign-offs side by side: run
+`release-f1015ea` for `nador_l1d` (30 checks passed, GDS `0f21ed3d...` as
+in release 1.0), run `release-eco1-f1015ea` for `nador_l1d_eco1` (31
+passed, frozen included, GDS `2e75ed8b...` as in release 1.1) and run
+`release-compact-f1015ea` for `nador_l1d_compact` (30 passed, goals,
+record of 24 figures, the five planted faults and the rebuilt views
+included, GDS `2feba674...`). Every own check then passed on the three
+layouts, and make ended with exit 0 after 150 minutes, with at most 36.5 GB
+of the machine's 47 GB in use (a DRC draw of about 3 GB included). The
+lock check was not applicable in that clone, which had no locked copy of
+the limits beside it; run alone at the same commit from a clone beside
+that copy, it passed on all three levels. The record, with the checksums
+of the GDS, netlists and parasitics of the three levels, is
+`runs/2026-12-22-release-2.0.rst`. The release run of 5bf57e5 did not cut
+it: three sign-offs side by side ran the machine out of memory
+(`runs/2026-12-22-release-2.0-attempt.rst`). No commit has been tagged:
+releases are named by commit.
 
 What stays open in release 1.1 is listed under Status: DRC windows without
 a draw, the lower core-request setup margin of ECO 1, the rtl check's
@@ -168,12 +185,14 @@ the block: every port within 4.1 ps of the routed block at SS, TT and FF
 `make ci` passed on a clean clone of the release commit b1d2057 with an
 empty home folder in 15.3 minutes, beside the release run.
 
-The compact derivative is **signed off but not released**: SIGNOFF PASS in
-run `signoff-compact-e7b5a1f` (30 checks passed, the record of 24 figures,
+The compact derivative is **signed off and released** as release 2.0:
+SIGNOFF PASS with the release bars in run `release-compact-f1015ea`
+(`runs/2026-12-22-release-2.0.rst`), and before it in run
+`signoff-compact-e7b5a1f` (30 checks passed, the record of 24 figures,
 the five planted faults and the rebuilt views included; goals: die 35,612
 um2, hit latency 4 on all 16 banks, two hits a cycle, fills in 4 cycles), on
 its final layout (views of commit 84b8208, rebuilt by the release attempt of
-5bf57e5). That run had no release bars. The run with them in the release
+5bf57e5), which had no release bars. The run with them in the release
 attempt, `release-compact-5bf57e5`, passed 29 checks and failed the faults
 check, because make had rebuilt the layout over two planted faults in the
 fault copy, so the model and abstract checks saw none; the fault commands
@@ -197,10 +216,12 @@ e0c966a did on another machine.
 
 Open, in short:
 
-- Release 2.0 has not been made: `make signoff SIGNOFF_ARGS=--release` of
-  all three levels from a clean clone, with the two-at-a-time schedule, has
-  not run, so its time and memory under five hours are not yet measured
-  (runs/2026-12-22-release-2.0-attempt.rst).
+- The release run of f1015ea took 150 minutes, half the five hours
+  allowed, but its v1.0 and ECO 1 sign-offs took 67 and 66 minutes against
+  146 (six jobs) and 157 (four jobs) in runs signoff-v10-c926cd2 and
+  signoff-eco1-c926cd2, and release 1.1's run of the same two took 174
+  minutes in all. Why they were faster here was not examined, so a release
+  run may take longer on another day or machine.
 - The compact rows of `runs/signoff.csv` were renewed by run
   `record-compact-85715c6` (`--only` the nine checks that make them, with
   `--record`) on the final layout; the SIGNOFF PASS run before it had
