@@ -72,3 +72,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,release-compact-f1015ea,signoff,38.1,0.0,12.2,0,0 judged (75/374 windows),8587,47906,f1015ea compact level (SIGNOFF PASS with --release from a clean clone by make signoff; 30 passed; lock not applicable in the clone and passed alone; record 24 of 24; faults 5 of 5; rebuilt 5 of 5; goals 5 of 5; GDS 2feba674; 58 min; release 2.0; runs/2026-12-22-release-2.0.rst)
 2026-12-22,release-2.0-f1015ea,release,,,,,,,,f1015ea (make signoff SIGNOFF_ARGS=--release from a clean clone with an empty build and home folder: exit 0 in 150 min; two sign-offs at a time; every own check of the three levels passed; memory peak 36.5 GB of 47 with a DRC draw beside it; runs/2026-12-22-release-2.0.rst)
 2026-12-22,lock-f1015ea,signoff,,,,,,,,f1015ea (signoff run --only lock for the three levels from a clone beside the locked limits: 3 of 3 items passed on each)
+2026-12-22,ci-ce44b99,ci,,,,,,,,ce44b99 (make ci through .ci/run on a clean clone with an empty HOME: passed in 10.9 min; beside two DRC draws)
+2026-12-22,compact-drc-seeds-17-43,signoff,,,,,0 judged (24 draws of 75/374 windows),,,f1015ea on the compact GDS 2feba674 of the release run (signoff --only drc --seed 17 to 33 and 37 to 43 at -j 4: all passed; with the earlier 16 draws 282 of 374 windows checked; 13 unchecked windows hold 23 logic cells)

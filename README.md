@@ -70,7 +70,7 @@ power rest on typical-only views and are estimates.
 | Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 (compact: 35,800 um2) | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same | 213.192 x 167.040 um, aspect 1.276, 35,611.6 um2 |
 | Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout | 47,906 logic cells (47,964 after synthesis) |
 | Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top | routing passed, M7 on top |
-| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws | both pass; DRC on 75 of 374 windows a draw, 225 windows checked clean in 16 draws; 34 unchecked windows hold logic cells |
+| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws | both pass; DRC on 75 of 374 windows a draw, 282 windows checked clean in 40 draws; 13 unchecked windows hold 23 logic cells |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed | electrical passed |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) | 98.9% of lines, 98.4% of branches (patched RTL) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) | 27 of 30, 17 of 20 (patched RTL) |
@@ -92,8 +92,8 @@ same figures with the release bars, as did run `release-compact-5bf57e5`
 before the fault fix. Idle power is `make idle-power-compact` in the same
 clone; the hold buffers, the SLVT share and the floorplan figure come from `make
 compact-checks compact-outline` on that layout (run compact-checks-e7b5a1f).
-The DRC row counts the draw of run `release-compact-5bf57e5` and 15 draws
-with `--seed 2` to `16`
+The DRC row counts the draw of run `release-compact-5bf57e5` and 39 draws
+with `--seed 2` to `33` and `37` to `43`, all on the same GDS (`2feba674...`)
 (`runs/2026-12-22-compact-drc-windows.txt`).
 
 ## Releases
@@ -227,10 +227,11 @@ Open, in short:
   `--record`) on the final layout; the SIGNOFF PASS run before it had
   compared the final layout with rows from the cut-off runs of 82fae71 and
   84b8208, within 0.001%.
-- DRC on the compact layout: the run's draw and seeds 2 to 16, all clean,
-  checked 225 of the die's 374 windows. 34 unchecked windows hold logic
-  cells, 980 cells in all (`runs/2026-12-22-compact-drc-windows.txt`); the
-  other 115 hold none.
+- DRC on the compact layout: the run's draw and seeds 2 to 33 and 37 to 43,
+  all clean, checked 282 of the die's 374 windows. 13 unchecked windows
+  hold logic cells, 23 cells in all and at most 4 a window (windows 1,16
+  4,0 5,4 5,12 6,12 9,0 11,3 13,0 17,0 19,3 19,14 19,15 20,12;
+  `runs/2026-12-22-compact-drc-windows.txt`); the other 79 hold none.
 - The compact layout's timing ECO times with OpenROAD's extraction, as
   sign-off does, because the layout tool's own read 5.8 ps more hold at FF
   (run 2026-12-22-compact-first-layout). Its models, the model check and
