@@ -167,22 +167,16 @@ def main():
         sys.exit(__doc__)
     die, scale = die_size(sys.argv[1])
     columns, rows = grid(die)
+    draws = prior_draws(prior, die) if prior else []
+    draws += [(folder, draw_windows(folder, die)) for folder in sys.argv[2:]]
     union = set()
-    draws = 0
-    for name, found in prior_draws(prior, die) if prior else []:
+    for name, found in draws:
         union |= found
-        draws += 1
         names = " ".join(f"{column},{row}" for column, row in sorted(found))
         print(f"drc_windows: {name}: {len(found)} windows: {names}")
-    for folder in sys.argv[2:]:
-        found = draw_windows(folder, die)
-        union |= found
-        draws += 1
-        names = " ".join(f"{column},{row}" for column, row in sorted(found))
-        print(f"drc_windows: {folder}: {len(found)} windows: {names}")
     total = columns * rows
     missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in union]
-    print(f"drc_windows: {len(union)} of {total} windows checked in {draws} draws, {len(missing)} unchecked")
+    print(f"drc_windows: {len(union)} of {total} windows checked in {len(draws)} draws, {len(missing)} unchecked")
     if missing:
         counts = cells_by_window(sys.argv[1], die, scale)
         unchecked = [counts.get(window, 0) for window in missing]
