@@ -74,3 +74,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,lock-f1015ea,signoff,,,,,,,,f1015ea (signoff run --only lock for the three levels from a clone beside the locked limits: 3 of 3 items passed on each)
 2026-12-22,ci-ce44b99,ci,,,,,,,,ce44b99 (make ci through .ci/run on a clean clone with an empty HOME: passed in 10.9 min; beside two DRC draws)
 2026-12-22,compact-drc-seeds-17-43,signoff,,,,,0 judged (24 draws of 75/374 windows),,,f1015ea on the compact GDS 2feba674 of the release run (signoff --only drc --seed 17 to 33 and 37 to 43 at -j 4: all passed; with the earlier 16 draws 282 of 374 windows checked; 13 unchecked windows hold 23 logic cells)
+2026-12-22,ci-374819a,ci,,,,,,,,374819a (make ci through .ci/run on a clean clone with an empty HOME: passed in 9.5 min)
+2026-12-22,ci-eabe30d,ci,,,,,,,,eabe30d (make ci through .ci/run on a clean clone with an empty HOME: passed in 10.4 min)
