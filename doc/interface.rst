@@ -41,8 +41,9 @@ address bits [2:0] are ignored, and a load returns the whole doubleword at
 Responses have no backpressure. A response is present for exactly one cycle.
 Every accepted request gets exactly one response, on the port that accepted it.
 While ``core_rspN_valid`` is low, ``core_rspN_data``, ``core_rspN_id`` and
-``core_rspN_err`` are zero. The response of a store or a configuration packet
-has zero data.
+``core_rspN_err`` are zero, except in the two cycles after the first reset edge
+at power-up, when they may hold their power-up values. The response of a
+store, a configuration packet or a rejected request has zero data.
 
 L2 side (east edge)
 ~~~~~~~~~~~~~~~~~~~
@@ -101,10 +102,11 @@ Operations
 MISS_ENTRIES is 16. A request with any other code, a configuration code on
 port 1, a way disable mask of all ones, or a miss entry limit of 0 or above
 MISS_ENTRIES is rejected: it gets a response with ``err`` set and has no other
-effect.
+effect. An accepted configuration packet is answered with ``err`` clear.
 
 A store writes the bytes whose enables are set. A store with no enable set
-changes nothing, and still gets its response.
+changes no data and still gets its response. It is otherwise handled as a
+store, so it can fetch its line and mark it dirty.
 
 After reset no way is disabled and the miss entry limit is MISS_ENTRIES. A
 disabled way takes no new line, but a line already in it still hits and is
@@ -125,7 +127,8 @@ Parity injection inverts the stored parity bit of that set and way in both tag
 copies. Every request whose lookup reads that set while the error stands gets ``err``
 set in its response. The first such lookup asks for the way to be invalidated,
 which takes a few cycles, so the first request to the set after the packet
-reports the error and a few more can. Lookups to different doublewords need
+reports the error and later ones can, until a response to that set comes
+without ``err``. Lookups to different doublewords need
 not follow acceptance order, so the first lookup is not always the request
 accepted first. The way with the error is invalidated without a write-back, and the
 request then completes as if the way had missed, with correct data for a load.
@@ -138,8 +141,10 @@ Ordering
 --------
 
 Every request takes effect at one point, and these points follow acceptance
-order: requests accepted at earlier edges come first, and of two requests
-accepted at the same edge, the one on port 0 comes first. A load returns, for
+order for requests to the same doubleword: requests accepted at earlier edges
+come first, and of two requests accepted at the same edge, the one on port 0
+comes first. A write-back can show requests to different doublewords in
+another order. A load returns, for
 each byte of its doubleword, the value written by the last store before it in
 this order, or the L2 value of the byte if no store before it wrote it.
 Configuration packets take effect in the same order: a packet waits until every
@@ -187,7 +192,8 @@ Load hit latency, uncontended, any of the 16 banks     4 cycles, from the accept
                                                        in the cycle after that edge)
 Hits per cycle, port 0 and port 1 in different halves  2
 Fill of one 64-byte line, first beat to last           4 cycles, also back to back
-Request ready after reset ends                         at most 80 cycles
+Request ready after reset ends                         at most 80 cycles, counted to the first edge that
+                                                       can accept
 =====================================================  =====================================================
 
 L2 channels

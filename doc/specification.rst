@@ -354,8 +354,9 @@ The victim is chosen in W3 and never from these ways:
 Among the ways left, an invalid way or one with a parity error is taken first,
 and the pseudo-LRU tree decides between the rest. Each allowed way is ranked
 by the number of tree levels that point at it, then by the tree path from the
-root down, and the highest rank is taken. With no way excluded this is the
-tree's own victim. A plain walk that only turns away from empty subtrees
+root down, and the highest rank is taken. Where several are invalid or have
+a parity error, the same ranking chooses among them. With no way excluded
+this is the tree's own victim. A plain walk that only turns away from empty subtrees
 would, with several ways excluded, often end in a half that holds only fresh
 lines. Every hit in SE touches its way in the tree one cycle after SE, and the
 new line's way is touched one cycle after W3. With no way left, the
@@ -440,8 +441,9 @@ drives the synchronous resets of the units. Every ready, valid and credit
 output comes from a register whose input is cleared by ``rst_n`` directly, so
 these outputs are low from the first edge that samples ``rst_n`` low. They stay
 low until the link is up, which is set once both reset stages are high and the
-tag writer has written all 64 rows of both copies with zeros. Ready rises 68
-cycles after the end of reset (testbench run ``+test=reset``).
+tag writer has written all 64 rows of both copies with zeros. The first edge
+that can accept a request is the 68th after the end of reset (testbench run
+``+test=reset``).
 The eight fill credits are returned in the eight cycles after that. The data
 banks and the eviction buffer are not cleared. Every unit clock gate is
 enabled while the unit is in reset.
