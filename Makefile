@@ -122,7 +122,8 @@ model:
 # inputs changed: v1.0, ECO 1 on v1.0's routed design, and the compact
 # layout from its own synthesis. The v1.0 and compact layouts are built side
 # by side, since neither reads the other's files; the compact synthesis
-# reads only ECO 1's patched RTL and file list, made first. The ECO's layout
+# reads only its own copy of ECO 1's patched RTL with the fixes, made first
+# with the bench copy that its sign-off reads. The ECO's layout
 # is built from v1.0's database alone, so its patched RTL and synthesis,
 # which its sign-off reads, are built here too. Idle power runs next,
 # because sign-off faults plant its dumps.
@@ -135,7 +136,7 @@ model:
 # build while that level's sign-off may copy it for its faults.
 signoff:
 	rm -f build/signoff/full.ended
-	$(MAKE) build/eco1/synth/files.f build/eco1/rtl/patched
+	$(MAKE) build/eco1/synth/files.f build/eco1/rtl/patched compact-rtl
 	$(MAKE) -j 2 views compact-views
 	$(MAKE) eco1-views eco1-synth
 	$(MAKE) idle-power
@@ -146,19 +147,23 @@ signoff:
 signoff-line-full:
 	$(MAKE) signoff-full SIGNOFF_JOBS=4; status=$$?; mkdir -p build/signoff; touch build/signoff/full.ended; exit $$status
 	$(MAKE) signoff-compact SIGNOFF_JOBS=4
-	$(MAKE) compact-outline compact-checks
+	$(MAKE) -k compact-outline compact-checks
 
+# Every own check runs even where an earlier one failed, and the line fails
+# if any did.
 signoff-line-eco1:
 	$(MAKE) signoff-eco1 SIGNOFF_JOBS=4
-	$(MAKE) eco1-checks
-	while [ ! -e build/signoff/full.ended ]; do sleep 30; done
-	$(MAKE) checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v
-	$(MAKE) outline ram-hold clock-report hold-classes check-model check-abstract
+	status=0; \
+	$(MAKE) -k eco1-checks || status=1; \
+	while [ ! -e build/signoff/full.ended ]; do sleep 30; done; \
+	$(MAKE) -k checks CHECK_STAGE=final RESET_NETLIST=build/checks/final/nador_l1d.v || status=1; \
+	$(MAKE) -k outline ram-hold clock-report hold-classes check-model check-abstract || status=1; \
+	exit $$status
 
 # Test command of the README
 # The flow slices of release 1.0 and of the compact derivative go side by
 # side, since each spends minutes in one early sign-off thread.
-ci: bench-mutants bench-eco1 gate-check
+ci: bench-mutants bench-eco1 bench-compact gate-check compact-gate-check
 	$(MAKE) -j 2 ci-flow compact-ci-flow
 
 bench:

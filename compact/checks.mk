@@ -16,12 +16,21 @@ compact-scan-shift: $(COMPACT_FINAL).def $(COMPACT_NETLIST)
 	$(MAKE) scan-shift slvt-share CHECK_STAGE=compact/final
 
 # Reset from unknown on the patched RTL and the final netlist
-compact-reset-unknown: build/eco1/rtl/patched $(COMPACT_NETLIST)
-	$(MAKE) reset-unknown RESET_RTL_ROOT=build/eco1 RESET_NETLIST=$(COMPACT_NETLIST) RESET_WORK=$(COMPACT_CHECKS)/reset_unknown
+compact-reset-unknown: $(COMPACT)/rtl/patched $(COMPACT_NETLIST)
+	$(MAKE) reset-unknown RESET_RTL_ROOT=$(COMPACT) RESET_NETLIST=$(COMPACT_NETLIST) RESET_WORK=$(COMPACT_CHECKS)/reset_unknown
 
-# Clock gates in idle
-# The check simulates the RTL, which is release 1.1's, so it is the ECO 1 run.
-compact-gate-check: eco1-gate-check
+# Clock gates in idle, on the fixed RTL and its bench
+# The list is the bench's own with each design and bench file taken from the
+# patched copies, and the runs are the derivative's bench runs.
+$(COMPACT)/nador_l1d_gate_tb.f: tb/nador_l1d_gate_tb.f $(COMPACT)/rtl/patched $(COMPACT)/tb/patched
+	sed -E -e 's#^rtl/(nador_[a-z0-9_]+\.sv)$$#$(COMPACT)/rtl/\1#' -e 's#^tb/#$(COMPACT)/tb/#' \
+		-e 's#^\+incdir\+tb$$#+incdir+$(COMPACT)/tb#' $< > $@
+	echo "gate list: $$(grep -c '^$(COMPACT)/rtl/' $@) design files from $(COMPACT)/rtl"
+	grep -q '^$(COMPACT)/rtl/' $@
+	! grep -q '^tb/\|^rtl/nador' $@
+
+compact-gate-check: $(COMPACT)/nador_l1d_gate_tb.f
+	$(MAKE) gate-check GATE_FILES=$(COMPACT)/nador_l1d_gate_tb.f GATE_WORK=$(COMPACT_CHECKS)/gate_check GATE_DESIGN=$(COMPACT_DESIGN)
 
 # Floorplan and scan targets on the routed DEF
 compact-check-floorplan-final: $(COMPACT_FINAL).def scripts/check_floorplan.tcl

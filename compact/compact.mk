@@ -1,20 +1,49 @@
-# Compact derivative: release 1.1's RTL in a smaller outline
+# Compact derivative: release 1.1's RTL with its fixes, in a smaller outline
 
 COMPACT = build/compact
+COMPACT_DESIGN = compact/nador_l1d_compact.json
 COMPACT_LAYOUT_ENV = FLOW_BUILD=$(COMPACT) FLOW_SETTINGS=compact/settings.tcl
 COMPACT_SETTINGS = compact/settings.tcl flow/views.tcl constraints/nador_l1d.sdc
 
-.PHONY: compact-synth compact-floorplan compact-global compact-place compact-cts compact-route compact-eco compact-final \
+.PHONY: compact-rtl compact-synth compact-floorplan compact-global compact-place compact-cts compact-route compact-eco compact-final \
 	compact-views compact-outline compact-picture compact-route-picture compact-unit-picture compact-early compact-congestion-map \
-	compact-check-floorplan compact-ci-flow idle-power-compact signoff-compact
+	compact-check-floorplan compact-ci-flow idle-power-compact signoff-compact bench-compact
 
-# Synthesis of the patched RTL, with the idle bus gates kept
+# Release 1.1's RTL with the fixes, and the bench with their tests
+# The fixes and their tests are patches on copies, since release 1.0's RTL
+# and bench are frozen and release 1.1's RTL is itself a patched copy.
+compact-rtl: $(COMPACT)/rtl/patched $(COMPACT)/tb/patched
+
+$(COMPACT)/rtl/patched: build/eco1/rtl/patched compact/nador_l1d_fixes.patch
+	rm -rf $(COMPACT)/rtl
+	mkdir -p $(COMPACT)
+	cp -r build/eco1/rtl $(COMPACT)/rtl
+	rm $(COMPACT)/rtl/patched
+	patch -d $(COMPACT)/rtl -p1 --no-backup-if-mismatch < compact/nador_l1d_fixes.patch
+	touch $@
+
+$(COMPACT)/tb/patched: $(BENCH_FILES) compact/nador_l1d_fixes_tb.patch
+	rm -rf $(COMPACT)/tb
+	mkdir -p $(COMPACT)
+	cp -r tb $(COMPACT)/tb
+	patch -d $(COMPACT)/tb -p1 --no-backup-if-mismatch < compact/nador_l1d_fixes_tb.patch
+	touch $@
+
+# Bench runs on the fixed RTL, with coverage and mutants, as CI runs them
+bench-compact: $(COMPACT)/rtl/patched $(COMPACT)/tb/patched
+	signoff run signoff/nador_l1d_compact.toml --only lock,design,bench,coverage,mutants --out build/signoff/compact-bench
+
+# Synthesis of the fixed RTL, with the idle bus gates kept
 compact-synth: $(COMPACT)/synth/nador_l1d.v
 
-$(COMPACT)/synth/nador_l1d.v: build/eco1/synth/files.f build/eco1/rtl/patched tools/synth.tcl constraints/nador_l1d.sdc
+$(COMPACT)/synth/files.f: $(COMPACT_DESIGN) $(COMPACT)/rtl/patched
+	mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(f for f in json.load(open("$(COMPACT_DESIGN)"))["files"] if not f.startswith("rtl/macros/")))' > $@
+
+$(COMPACT)/synth/nador_l1d.v: $(COMPACT)/synth/files.f $(COMPACT)/rtl/patched tools/synth.tcl constraints/nador_l1d.sdc
 	rm -rf $(COMPACT)/synth/stages $(COMPACT)/synth/hints
 	mkdir -p $(@D)
-	SYNTH_KEEP_BUS_GATES=1 $(SYNTHESIZE) $(COMPACT)/synth build/eco1/synth/files.f 2>&1 | tee $(COMPACT)/synth/synth.log
+	SYNTH_KEEP_BUS_GATES=1 $(SYNTHESIZE) $(COMPACT)/synth $(COMPACT)/synth/files.f 2>&1 | tee $(COMPACT)/synth/synth.log
 	$(CHECK_STAGE_LOG) $(COMPACT)/synth/synth.log
 
 # Floorplan, macros, pins, taps, scan flops and power grid
@@ -147,7 +176,7 @@ idle-power-compact: $(COMPACT)/final/nador_l1d.def
 	$(MAKE) idle-power POWER_DESIGN=$(COMPACT)/final/nador_l1d POWER_DIR=$(COMPACT)/power POWER_LEVEL=nador_l1d_compact
 
 # Sign-off of the derivative
-signoff-compact: compact-views eco1-synth $(COMPACT)/synth/nador_l1d.v
+signoff-compact: compact-views compact-rtl $(COMPACT)/synth/nador_l1d.v
 	signoff run signoff/nador_l1d_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/compact
 
 # Own checks of the compact layout

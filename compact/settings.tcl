@@ -24,6 +24,6 @@ set setup_aim_ps 34.0
 # views are headed with the derivative's sources.
 set model_inputs_one_by_one 1
 set view_sources {rtl constraints {flow/*.tcl} tools/synth.tcl tools/view_hooks.tcl design.json
-    {eco/*.patch} {eco/*.json} {compact/*.tcl}}
+    {eco/*.patch} {eco/*.json} {compact/*.tcl} {compact/*.patch} {compact/*.json}}
 set view_title "Nador-L1D compact"
 set view_target "make compact-views"

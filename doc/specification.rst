@@ -8,8 +8,9 @@ on either port and from any of its sixteen data banks. It runs on one 900 MHz
 clock (``clk``) with a synchronous reset (``rst_n``) and is implemented flat in
 ASAP7 around 19 macros. What is seen at the ports is stated in the Nador-L1D
 interface document, which this specification does not repeat. Here you find
-the pipeline and the units behind the ports, and this document is the
-reference for the RTL under ``rtl/``.
+the pipeline and the units behind the ports. This document describes the RTL
+of the compact derivative, which is the RTL under ``rtl/`` with two patches,
+and the section Compact derivative lists where releases 1.0 and 1.1 differ.
 
 Organization
 ------------
@@ -159,6 +160,8 @@ request in IS waits while any of these holds:
   held slot stays until the load's replay leaves SE, so a replay in flight
   counts too.
 * It is on port 1, and port 0 holds an older configuration packet.
+* It is a store held back by an allocation that found no way (see Victim
+  choice).
 
 A store in RS needs no check, because its bank write takes the half at the
 edge where the waiting request would read. Together these rules keep a store
@@ -191,7 +194,10 @@ port keeps its order, and a rewound request may carry a wait condition
 
 Rejected requests (an unknown code, a configuration code on port 1, a way
 disable mask of all ones, a miss entry limit of 0 or above MISS_ENTRIES) use no
-bank, pass the pipeline and are answered in RS with ``err``.
+bank and read no tag row, pass the pipeline and are answered in RS with
+``err``. Of the ordering checks above, only the wait for an older
+configuration packet applies to them. They leave the hit registers of their
+port unchanged and never ask for a parity repair.
 
 Hits
 ~~~~
@@ -359,10 +365,32 @@ a parity error, the same ranking chooses among them. With no way excluded
 this is the tree's own victim. A plain walk that only turns away from empty subtrees
 would, with several ways excluded, often end in a half that holds only fresh
 lines. Every hit in SE touches its way in the tree one cycle after SE, and the
-new line's way is touched one cycle after W3. With no way left, the
-allocation returns to the allocate state and is tried again later. A victim
-that is valid, dirty and has good parity is written back, and its line address
-is kept in the entry.
+new line's way is touched one cycle after W3. A victim that is valid, dirty
+and has good parity is written back, and its line address is kept in the
+entry.
+
+With no way left, the allocation returns to the allocate state and its entry
+is marked as having found no way. This happens at the edge five cycles after
+the try's W0, and the entry can be tried again from that cycle. The mark is
+cleared when a later try of the entry finds a way or is refused. While an
+entry of a set is marked, a store to that set waits in IS unless a miss entry
+holds its line. Loads are not held back. A store to a line with an entry is
+let through, because that entry may be waiting for it, or for a younger store
+to the same doubleword that must follow it. No held store is therefore needed
+for any entry to be freed.
+
+The hold bounds the retries. The stores that were past IS when the mark was
+set leave RS within three cycles. A try that starts two or more cycles after
+the mark therefore meets no hit of these stores in SE or RS and no dirty bit
+of theirs, because the writer starts an allocation only with an empty dirty
+queue. A try that starts earlier can still lose its way to such a dirty bit,
+and the writer then writes that bit before the next try. From then on a try
+finds no way only while every enabled way of the set is owned by a miss entry,
+is pending, or is hit by a store to a line that has a miss entry. An owned way
+comes free when its entry is freed, after the entry's fill, the replays of its
+held loads and waiting stores and its write-back, and none of these waits for
+a held store. A try starts only when the writer has no configuration, dirty
+bit, fill-state write or parity repair to start, by the order given above.
 
 Each set has seven tree bits, which are zero after reset. Node 0 is the
 root, nodes 1 and 2 split ways 0 to 3 and 4 to 7, and nodes 3 to 6 split the
@@ -651,10 +679,26 @@ Compact derivative
 ------------------
 
 The compact derivative, sign-off level ``nador_l1d_compact``, is the design
-of release 1.1, this specification's RTL with the ECO 1 patch, in a smaller
-outline. Its ports, function, hit latency of four cycles on every bank,
-clock, modes and targets are those of release 1.1, and its die is held to
-35,800 um2. Its outline is derived from the same content at 65% of the core
-instead of 53%, and its floorplan, pins, grid and stage settings are given
-in the Nador-L1D compact floorplan. A change of its RTL would be a patch of
-its own on top of ECO 1's, listed in the Nador-L1D design review.
+of release 1.1 with three fixes, in a smaller outline. Its RTL is the RTL
+under ``rtl/`` with the ECO 1 patch and then the fix patch
+(``compact/nador_l1d_fixes.patch``) applied, and its bench is the frozen
+bench with the tests of the fixes (``compact/nador_l1d_fixes_tb.patch``).
+Its ports, hit latency of four cycles on every bank, clock, modes and
+targets are those of release 1.1, and its die is held to 35,800 um2. Its
+outline is derived from the same content at 65% of the core instead of 53%,
+and its floorplan, pins, grid and stage settings are given in the Nador-L1D
+compact floorplan.
+
+The fixes are the following. Releases 1.0 and 1.1 do not have them.
+
+* A rejected request on port 1 waits in IS while port 0 holds an older
+  configuration packet, so it is never answered before the packet (Ordering).
+* A store waits in IS while an allocation of its set has found no way, which
+  bounds the retries of that allocation (Victim choice, reviewed in row 26
+  of the Nador-L1D design review).
+* A rejected request reads no tag row, leaves its port's hit registers
+  unchanged and never asks for a parity repair (Requests, held loads and
+  replays).
+
+The shift mode of the derivative's sign-off also times ``scan_en`` (Clocks,
+modes and clock gating).

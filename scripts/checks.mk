@@ -109,10 +109,11 @@ check-abstract: scripts/check_abstract.py
 # it runs the bench from a top of its own.
 GATE_FILES ?= tb/nador_l1d_gate_tb.f
 GATE_WORK ?= build/checks/gate_check
+GATE_DESIGN ?= design.json
 
 gate-check: $(GATE_FILES)
 	mkdir -p $(GATE_WORK)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(GATE_WORK)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(GATE_DESIGN)"))["bench"]["plusargs"]))' > $(GATE_WORK)/runs.txt
 	index=0; while read -r plusargs; do \
 		index=$$((index + 1)); \
 		echo "gate_check: run $$index, $$plusargs"; \
@@ -120,7 +121,7 @@ gate-check: $(GATE_FILES)
 			|| { tail -5 $(GATE_WORK)/run$$index.log; echo "gate_check: FAIL in run $$index"; exit 1; }; \
 		grep -q "^BENCH PASS" $(GATE_WORK)/run$$index.log || { echo "gate_check: no BENCH PASS in run $$index"; exit 1; }; \
 	done < $(GATE_WORK)/runs.txt; \
-	[ $$index -gt 0 ] || { echo "gate_check: no bench runs in design.json"; exit 1; }; \
+	[ $$index -gt 0 ] || { echo "gate_check: no bench runs in $(GATE_DESIGN)"; exit 1; }; \
 	echo "gate_check: PASS, $$index runs"
 
 # Model hold arcs against the block with and without derates (a report)

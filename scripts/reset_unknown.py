@@ -8,6 +8,8 @@ import time
 
 UNIT_RESET_EDGES = 3
 RANDOM_STARTS = 5
+# Rejects before a port's first lookup: both ports, after power-up and after the reset in mid-traffic
+FIRST_REJECTS = 4
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts", "scan_shift"))
 import cell_models
@@ -77,7 +79,7 @@ def main():
     else:
         runs = [("rtl", args.seed, [])] + [("rtl-random", seed, []) for seed in seeds]
 
-    # Simulate reset, initialization and a few requests
+    # Simulate reset, initialization, a few requests and a reset in mid-traffic
     problems = []
     checked = 0
     for kind, seed, plusargs in runs:
@@ -94,6 +96,11 @@ def main():
             run_problems.append(f"the simulation exited with {status}")
         if not any(line.startswith("RESET UNKNOWN PASS") for line in lines):
             run_problems.append("the testbench did not pass")
+        if not any("reset asserted in mid-traffic" in line for line in lines):
+            run_problems.append("the testbench did not reset in mid-traffic")
+        rejects = [line for line in lines if "before its first lookup answered" in line]
+        if len(rejects) != FIRST_REJECTS:
+            run_problems.append(f"{len(rejects)} of {FIRST_REJECTS} rejects before a first lookup were answered")
         ends = [line for line in lines if "control outputs checked in" in line]
         if not ends:
             run_problems.append("the testbench did not reach its end")

@@ -9,6 +9,8 @@ module reset_unknown_tb;
   localparam int FILL_CREDITS = 8;
   localparam int SETS = 64;
   localparam int WATCHDOG_CYCLES = 8000;
+  localparam int MID_TRAFFIC_CYCLES = 40;
+  localparam int MID_TRAFFIC_LINES = 16;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -61,6 +63,8 @@ module reset_unknown_tb;
   always #0.5555 clk = ~clk;
 
   // Reset progress, counted at rising edges
+  // Every reset edge starts initialization again, so that a reset in
+  // mid-traffic is judged like the first one.
   int cycle = 0;
   int reset_edges = 0;
   bit reset_ended = 1'b0;
@@ -68,8 +72,11 @@ module reset_unknown_tb;
   int ready_cycle = -1;
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst_n === 1'b0)
+    if (rst_n === 1'b0) begin
       reset_edges <= reset_edges + 1;
+      reset_ended <= 1'b0;
+      ready_seen <= 1'b0;
+    end
     if (rst_n === 1'b1 && reset_edges > 0)
       reset_ended <= 1'b1;
   end
@@ -145,6 +152,13 @@ module reset_unknown_tb;
   end
 
   always @(negedge clk) begin
+    // Drop credits and fills in reset
+    if (rst_n === 1'b0) begin
+      credits = 0;
+      fill_addr.delete();
+      fill_id.delete();
+      beat = 0;
+    end
     if (reset_ended) begin
       l2_req_ready <= 1'b1;
       l2_wb_ready <= !hold_write_back;
@@ -210,19 +224,20 @@ module reset_unknown_tb;
     return {32'hda7a0000 + 32'(line), 32'h5705e000 + 32'(line)};
   endfunction
 
-  // Offer one request and wait for its acceptance
+  // Offer one request and wait for its acceptance, or until traffic is abandoned
+  bit abandon = 1'b0;
   task automatic offer(input int port, input logic [3:0] op, input logic [35:0] addr, input logic [63:0] wdata,
                        input logic [7:0] be, input logic [5:0] id);
     if (port == 0) begin
       {core_req0_valid, core_req0_op, core_req0_addr, core_req0_wdata, core_req0_be, core_req0_id} =
         {1'b1, op, addr, wdata, be, id};
-      while (core_req0_ready !== 1'b1) @(negedge clk);
+      while (core_req0_ready !== 1'b1 && !abandon) @(negedge clk);
       @(negedge clk);
       core_req0_valid = 1'b0;
     end else begin
       {core_req1_valid, core_req1_op, core_req1_addr, core_req1_wdata, core_req1_be, core_req1_id} =
         {1'b1, op, addr, wdata, be, id};
-      while (core_req1_ready !== 1'b1) @(negedge clk);
+      while (core_req1_ready !== 1'b1 && !abandon) @(negedge clk);
       @(negedge clk);
       core_req1_valid = 1'b0;
     end
@@ -237,7 +252,37 @@ module reset_unknown_tb;
       complain($sformatf("port %0d id %0d: err %b, expected %b", port, id, response_err[port][id], err));
   endtask
 
+  // Wait for initialization and the credits
   int release_cycle;
+  task automatic await_initialization();
+    while (!ready_seen && cycle <= release_cycle + READY_LIMIT + 1)
+      @(negedge clk);
+    if (!ready_seen || ready_cycle - release_cycle > READY_LIMIT)
+      complain($sformatf("the request ports are not ready %0d cycles after reset", READY_LIMIT));
+    else
+      $display("reset_unknown_tb: cycle %0d: both request ports ready, %0d cycles after reset",
+               ready_cycle, ready_cycle - release_cycle);
+    repeat (FILL_CREDITS + 4) @(negedge clk);
+    if (credit_pulses != FILL_CREDITS)
+      complain($sformatf("%0d credit pulses after initialization, expected %0d", credit_pulses, FILL_CREDITS));
+  endtask
+
+  // Send a rejected request before the port's first lookup since reset
+  // A reject takes no lookup, so nothing may depend on what the tag copy
+  // last put out, which is unknown after power-up and stale after a reset.
+  task automatic reject_before_lookup(input int port, input logic [3:0] op, input logic [5:0] id);
+    responses[port][id] = 0;
+    offer(port, op, {24'h000abc, 6'(id), 6'b000000}, 64'h0000000000000004, 8'hff, id);
+    await_response(port, id, 1'b1, 1'b1);
+    $display("reset_unknown_tb: cycle %0d: reject op %b on port %0d before its first lookup answered, err %b",
+             cycle, op, port, response_err[port][id]);
+  endtask
+
+  // Lines of the traffic that a reset interrupts
+  function automatic logic [35:0] traffic_address(input int line);
+    return {24'h0006d0 + 24'(line), 6'((5 * line + 3) % SETS), 2'(line % 4), 1'b0, 3'b000};
+  endfunction
+
   initial begin
     // Run three cycles from the start state, then reset
     if ($value$plusargs("low_from_edge=%d", low_from_edge))
@@ -254,17 +299,11 @@ module reset_unknown_tb;
     release_cycle = cycle;
     $display("reset_unknown_tb: cycle %0d: reset released", cycle);
 
-    // Wait for initialization and the credits
-    while (!ready_seen && cycle <= release_cycle + READY_LIMIT + 1)
-      @(negedge clk);
-    if (!ready_seen || ready_cycle - release_cycle > READY_LIMIT)
-      complain($sformatf("the request ports are not ready %0d cycles after reset", READY_LIMIT));
-    else
-      $display("reset_unknown_tb: cycle %0d: both request ports ready, %0d cycles after reset",
-               ready_cycle, ready_cycle - release_cycle);
-    repeat (FILL_CREDITS + 4) @(negedge clk);
-    if (credit_pulses != FILL_CREDITS)
-      complain($sformatf("%0d credit pulses after initialization, expected %0d", credit_pulses, FILL_CREDITS));
+    await_initialization();
+
+    // Reject on each port before either port has looked up
+    reject_before_lookup(0, 4'b0010, 6'd50);
+    reject_before_lookup(1, 4'b1001, 6'd51);
 
     // Send a load miss, a store miss on the other half, a hit, a configuration packet and a rejected request
     offer(0, 4'b0000, 36'h000001040, '0, 8'h00, 6'd5);
@@ -330,8 +369,47 @@ module reset_unknown_tb;
       complain($sformatf("%0d write-back beats, expected two lines at least", write_back_beats));
 
     repeat (8) @(negedge clk);
-    if (response_count != 6 + SETS + 2 * VICTIM_LINES)
-      complain($sformatf("%0d responses for %0d requests", response_count, 6 + SETS + 2 * VICTIM_LINES));
+    if (response_count != 8 + SETS + 2 * VICTIM_LINES)
+      complain($sformatf("%0d responses for %0d requests", response_count, 8 + SETS + 2 * VICTIM_LINES));
+
+    // Reset in mid-traffic: load misses on port 0, store misses with dirty victims on port 1
+    fork
+      for (int line = 0; line < MID_TRAFFIC_LINES && !abandon; line++)
+        offer(0, 4'b0000, traffic_address(line), '0, 8'h00, 6'(line));
+      for (int line = 0; line < MID_TRAFFIC_LINES && !abandon; line++)
+        offer(1, 4'b0001, victim_address(VICTIM_LINES + line), victim_data(VICTIM_LINES + line), 8'hff, 6'(line));
+    join_none
+    repeat (MID_TRAFFIC_CYCLES) @(negedge clk);
+    $display("reset_unknown_tb: cycle %0d: reset asserted in mid-traffic for %0d cycles, after %0d miss requests and %0d write-back beats",
+             cycle, RESET_CYCLES, miss_requests, write_back_beats);
+    rst_n = 1'b0;
+    abandon = 1'b1;
+    repeat (RESET_CYCLES) @(negedge clk);
+    abandon = 1'b0;
+    credit_pulses = 0;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    $display("reset_unknown_tb: cycle %0d: reset released", cycle);
+    await_initialization();
+
+    // Reject on each port before its first lookup since the reset, then load on both
+    response_count = 0;
+    reject_before_lookup(0, 4'b1110, 6'd52);
+    reject_before_lookup(1, 4'b1101, 6'd53);
+    for (int port = 0; port < 2; port++) begin
+      logic [35:0] address;
+      logic [63:0] expected;
+      address = {24'h0006f0, 6'(SETS - 1 - port), 2'(port + 1), 1'(port), 3'b000};
+      expected = {address[35:6], 6'(address[5:4]), port ? 28'h0c0ffee : 28'h0fab1e0};
+      responses[port][54] = 0;
+      offer(port, 4'b0000, address, '0, 8'h00, 6'd54);
+      await_response(port, 6'd54, 1'b0);
+      if (response_data[port][54] !== expected)
+        complain($sformatf("port %0d load after the reset returned %h, expected %h", port, response_data[port][54], expected));
+    end
+    repeat (8) @(negedge clk);
+    if (response_count != 4)
+      complain($sformatf("%0d responses for 4 requests after the reset in mid-traffic", response_count));
 
     $display("reset_unknown_tb: control outputs checked in %0d cycles", checked_cycles);
     if (failures != 0) begin

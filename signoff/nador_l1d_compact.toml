@@ -1,6 +1,6 @@
 include = "signoff/nador_l1d_compact.limits.toml"
-# Release 1.1's RTL: the patched copy that ECO 1 signs off
-design = "eco/nador_l1d_eco1.json"
+# Release 1.1's RTL with its fixes, and the bench with their tests
+design = "compact/nador_l1d_compact.json"
 
 # Time-outs three times the command's own
 # The timing audit searches from each of the 394 inputs twice, one search at
