@@ -175,13 +175,16 @@ loaded, so the fast model cannot take slow delays. The models are written
 without the SDC's driving cells, so no driver delay on the clock port is
 folded into their arcs. The RAMs have typical views only and are derated by
 10% in every model. ``make check-model`` times each model in a top of its own
-and compares every port group with the routed block. In run signoff-bf05dbd the
-worst slacks of every group agreed within 3.3 ps at every corner, against a
-tolerance of 8 ps. One port differs more: the models give
-``core_req1_addr[4]`` 11 to 13 ps less hold slack than the block, with 39 ps
-or more on both sides. That is the layout tool's joint-input reading, which
-the section Release 1.1 describes; the release 1.1 models are written
-without it.
+and compares the setup and hold slack of every port with the routed block at
+each corner. It fails on any port that differs by more than 8 ps, because
+your timer reads each pin's own arcs. In run signoff-bf05dbd the worst
+slacks of every group agreed within 3.3 ps at every corner. Two inputs
+differ more, so the check fails on the release 1.0 models. They give
+``core_req1_addr[4]`` 11 to 13 ps less hold slack than the block (run
+signoff-bf05dbd) and ``l2_fill_valid`` 10.5 ps less at SS (run
+2026-12-21-eco1-own-checks). Both err on the safe side. That is the layout
+tool's joint-input reading, which the section Release 1.1 describes. The
+release 1.1 models are written without it.
 
 Placement
 ---------

@@ -18,18 +18,15 @@ GROUPS = (
     ("reset_scan", "reset and scan"),
 )
 
-# Model and block must agree within 8 ps on each port group's worst setup and
-# hold slack, which is what the level above times against. A single port that
-# differs by more is printed but not judged: on the layout of commit cf5d62a,
-# core_req1_addr[4] read 11 to 13 ps less hold slack in the model than in the
-# block, with 39 ps or more on both sides, while its group agreed within 3 ps.
-# Its cause lay outside the error budget below: by default the layout tool,
-# which writes the models, times the inputs of a gate that carry one signal
-# as switching together, which makes some AND-OR cells faster on the early
-# side than the open timer, in which the block is timed here, reads them from
-# their tables (run 2026-12-21-model-joint-inputs). The ECO 1 models are
-# written with each input timed on its own and agree within 4.1 ps on every
-# port; the release 1.0 models were written with the default.
+# Model and block must agree within 8 ps on every port's setup and hold
+# slack at every corner, because the level above reads each pin's own arcs.
+# The release 1.0 models miss that on a few input hold arcs, on the safe
+# side: by default the layout tool, which writes the models, times the inputs
+# of a gate that carry one signal as switching together, which makes some
+# AND-OR cells faster on the early side than the open timer, in which the
+# block is timed here, reads them from their tables (run
+# 2026-12-21-model-joint-inputs). The ECO 1 and compact models are written
+# with each input timed on its own.
 # The block times the clock port's driver into the extracted clock input net,
 # the top into the model's lumped pin capacitance, so the clock reaches the
 # block 2.4 ps (early) to 2.7 ps (late) sooner on the top at SS, and every
@@ -154,8 +151,9 @@ def worst(values):
 
 
 def compare_corner(corner, block, model):
-    """Print the corner's table and return its faults."""
+    """Print the corner's table and return its faults and its ports beyond the tolerance."""
     faults = []
+    beyond = 0
     name, early, late = block["reference"]
     latency_early, latency_late = model["latency"]
     say(f"{corner}: budgets count from {name}, clock arrival {early:.1f} to {late:.1f} ps")
@@ -185,8 +183,9 @@ def compare_corner(corner, block, model):
                 if abs(difference) > abs(largest[0]):
                     largest = (difference, port, check)
                 if abs(difference) > TOLERANCE_PS:
-                    say(f"{corner}: note: {port} {check} slack differs by {difference:+.1f} ps "
-                        f"(model {model_slack:.1f}, block {block_slack:.1f}), not judged")
+                    beyond += 1
+                    faults.append(f"{corner}: port {port} {check} slack differs by {difference:+.1f} ps "
+                                  f"(model {model_slack:.1f}, block {block_slack:.1f})")
 
     say(f"{corner}: {'group':<15} {'model setup':>11} {'model hold':>10} {'block setup':>11} "
           f"{'block hold':>10} {'diff setup':>10} {'diff hold':>9}")
@@ -208,7 +207,8 @@ def compare_corner(corner, block, model):
     timed = sum(1 for slacks in block["ports"].values() if slacks[2:] != (None, None))
     say(f"{corner}: largest port difference {largest[0]:+.1f} ps ({largest[1]} {largest[2]}), "
           f"{timed} ports timed, tolerance {TOLERANCE_PS:.0f} ps")
-    return faults
+    say(f"{corner}: {beyond} port checks beyond {TOLERANCE_PS:.0f} ps")
+    return faults, beyond
 
 
 def main():
@@ -230,13 +230,16 @@ def main():
         results = dict(zip(CORNERS, pool.map(lambda corner: time_corner(corner, options), CORNERS)))
 
     faults = []
+    beyond = 0
     for corner in CORNERS:
-        faults += compare_corner(corner, *results[corner])
+        corner_faults, corner_beyond = compare_corner(corner, *results[corner])
+        faults += corner_faults
+        beyond += corner_beyond
     for fault in faults:
         say(fault)
     if faults:
-        fail(f"{len(faults)} group differences beyond {TOLERANCE_PS:.0f} ps or unmatched ports")
-    say(f"PASS: all three models agree with the routed block within {TOLERANCE_PS:.0f} ps on every port group")
+        fail(f"{len(faults)} faults, {beyond} of them port differences beyond {TOLERANCE_PS:.0f} ps")
+    say(f"PASS: all three models agree with the routed block within {TOLERANCE_PS:.0f} ps on every port")
 
 
 if __name__ == "__main__":

@@ -87,6 +87,15 @@ says = "fast: L2 inputs worst hold slack differs by"
 needs = ["build/compact/final/nador_l1d.def", "build/compact/final/nador_l1d.spef", "build/compact/final/nador_l1d_slow.lib",
          "build/compact/final/nador_l1d_typical.lib", "build/compact/final/nador_l1d_fast.lib"]
 
+# One input's hold arc 20 ps more optimistic, not its group's worst
+[[fault]]
+name = "model_port_hold_shifted"
+build = "python3 tests/cases/model_port_hold_shifted.py build/compact/final/nador_l1d_fast.lib"
+command = "make -o build/compact/final/nador_l1d_slow.lib -o build/compact/final/nador_l1d_typical.lib -o build/compact/final/nador_l1d_fast.lib compact-check-model"
+says = "fast: port l2_fill_data[77] hold slack differs by"
+needs = ["build/compact/final/nador_l1d.def", "build/compact/final/nador_l1d.spef", "build/compact/final/nador_l1d_slow.lib",
+         "build/compact/final/nador_l1d_typical.lib", "build/compact/final/nador_l1d_fast.lib"]
+
 # Abstract
 [[fault]]
 name = "abstract_pins_swapped"

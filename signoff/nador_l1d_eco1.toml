@@ -84,6 +84,17 @@ built = "build/eco1/final/nador_l1d_typical.lib"
 committed = "views/nador_l1d_fast.lib"
 built = "build/eco1/final/nador_l1d_fast.lib"
 
+# Timing models against the block
+# One input's hold arc 20 ps more optimistic, not its group's worst. make -o
+# keeps the models that the copy holds.
+[[fault]]
+name = "model_port_hold_shifted"
+build = "python3 tests/cases/model_port_hold_shifted.py build/eco1/final/nador_l1d_fast.lib"
+command = "make -o build/eco1/final/nador_l1d_slow.lib -o build/eco1/final/nador_l1d_typical.lib -o build/eco1/final/nador_l1d_fast.lib eco1-check-model"
+says = "fast: port l2_fill_data[77] hold slack differs by"
+needs = ["build/eco1/final/nador_l1d.def", "build/eco1/final/nador_l1d.spef", "build/eco1/final/nador_l1d_slow.lib",
+         "build/eco1/final/nador_l1d_typical.lib", "build/eco1/final/nador_l1d_fast.lib"]
+
 # Idle power
 # The random-bus idle dump carries full-load activity with every valid held
 # low, so only the judgement of the random window can catch it. make -o
