@@ -13,6 +13,10 @@ eased. Row 20 reviews the bus gating of the first functional ECO of release
 review of the compact derivative's floorplan (Nador-L1D compact floorplan),
 by a reviewer who had no part in it and was given only the requirements, the
 specification and that plan, with the kit's views to recompute its figures.
+Rows 26 to 29 come from the review of the compact derivative's fixes to the
+victim choice and to rejected requests, by a reviewer who had no part in
+them and was given only the requirements, the specification and the
+interface, and worked the cases by hand.
 
 Every row names the test or run that covers it. The bench runs are those of
 the project testbench (``+test=name``), the models are described in the
@@ -302,3 +306,48 @@ where the check is made, not its current result, which the run records give.
        gated bits are 365.
      - Synthesis cell count and ``make compact-outline``; placed timing at
        the slow corner; sign-off's IR check
+   * - 26
+     - Compact fixes, victim choice, with only stores held behind a marked
+       set: way mask 0xFE, load A1 takes way 0 and its fill is held by L2,
+       load A2 of the same set finds no way and is marked, and loads to new
+       lines A3, A4 and so on of the set keep allocating entries. When A1's
+       entry frees way 0, a newcomer with a lower entry number takes it
+       first, again and again, so A2 gets no response for as long as the
+       stream lasts.
+     - serious
+     - Loads are held as well as stores: while an entry of a set is marked,
+       a load or store to that set whose line has no entry waits in IS, so
+       no entry of the set is allocated after the mark and a freed way goes
+       to an entry that was waiting before it. Hits to the set wait too,
+       for up to one miss latency.
+     - Bench case of a load stream to new lines of one set beside a marked
+       allocation in ``+test=hazards``
+   * - 27
+     - Compact fixes, victim choice: the bound's "a try that starts two or
+       more cycles after the mark" needs a store's dirty bit queued at the
+       end of SE. Read as queued at the end of RS, a try two cycles after
+       the mark starts with an empty queue and loses its way to that bit.
+     - minor
+     - The text says three cycles, which holds either way.
+     - Bench case of store streams over one and two enabled ways beside a
+       miss to the set in ``+test=hazards``
+   * - 28
+     - Compact fixes, ordering: "a request never waits for a younger one"
+       is untrue once a held store or load can wait for the allocation of a
+       younger miss to its set.
+     - minor
+     - The text now says that such a wait is on an allocation that needs no
+       request from a queue, which is why waits still cannot form a loop.
+     - Every bench run completing, and the same case as row 26
+   * - 29
+     - Compact fixes, rejects: a rejected way disable packet (mask 0xFF)
+       queued on port 0 behind a waiting store is answered after a load
+       accepted later on port 1, against the interface's "a request accepted
+       after a packet is never answered before the packet's response".
+     - minor
+     - The interface now says that a rejected packet is not a packet for
+       ordering: no request waits for it and the order of its response is
+       free. A rejected request still waits for an older packet that was
+       accepted (Ordering).
+     - Bench case of a reject behind a packet in ``+test=config``, and the
+       bench's order check of rejected requests

@@ -150,7 +150,9 @@ this order, or the L2 value of the byte if no store before it wrote it.
 Configuration packets take effect in the same order: a packet waits until every
 request accepted before it has completed, and no request accepted after it is
 performed until it has completed. A request accepted after a packet is
-therefore never answered before the packet's response.
+therefore never answered before the packet's response. A rejected packet is
+not a packet in this sense: no request waits for it, and its response may
+come before or after those of later requests.
 
 The order of responses is free. Responses of one port can return in any order,
 and a request accepted later, on either port, can be answered first. The

@@ -160,16 +160,18 @@ request in IS waits while any of these holds:
   held slot stays until the load's replay leaves SE, so a replay in flight
   counts too.
 * It is on port 1, and port 0 holds an older configuration packet.
-* It is a store held back by an allocation that found no way (see Victim
-  choice).
+* It is a load or store held back by an allocation of its set that found no
+  way (see Victim choice).
 
 A store in RS needs no check, because its bank write takes the half at the
 edge where the waiting request would read. Together these rules keep a store
 behind every older load to its doubleword, also one that is held in a miss
 entry, waits in a queue to replay, or is on its way through RD and SE. A
-request never waits for a younger one, so waits cannot form a loop. Requests
-that conflict are thereby performed in acceptance order, and requests that do
-not conflict may pass each other.
+request waits for a younger one only when an allocation of its set found no
+way, and that allocation needs no request from a queue to go on (see Victim
+choice), so waits cannot form a loop. Requests that conflict are thereby
+performed in acceptance order, and requests that do not conflict may pass
+each other.
 
 To keep sequence numbers comparable, neither port accepts while any queued
 request is 64 or more acceptances old.
@@ -373,14 +375,15 @@ With no way left, the allocation returns to the allocate state and its entry
 is marked as having found no way. This happens at the edge five cycles after
 the try's W0, and the entry can be tried again from that cycle. The mark is
 cleared when a later try of the entry finds a way or is refused. While an
-entry of a set is marked, a store to that set waits in IS unless a miss entry
-holds its line. Loads are not held back. A store to a line with an entry is
-let through, because that entry may be waiting for it, or for a younger store
-to the same doubleword that must follow it. No held store is therefore needed
-for any entry to be freed.
+entry of a set is marked, a load or store to that set waits in IS unless a
+miss entry holds its line. A request to a line with an entry is let through,
+because that entry may be waiting for it, or for a younger store to the same
+doubleword that must follow it. No held request is therefore needed for any
+entry to be freed. Hits to the set wait too, so a mark can cost the set's
+loads up to one miss latency.
 
 The hold bounds the retries. The stores that were past IS when the mark was
-set leave RS within three cycles. A try that starts two or more cycles after
+set leave RS within three cycles. A try that starts three or more cycles after
 the mark therefore meets no hit of these stores in SE or RS and no dirty bit
 of theirs, because the writer starts an allocation only with an empty dirty
 queue. A try that starts earlier can still lose its way to such a dirty bit,
@@ -389,8 +392,13 @@ finds no way only while every enabled way of the set is owned by a miss entry,
 is pending, or is hit by a store to a line that has a miss entry. An owned way
 comes free when its entry is freed, after the entry's fill, the replays of its
 held loads and waiting stores and its write-back, and none of these waits for
-a held store. A try starts only when the writer has no configuration, dirty
-bit, fill-state write or parity repair to start, by the order given above.
+a held request. No request of the set that reaches IS after the mark allocates
+an entry, so a way that comes free goes to an entry allocated before the mark
+or by a request already past IS. The writer takes waiting allocations lowest
+entry first, so a marked entry gets a way once the entries below it that wait
+in the same set have theirs, and there are fewer than MISS_ENTRIES of them. A
+try starts only when the writer has no configuration, dirty bit, fill-state
+write or parity repair to start, by the order given above.
 
 Each set has seven tree bits, which are zero after reset. Node 0 is the
 root, nodes 1 and 2 split ways 0 to 3 and 4 to 7, and nodes 3 to 6 split the
@@ -485,6 +493,14 @@ Mode   ``clk``     scan_en     Use
 func   1.111 ns    0           functional and at-speed capture
 shift  10 ns       1           scan shift
 =====  ==========  ==========  ==================================
+
+The table gives the value of ``scan_en`` while each mode runs. Sign-off
+holds it at that value in both modes for releases 1.0 and 1.1. The compact
+derivative's sign-off leaves it free in shift instead, so that its paths to
+the scan enables of the flops and the test enables of the clock gates are
+timed against the 3 ns input budget of that mode. The Nador-L1D
+integration, section Reset and scan, gives the resulting rule for changing
+``scan_en`` between shift and capture.
 
 All resets are synchronous, because ASAP7 has no scan flop with an
 asynchronous reset. The scan ports are in the RTL, ``scan_out`` is tied low,
@@ -693,9 +709,10 @@ The fixes are the following. Releases 1.0 and 1.1 do not have them.
 
 * A rejected request on port 1 waits in IS while port 0 holds an older
   configuration packet, so it is never answered before the packet (Ordering).
-* A store waits in IS while an allocation of its set has found no way, which
-  bounds the retries of that allocation (Victim choice, reviewed in row 26
-  of the Nador-L1D design review).
+* A load or store whose line has no miss entry waits in IS while an
+  allocation of its set has found no way, which bounds the retries of that
+  allocation (Victim choice, reviewed in rows 26 to 29 of the Nador-L1D
+  design review).
 * A rejected request reads no tag row, leaves its port's hit registers
   unchanged and never asks for a parity repair (Requests, held loads and
   replays).
