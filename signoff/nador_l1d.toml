@@ -19,7 +19,7 @@ sdc = ["constraints/nador_l1d.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nador_l1d.sdc"]
+sdc = ["constraints/nador_l1d.sdc", "constraints/scan_enable.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
