@@ -1,4 +1,4 @@
-# Nador-L1D compact constraints, mode func, written by make compact-views from the sources of commit f2fc90d
+# Nador-L1D compact constraints, mode func, written by make compact-views from the sources of commit e90ac49
 # libraries: asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz, asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib, asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz, asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz, asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz, asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib, asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib, fakeram_256x64.lib, fakeram7_64x256.lib, fakeregfile_64x64.lib
 ###############################################################################
 # Created by write_sdc
