@@ -395,8 +395,31 @@ Keep ``scan_en`` low in functional mode. The test enables of the clock gates
 and the scan enables of the flops follow it. Shift at 100 MHz (10 ns) with
 ``scan_en`` high, within the specification's 3 ns input and output budgets of
 the shift mode, where sign-off found 6.44 ns of setup slack at SS in run
-signoff-bf05dbd. Both modes hold ``scan_en`` constant, so its own paths are not
-timed. Change it only while the clock is stopped.
+signoff-bf05dbd.
+
+``scan_en`` is timed in the shift mode like any other input, on all three
+levels, so your test program can change it with the clock running.
+Change it no earlier than a rising edge of ``clk`` and no later than 3 ns
+after that edge, both counted at the reference register as in the section
+Boundary timing. The next rising edge must come at least 10 ns after the
+edge that the change follows. At-speed capture edges can therefore start
+10 ns after the last shift edge, and shifting can resume 10 ns after the
+last capture edge. The functional mode times the capture edges themselves
+with ``scan_en`` low.
+
+Sign-off run signoff-compact-71abe24 found the following worst slack on the
+compact layout's paths from ``scan_en`` to the scan enables of its 10,272
+flops and the test enables of its 1,204 clock gates. On the layouts of
+releases 1.0 and 1.1 the same paths have at least 6.485 ns of setup slack
+and 29.4 ps of hold slack at every corner (runs signoff-v10-f51eeb7 and signoff-eco1-f51eeb7).
+
+======  =============  ===================  ============  ==================
+Corner  Setup, flops   Setup, clock gates   Hold, flops   Hold, clock gates
+======  =============  ===================  ============  ==================
+SS      6.592 ns       6.525 ns             25.5 ps       134.2 ps
+TT      6.691 ns       6.652 ns             19.7 ps       97.3 ps
+FF      6.745 ns       6.720 ns             22.2 ps       80.3 ps
+======  =============  ===================  ============  ==================
 
 Connect the sixteen chains from ``scan_in[k]`` to ``scan_out[k]``. Each
 chain has 641 flops (10,256 in all, scan shift check of run signoff-bf05dbd), and

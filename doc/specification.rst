@@ -495,10 +495,9 @@ shift  10 ns       1           scan shift
 =====  ==========  ==========  ==================================
 
 The table gives the value of ``scan_en`` while each mode runs. Sign-off
-holds it at that value in both modes for releases 1.0 and 1.1. The compact
-derivative's sign-off leaves it free in shift instead, so that its paths to
-the scan enables of the flops and the test enables of the clock gates are
-timed against the 3 ns input budget of that mode. The Nador-L1D
+holds it at 0 in func and leaves it free in shift, so that its paths to the
+scan enables of the flops and the test enables of the clock gates are timed
+against the 3 ns input budget of that mode. The Nador-L1D
 integration, section Reset and scan, gives the resulting rule for changing
 ``scan_en`` between shift and capture.
 
@@ -717,5 +716,5 @@ The fixes are the following. Releases 1.0 and 1.1 do not have them.
   unchanged and never asks for a parity repair (Requests, held loads and
   replays).
 
-The shift mode of the derivative's sign-off also times ``scan_en`` (Clocks,
-modes and clock gating).
+The shift mode of its sign-off times ``scan_en``, as that of releases 1.0
+and 1.1 now does (Clocks, modes and clock gating).

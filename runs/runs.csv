@@ -76,3 +76,11 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-22,compact-drc-seeds-17-43,signoff,,,,,0 judged (24 draws of 75/374 windows),,,f1015ea on the compact GDS 2feba674 of the release run (signoff --only drc --seed 17 to 33 and 37 to 43 at -j 4: all passed; with the earlier 16 draws 282 of 374 windows checked; 13 unchecked windows hold 23 logic cells)
 2026-12-22,ci-374819a,ci,,,,,,,,374819a (make ci through .ci/run on a clean clone with an empty HOME: passed in 9.5 min)
 2026-12-22,ci-eabe30d,ci,,,,,,,,eabe30d (make ci through .ci/run on a clean clone with an empty HOME: passed in 10.4 min)
+2026-12-23,model-check-ports,signoff,,,,,,,,"5e1f363 layouts rebuilt with release checksums (per-port model check: v1.0 fails on core_req1_addr[4] and l2_fill_valid on the safe side; ECO 1 and compact pass; runs/2026-12-23-model-check-ports.rst)"
+2026-12-23,compact-fixes-layout,eco,51.5,0.0,12.3,0,0,,48831,"f2fc90d compact with the fixes (make compact-views; 141 ECO cells; every aim met; runs/2026-12-23-port-fixes.rst)"
+2026-12-23,signoff-compact-71abe24,signoff,55.6,0.0,12.3,0,0 judged (75/374 windows),8674,48744,"71abe24 compact with the fixes (SIGNOFF PASS with --record; 30 passed; scan_en timed in shift; GDS cc68b947)"
+2026-12-23,compact-checks-71abe24,signoff,,,,,,,,"71abe24 compact own checks all passed (SLVT 1.5%; 1,760 hold buffers; idle 3.5% held and 7.8% random; model check within 3.5 ps)"
+2026-12-23,signoff-compact-bench-eb84263,signoff,,,,,,,,"eb84263 compact bench extended (--only lock design bench coverage mutants gatesim power goals rebuilt with --record: all passed but the die-area goal which had no figure without the placement check; mutants 27/30 and 17/20)"
+2026-12-23,signoff-v10-f51eeb7,signoff,58.8,0.0,12.0,0,0 judged (92/460 windows),8687,47802,"f51eeb7 v1.0 with scan_en timed in shift (--record; 29 passed; faults failed on three faults whose checks fail without them, now pending; run signoff-v10-faults-f51eeb7 left them open)"
+2026-12-23,signoff-eco1-f51eeb7,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,"f51eeb7 ECO 1 with scan_en timed in shift (SIGNOFF PASS with --record; 31 passed; frozen passed)"
+2026-12-23,ci-71abe24,ci,,,,,,,,71abe24 (make ci through .ci/run on a clean clone with an empty HOME: passed in 14.6 min)

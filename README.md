@@ -14,23 +14,33 @@ request and fill buses at zero while their valids are low, so that idle
 power also meets its target when a core or L2 leaves those buses toggling.
 ECO 1 is release 1.1 (commit b1d2057). Its hand-off views are in `views/`,
 and those of release 1.0 in `views/1.0/`. `nador_l1d_compact` is the compact
-derivative: release 1.1's RTL, synthesized and laid out anew in a die of
-213.192 x 167.040 um (35,612 um2, 18.9% less than 43,902 um2) at 65% of the
-core, with the same edges, pin order, clock, modes and hit latency. It is
-release 2.0, commit f1015ea (see Releases). Its views are in
-`views/compact/`, and the Nador-L1D compact floorplan (`doc/compact.rst`)
-derives its outline.
+derivative: release 1.1's RTL with three fixes at the ports, synthesized and
+laid out anew in a die of 213.192 x 167.040 um (35,612 um2, 18.9% less than
+43,902 um2) at 65% of the core, with the same edges, pin groups, clock, modes
+and hit latency. Its views are in `views/compact/`, and the Nador-L1D
+compact floorplan (`doc/compact.rst`) derives its outline. Release 2.0,
+commit f1015ea, is the compact derivative before the fixes (see Releases).
 
-![Compact layout by unit](runs/2026-12-22-compact-units.png)
+The fixes are patches on copies of release 1.1's RTL and bench
+(`compact/nador_l1d_fixes.patch`, `compact/nador_l1d_fixes_tb.patch`):
+a rejected request on port 1 now waits for an older configuration packet, a
+store stream can no longer starve a miss to its set when few ways are
+enabled, and a rejected request no longer takes its tag copy's unread output
+as a lookup. Releases 1.0, 1.1 and 2.0 keep these three defects, and
+`nador_l1d` and `nador_l1d_eco1` stay as released (see Status). The shift
+mode of all three levels' sign-off now also times `scan_en`.
 
-The picture shows the compact layout of commit 84b8208 (`make
-compact-unit-picture`): the die, the RAMs, the pins by group and the
+![Compact layout by unit](runs/2026-12-23-compact-units.png)
+
+The picture shows the compact layout with the fixes, of commit 71abe24
+(`make compact-unit-picture`): the die, the RAMs, the pins by group and the
 standard cells coloured by unit. Most logic cells carry no unit in their
 names, so their colour comes from the registers they feed and is
-approximate. Its routed picture is `runs/2026-12-22-compact-routed.png`,
-its placed picture `runs/2026-12-22-compact-placed.png` and its congestion
-map at global route `runs/2026-12-22-compact-congestion.png`. The pictures
-of release 1.1 and 1.0 are `runs/2026-12-21-eco1-units.png`,
+approximate. Its routed picture is `runs/2026-12-23-compact-routed.png`,
+its placed picture `runs/2026-12-23-compact-placed.png` and its congestion
+map at global route `runs/2026-12-23-compact-congestion.png`. The pictures
+of release 2.0 are `runs/2026-12-22-compact-*.png`, and those of release
+1.1 and 1.0 `runs/2026-12-21-eco1-units.png`,
 `runs/2026-12-21-layout-units.png` and `runs/2026-12-21-routed.png`.
 
 ## Targets
@@ -50,30 +60,30 @@ columns, and so did the release 2.0 run of commit f1015ea (runs
 `runs/2026-12-22-release-2.0.rst`) in all three columns. RAM timing and
 power rest on typical-only views and are estimates.
 
-| Target (specification) | Limit | v1.0 (run `signoff-bf05dbd`) | ECO 1 (run `signoff-eco1-c926cd2`) | Compact, release 2.0 (runs `signoff-compact-e7b5a1f`, `release-compact-f1015ea`) |
+| Target (specification) | Limit | v1.0 (run `signoff-bf05dbd`) | ECO 1 (run `signoff-eco1-c926cd2`) | Compact with the fixes (run `signoff-compact-71abe24`) |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 (ECO 1 and compact: +30 ps) | +58.8 ps (TT +204.0 ps, FF +278.2 ps) | +53.7 ps (TT +199.2 ps, FF +277.8 ps) | +38.1 ps (TT +180.5 ps, FF +258.1 ps) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (ECO 1 and compact: +10 ps) | +15.3 ps SS, +16.3 ps TT, +12.0 ps FF, in both modes | +23.2 ps SS, +16.3 ps TT, +11.0 ps FF, in both modes | +22.8 ps SS, +17.3 ps TT, +12.2 ps FF, in both modes |
-| Scan shift at 100 MHz | slack >= 0 | setup +6.44 ns at SS, hold as above | setup +6.39 ns at SS, hold as above | setup +6.44 ns at SS, hold as above |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 48.0 ps at SS | 48.0 ps at SS | 49.0 ps at SS |
+| Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 (ECO 1 and compact: +30 ps) | +58.8 ps (TT +204.0 ps, FF +278.2 ps) | +53.7 ps (TT +199.2 ps, FF +277.8 ps) | +55.6 ps (TT +190.6 ps, FF +266.0 ps) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (ECO 1 and compact: +10 ps) | +15.3 ps SS, +16.3 ps TT, +12.0 ps FF, in both modes | +23.2 ps SS, +16.3 ps TT, +11.0 ps FF, in both modes | +21.6 ps SS, +17.5 ps TT, +12.3 ps FF, in both modes |
+| Scan shift at 100 MHz | slack >= 0 | setup +6.44 ns at SS with `scan_en` timed (run `signoff-v10-f51eeb7`), hold as above | setup +6.39 ns at SS with `scan_en` timed (run `signoff-eco1-f51eeb7`), hold as above | setup +6.45 ns at SS with `scan_en` timed, hold as above |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 48.0 ps at SS | 48.0 ps at SS | 33.3 ps at SS |
 | Load hit latency, every bank | at most 5, all equal (compact: 4) | 4 on all 16 banks | 4 on all 16 banks | 4 on all 16 banks |
 | Hits per cycle, ports in different halves | 2 (100%) | 100% | 100% | 100% |
 | 64-byte fill | 4 cycles | 4 (dirty victims: 4) | 4 (dirty victims: 4) | 4 (dirty victims: 4) |
-| Idle standard-cell power, request and fill buses held | at most 15% of full load | 3.3% at TT (0.36 of 10.82 mW) | 3.4% at TT (0.36 of 10.44 mW) | 3.3% at TT (0.335 of 10.10 mW) |
-| Idle standard-cell power, random buses, valids low | at most 15% of full load (judged from ECO 1) | 19.6% (2.12 mW), not judged in v1.0 | 4.8% (0.50 mW) | 8.5% (0.854 mW) |
-| Full-load standard-cell power | ECO 1: at most 2% above v1.0; compact: beside release 1.1 | 10.82 mW (idle-power check, TT) | 10.44 mW, 3.5% below v1.0 | 10.10 mW, 3.3% below ECO 1 |
-| Hold buffers | ECO 1: only what the change needs; compact: fewer than 2,575 | 2,575 | 2,575, none added (run 2026-12-21-eco1-own-checks) | 1,764 (run 2026-12-22-compact-signoff, by class) |
+| Idle standard-cell power, request and fill buses held | at most 15% of full load | 3.3% at TT (0.36 of 10.82 mW) | 3.4% at TT (0.36 of 10.44 mW) | 3.5% at TT (0.352 of 10.17 mW) |
+| Idle standard-cell power, random buses, valids low | at most 15% of full load (judged from ECO 1) | 19.6% (2.12 mW), not judged in v1.0 | 4.8% (0.50 mW) | 7.8% (0.795 mW) |
+| Full-load standard-cell power | ECO 1: at most 2% above v1.0; compact: beside release 1.1 | 10.82 mW (idle-power check, TT) | 10.44 mW, 3.5% below v1.0 | 10.17 mW, 2.6% below ECO 1 |
+| Hold buffers | ECO 1: only what the change needs; compact: fewer than 2,575 | 2,575 | 2,575, none added (run 2026-12-21-eco1-own-checks) | 1,760 (run compact-checks-71abe24, by class) |
 | ECO 1 frozen database | ports, pins, pin order, outline, clock tree, placement of v1.0 | | unchanged; 400 cells added, none moved or removed | not applicable (a new layout) |
-| SLVT share of cells | at most 32% | 1.5% of the routed cells | 1.4% of the routed cells | 3.1% of the routed cells |
-| Static IR drop per rail | at most 3% | 1.60% on VDD, 1.65% on VSS | 1.65% on the worst rail | 0.91% on VDD, 0.92% on VSS |
-| Utilization at RTL freeze | 53% (compact: 65% at the floorplan) | 52.7% at the floorplan, 54.7% routed | 54.8% routed | 65.18% at the floorplan (`make compact-outline`), 67.3% routed |
+| SLVT share of cells | at most 32% | 1.5% of the routed cells | 1.4% of the routed cells | 1.5% of the routed cells |
+| Static IR drop per rail | at most 3% | 1.60% on VDD, 1.65% on VSS | 1.65% on the worst rail | 0.92% on the worst rail |
+| Utilization at RTL freeze | 53% (compact: 65% at the floorplan) | 52.7% at the floorplan, 54.7% routed | 54.8% routed | 65.40% at the floorplan (`make compact-outline`), 67.6% routed |
 | Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 (compact: 35,800 um2) | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same | 213.192 x 167.040 um, aspect 1.276, 35,611.6 um2 |
-| Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout | 47,906 logic cells (47,964 after synthesis) |
+| Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout | 48,744 logic cells (48,831 after synthesis) |
 | Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top | routing passed, M7 on top |
-| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws | both pass; DRC on 75 of 374 windows a draw, 282 windows checked clean in 40 draws; 13 unchecked windows hold 23 logic cells |
+| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws | both pass; DRC on 75 of 374 windows in the run's one draw |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed | electrical passed |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) | 98.9% of lines, 98.4% of branches (patched RTL) |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) | 27 of 30, 17 of 20 (patched RTL) |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) | 98.9% of lines, 98.4% of branches (RTL with the fixes) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) | 27 of 30, 17 of 20 (RTL with the fixes, run `signoff-compact-bench-eb84263`) |
 
 The idle-power rows of v1.0 and ECO 1 come from `make idle-power` and `make
 idle-power-eco1` on the builds of run 2026-12-21-eco1-layout; the v1.0
@@ -82,19 +92,20 @@ targets of release 1.1 beside the specification's, and those marked compact
 the derivative's (the specification's locked limits of `nador_l1d_compact`,
 and the guard of release 1.1).
 
-The compact column comes from run `signoff-compact-e7b5a1f`, `signoff run
-signoff/nador_l1d_compact.toml -j 4` at commit e7b5a1f on the compact layout
-that `make signoff SIGNOFF_ARGS=--release` had rebuilt in a clean clone of
-commit 5bf57e5, the layout whose views were committed at 84b8208
-(`runs/2026-12-22-compact-signoff.rst`). The release run
-`release-compact-f1015ea` rebuilt that layout byte for byte and gave the
-same figures with the release bars, as did run `release-compact-5bf57e5`
-before the fault fix. Idle power is `make idle-power-compact` in the same
-clone; the hold buffers, the SLVT share and the floorplan figure come from `make
-compact-checks compact-outline` on that layout (run compact-checks-e7b5a1f).
-The DRC row counts the draw of run `release-compact-5bf57e5` and 39 draws
-with `--seed 2` to `33` and `37` to `43`, all on the same GDS (`2feba674...`)
-(`runs/2026-12-22-compact-drc-windows.txt`).
+The compact column comes from run `signoff-compact-71abe24`, `signoff run
+signoff/nador_l1d_compact.toml -j 4 --record` at commit 71abe24 on the
+layout of the RTL with the fixes (GDS `cc68b947...`) that `make
+compact-views` built in this checkout (`runs/2026-12-23-port-fixes.rst`).
+The bench was extended after it at commit e90ac49 (a survivor of the
+mutant check), and run `signoff-compact-bench-eb84263` (`--only` the checks
+that read the bench, with `--record`) gave the coverage and mutant rows on
+the same layout. Idle power is `make idle-power-compact`; the hold buffers,
+the SLVT share and the floorplan figure come from `make compact-checks
+compact-outline` on that layout (run compact-checks-71abe24). Release 2.0's
+compact layout, without the fixes, had setup +38.1 ps, hold +22.8, +17.3
+and +12.2 ps, idle power 3.3% and 8.5%, 1,764 hold buffers and 282 of 374
+windows checked by DRC (run `signoff-compact-e7b5a1f`,
+`runs/2026-12-22-compact-signoff.rst`).
 
 ## Releases
 
@@ -157,54 +168,65 @@ that release 1.0 already had.
 
 ## Status
 
-Release 1.0 stays **signed off** as released. The release run of 1.1
-(commit b1d2057, see Releases) rebuilt it from a clean clone with the
-release 1.0 checksums and gave SIGNOFF PASS with the release bars (run
-`release-b1d2057`, 31 checks), and every own check passed on it. The stage
-scripts have since taken the compact derivative's settings, and v1.0 and
-ECO 1 still rebuild with the release 1.1 checksums of GDS, DEF, netlists
-and parasitics (run 2026-12-22-release-rebuilds, and the GDS in the release
-attempt of 5bf57e5).
+The compact derivative with the fixes is **signed off**: SIGNOFF PASS in
+run `signoff-compact-71abe24` (30 checks passed; goals: die 35,612 um2,
+hit latency 4 on all 16 banks, two hits a cycle, fills in 4 cycles; the six
+planted faults, the rebuilt views and the renewed record included; `scan_en`
+timed in shift), on the layout of the RTL with the fixes whose views are
+committed (`runs/2026-12-23-port-fixes.rst`). The bench cases added after
+that run passed the checks that read the bench in run
+`signoff-compact-bench-eb84263` (`--only
+lock,design,bench,coverage,mutants,gatesim,power,goals,rebuilt --record`):
+bench, coverage, mutants (the new survivor 94 now caught, 17 of 20 in
+control logic), gate-level simulation, power, rebuilt views and four of the
+five goals passed. Its verdict is SIGNOFF FAIL only because the die-area
+goal had no figure, since the run left out the placement check that
+measures it; run `signoff-compact-71abe24` measured 35,611.6 um2 on the
+same GDS. `make compact-gate-check` passed its nine runs with the extended
+bench. Its own checks all pass on that layout
+(run compact-checks-71abe24): scan shift through 16 chains of 642 flops,
+the four-state reset on the RTL with the fixes and on the compact netlist,
+the SLVT share (1.5%), the clock-gate check on the RTL with the fixes and
+its bench, the floorplan and scan check (67.6% routed), the RAM hold count
+(18 of at most 50), the clock report (mean insertion 334.4 ps at SS), the
+hold classes (1,760 buffers), the abstract check, the model check (every
+port within 3.5 ps) and idle power with held (3.5%) and random (7.8%) buses.
+It has not been released: no release run has been made of it. Its pins keep
+release 2.0's edges and groups, but 588 of the 757 moved within their group
+(up to 26.8 um), because the pin placer follows the netlist, so take its
+abstract and models from `views/compact/` anew.
 
-Release 1.1, ECO 1, is **signed off and released**: SIGNOFF PASS with the
-release bars in run `release-eco1-b1d2057` (32 checks passed, the 22
-recorded figures of run `signoff-eco1-c926cd2` within their bars,
-`signoff/pending` empty), with its frozen check holding the v1.0 ports,
-pins, pin order, outline, clock tree and placement (400 cells added, none
-moved or removed). Its own checks all pass in the same run: scan shift
-through the sixteen chains, the four-state reset on the patched RTL and the
-ECO netlist, the SLVT share (1.4%), the clock-gate check on the patched RTL,
-the floorplan and scan check, the RAM hold count (0), the clock report, the
-hold classes (2,575 buffers, none added), idle power with held (3.4%) and
-random (4.8%) buses, the model check and the abstract check against release
-1.0's abstract. The model check had failed on ECO 1 (run
-2026-12-21-eco1-own-checks) and passes since commit be478cb, which writes
-the ECO 1 models with each gate input timed on its own, as sign-off times
-the block: every port within 4.1 ps of the routed block at SS, TT and FF
-(run 2026-12-21-model-joint-inputs). The layout and its GDS did not change.
-`make ci` passed on a clean clone of the release commit b1d2057 with an
-empty home folder in 15.3 minutes, beside the release run.
+Releases 1.0, 1.1 and 2.0 stay as released (see Releases) and keep three
+defects that the fixes mend:
 
-The compact derivative is **signed off and released** as release 2.0:
-SIGNOFF PASS with the release bars in run `release-compact-f1015ea`
-(`runs/2026-12-22-release-2.0.rst`), and before it in run
-`signoff-compact-e7b5a1f` (30 checks passed, the record of 24 figures,
-the five planted faults and the rebuilt views included; goals: die 35,612
-um2, hit latency 4 on all 16 banks, two hits a cycle, fills in 4 cycles), on
-its final layout (views of commit 84b8208, rebuilt by the release attempt of
-5bf57e5), which had no release bars. The run with them in the release
-attempt, `release-compact-5bf57e5`, passed 29 checks and failed the faults
-check, because make had rebuilt the layout over two planted faults in the
-fault copy, so the model and abstract checks saw none; the fault commands
-were fixed in commit e7b5a1f. The derivative's own checks all passed on that
-layout (run compact-checks-e7b5a1f): scan shift through 16 chains of 641
-flops, the four-state reset on the patched RTL and the compact netlist, the
-SLVT share (3.1%), the clock-gate check, the floorplan and scan check with
-the compact outline (67.3% routed), the RAM hold count (4 of at most 50),
-the clock report (mean insertion 346.0 ps at SS), the hold classes (1,764
-buffers against v1.0's 2,575), the abstract check and the model check (every
-port within 3.7 ps), and idle power with held (3.3%) and random (8.5%)
-buses. `signoff/pending` is empty: no locked limit of the derivative
+- A rejected request on port 1 can be answered before an older
+  configuration packet on port 0, against the Nador-L1D interface, section
+  Ordering.
+- With one to four enabled ways, stores that keep hitting those ways can
+  starve a miss to another line of the set for as long as they go on.
+- A rejected request takes its tag copy's unread output as its lookup and
+  can ask for a needless parity repair. The four-state reset check now sends
+  a reject on each port before its first lookup, and on the routed netlists
+  of releases 1.0 and 1.1 every ready, valid and response output is then
+  unknown from cycle 108 on (rows `reset-unknown` and `eco1-reset-unknown`
+  of `signoff/pending`; release 2.0's synthesized netlist fails the same
+  way).
+
+The levels `nador_l1d` and `nador_l1d_eco1` keep the layouts, GDS and views
+of releases 1.0 and 1.1 (checksums `0f21ed3d...` and `2e75ed8b...`; only
+the first line of each view names a newer commit). Their sign-off now times
+`scan_en` in shift as well: run `signoff-eco1-f51eeb7` gave SIGNOFF PASS
+for ECO 1 (31 checks passed, frozen included, record renewed), and run
+`signoff-v10-f51eeb7` passed 29 checks for v1.0 and failed only its faults
+check, on three planted faults whose own checks now fail without them; with
+those three rows in `signoff/pending`, run `signoff-v10-faults-f51eeb7`
+(`--only faults`) left them open. Release 1.0's timing models also
+fail the model check, which now judges every port: they give
+`core_req1_addr[4]` 11.3 to 12.7 ps and `l2_fill_valid` 10.5 ps less hold
+slack than the block, on the safe side (run 2026-12-23-model-check-ports;
+row `check-model`), so the v1.0 planted fault `model_hold_scaled` can no
+longer show the check failing (row `nador_l1d:faults:model_hold_scaled`).
+The models of ECO 1 and of the compact layout pass it. No locked limit
 misstates the requirements.
 
 The sign-off time-outs are tripled (`patience = 3`) in all three
@@ -222,38 +244,37 @@ Open, in short:
   signoff-eco1-c926cd2, and release 1.1's run of the same two took 174
   minutes in all. Why they were faster here was not examined, so a release
   run may take longer on another day or machine.
-- The compact rows of `runs/signoff.csv` were renewed by run
-  `record-compact-85715c6` (`--only` the nine checks that make them, with
-  `--record`) on the final layout; the SIGNOFF PASS run before it had
-  compared the final layout with rows from the cut-off runs of 82fae71 and
-  84b8208, within 0.001%.
-- DRC on the compact layout: the run's draw and seeds 2 to 33 and 37 to 43,
-  all clean, checked 282 of the die's 374 windows. 13 unchecked windows
-  hold logic cells, 23 cells in all and at most 4 a window (windows 1,16
-  4,0 5,4 5,12 6,12 9,0 11,3 13,0 17,0 19,3 19,14 19,15 20,12;
-  `runs/2026-12-22-compact-drc-windows.txt`); the other 79 hold none.
+- DRC on the compact layout with the fixes: only the sign-off run's own
+  draw, 75 of 374 windows, clean; no further seeds were run. Release 2.0's
+  layout had 282 of its 374 windows checked in 40 draws
+  (`runs/2026-12-22-compact-drc-windows.txt`).
+- The victim choice bound is stated by its argument, not as a number of
+  cycles, and the bench's bounds (200 and 360 cycles to the marked miss's
+  request, 5,040 cycles to every response of the set) are about twice the
+  worst seen. Hits to a marked set wait while the mark stands, and that cost
+  was not measured.
+- The reject fix shows only in the four-state run of a netlist: the RTL run
+  passes before the fix too, because the simulator takes the unknown parity
+  bit in an `if` as false. The reject sent after the reset in mid-traffic
+  does not fail before the fix, since the held tag row is known then.
 - The compact layout's timing ECO times with OpenROAD's extraction, as
   sign-off does, because the layout tool's own read 5.8 ps more hold at FF
   (run 2026-12-22-compact-first-layout). Its models, the model check and
-  the own timing reports still use the layout tool's extraction. The ECO's
-  setup aim of 34 ps at SS was missed by 0.84 ps in its own timer (33.16
-  ps); sign-off reads +38.1 ps.
-- Idle power of the compact layout with random buses is 8.5% of full load,
+  the own timing reports still use the layout tool's extraction. The ECO
+  read +51.5 ps of setup at SS in its own timer, sign-off +55.6 ps.
+- Idle power of the compact layout with random buses is 7.8% of full load,
   against 4.8% in release 1.1: the idle bus still toggles its input buffer
   and the wire to its gate, which stands with the logic rather than beside
   the pin. Within the 15% limit.
-- The compact port registers' spread from the mean is 49.0 ps against the
-  55.6 ps limit.
 - Release 1.0's timing models, kept as released in `views/1.0/`, were
   written with the layout tool's default, which times inputs of a gate that
-  carry one signal as switching together. Their hold arcs ask 3.3 to
-  8.9 ps more than the block needs on six inputs (runs 2026-12-21-model-timers
-  and 2026-12-21-model-joint-inputs). ECO 1's models are written without it.
-  The block's own hold is still repaired against the layout tool's default
-  reading; whether that reading or sign-off's is closer to the cells was not
-  examined.
+  carry one signal as switching together, and fail the model check on two
+  inputs (see Status). ECO 1's and the compact models are written without
+  it. The block's own hold is still repaired against the layout tool's
+  default reading; whether that reading or sign-off's is closer to the cells
+  was not examined.
 - The rtl check rests 20 of 32,991 compare points on random cycles in
-  ECO 1 (v1.0: 16; compact: 22). A run with `--only` and four jobs earlier left 11,523
+  ECO 1 (v1.0: 16; compact with the fixes: 11 of 33,039). A run with `--only` and four jobs earlier left 11,523
   undecided. Beside it, sign-off's equiv check proves the ECO's final netlist
   equal to the patched synthesis, and `make eco1-equivalence` proves that
   synthesis equal to the patched RTL.
@@ -308,7 +329,7 @@ part of this repository. The model checker Rumur is needed only for
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench, coverage and mutants on the RTL (`signoff --only lock,design,bench,coverage,mutants`), the bench on the patched RTL of ECO 1, the clock-gate check over the nine bench runs, then synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design, and the floorplan and scan check, with the compact derivative's flow through placement, its `signoff --early` and floorplan check beside them (8.6 minutes in the last run, on a clean clone of dd7e33c with an empty home folder, beside a sign-off run) |
+| `make ci` | the test command: the bench, coverage and mutants on the RTL (`signoff --only lock,design,bench,coverage,mutants`), the bench on the patched RTL of ECO 1, the bench with coverage and mutants on the compact derivative's RTL with the fixes, the clock-gate check over the nine bench runs on both RTLs, then synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design, and the floorplan and scan check, with the compact derivative's flow through placement, its `signoff --early` and floorplan check beside them (14.6 minutes in the last run, on a clean clone of 71abe24 with an empty home folder, beside two sign-off runs) |
 | `make bench` | the nine testbench runs on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, global and detailed placement into `build/` |
 | `make picture` | the placed layout picture |
@@ -326,7 +347,8 @@ part of this repository. The model checker Rumur is needed only for
 | `make eco1-views` | ECO 1: the patched copy of the RTL in `build/eco1/rtl/`, its synthesis, the edit of the v1.0 routed design and the ECO's GDS and views in `build/eco1/final/` |
 | `make idle-power-eco1`, `make eco1-checks` | idle power of the ECO 1 layout, judged with held and random buses, and the own checks on it |
 | `make bench-eco1`, `make eco1-equivalence` | the nine bench runs on the patched RTL through `signoff`, and the proof of its synthesis against it |
-| `make compact-views` | the compact derivative: synthesis of the patched RTL with the bus gates kept, its floorplan, placement, clock tree, routing, timing ECO, GDS and views in `build/compact/final/` (stages `compact-place`, `compact-route` and the rest) |
+| `make compact-rtl`, `make bench-compact` | the compact derivative's copies of release 1.1's RTL and of the bench with the fix patches applied, in `build/compact/rtl/` and `build/compact/tb/`; the nine bench runs, coverage and mutants on them through `signoff` |
+| `make compact-views` | the compact derivative: synthesis of the RTL with the fixes and the bus gates kept, its floorplan, placement, clock tree, routing, timing ECO, GDS and views in `build/compact/final/` (stages `compact-place`, `compact-route` and the rest) |
 | `make compact-outline`, `make compact-ci-flow` | the compact floorplan's utilization; the compact flow through placement with `signoff --early` and the floorplan check, as CI runs it |
 | `make compact-checks`, `make idle-power-compact` | the own checks on the compact layout (scan shift, reset, SLVT share, clock gates, floorplan and scan, RAM hold, clock report, hold classes, abstract and models), and its idle power |
 | `make signoff-compact` | the compact level's sign-off run |
@@ -343,7 +365,7 @@ part of this repository. The model checker Rumur is needed only for
 | `constraints/` | the timing constraints of both modes |
 | `flow/` | the layout stages, one Tcl script each, from the floorplan to the timing ECO and the views |
 | `eco/` | ECO 1: the RTL patch, its file list, the edit of the v1.0 routed design, its final views and its own checks |
-| `compact/` | the compact derivative: its floorplan script, stage settings, make rules and own checks |
+| `compact/` | the compact derivative: the patches of its fixes and their tests, its design file, floorplan script, stage settings, make rules and own checks |
 | `scripts/` | the project's own checks and reports |
 | `views/` | the committed hand-off views of release 1.1 (abstract, constraints and timing models), those of release 1.0 in `views/1.0/` and those of the compact derivative in `views/compact/` |
 | `tests/cases/` | the planted faults that sign-off shows each own check failing on |
