@@ -1,10 +1,12 @@
 Nador-L1D compact floorplan
 ===========================
 
-The compact derivative is the block of release 1.1 in a smaller outline. Its
-function, pins and their order, edges, clock, modes, hit latency of four
-cycles and targets are those of release 1.1. Its RTL is release 1.1's, the
-RTL of ``rtl/`` with the ECO 1 patch applied. It has a floorplan and a layout
+The compact derivative is the block of release 1.1 with three fixes, in a
+smaller outline. Its pins and their order, edges, clock, modes, hit latency
+of four cycles and targets are those of release 1.1, and so is its function
+apart from the fixes that the Nador-L1D specification, section Compact
+derivative, lists. Its RTL is the RTL of ``rtl/`` with the ECO 1 patch and
+then the fix patch applied. It has a floorplan and a layout
 of its own, from synthesis on, and its sign-off level is
 ``nador_l1d_compact``. Its limits are the specification's, with the die held
 to 35,800 um2 and the hit latency to four cycles.
@@ -281,7 +283,7 @@ ECO with the open tool's extraction met the guard with 146.
 What stays
 ----------
 
-The derivative keeps release 1.1's RTL, constraints, clock tree, scan and
-hold repair. A change of its RTL would follow only from a placed or routed
-report, as a patch on top of ECO 1's, with a row in the design review. None
-was needed.
+The derivative keeps release 1.1's constraints, clock tree, scan and hold
+repair, and its RTL apart from the fix patch, which stands on top of ECO 1's
+patch and is reviewed in rows 26 to 29 of the Nador-L1D design review. No
+placed or routed report called for a change of the RTL.

@@ -78,16 +78,17 @@ read 33.8 ps.
 Compact derivative
 ------------------
 
-The compact derivative is release 1.1 in a die of 213.192 x 167.040 um
-(35,612 um2), 18.9% less area per instance than the 225 x 195.12 um of
-releases 1.0 and 1.1. Its views are kept in ``views/compact/``, and ``make
+The compact derivative is release 1.1 with the three fixes that the
+Nador-L1D specification, section Compact derivative, lists, in a die of
+213.192 x 167.040 um (35,612 um2), 18.9% less area per instance than the
+225 x 195.12 um of releases 1.0 and 1.1. Its views are kept in ``views/compact/``, and ``make
 compact-views`` builds its GDS, netlists and parasitics in
 ``build/compact/final/``. The Nador-L1D compact floorplan derives the
 outline.
 
 What stays the same: the ports and their order, the edges of each group,
-the function and the hit latency of four cycles on every bank, the clock,
-the modes, the reset, the scan ports and chains, the pin layers, the
+the function apart from those fixes, the hit latency of four cycles on
+every bank, the clock, the modes, the reset, the scan ports and chains, the pin layers, the
 supply pins on M9 and the orientation rule (N only). The bus gates of ECO 1
 are in the netlist from synthesis on, so the request and fill buses may
 toggle while their valids are low.
