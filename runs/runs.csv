@@ -85,3 +85,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-23,signoff-eco1-f51eeb7,signoff,53.7,0.0,11.0,0,0 judged (92/460 windows),8723,47802,"f51eeb7 ECO 1 with scan_en timed in shift (SIGNOFF PASS with --record; 31 passed; frozen passed)"
 2026-12-23,ci-71abe24,ci,,,,,,,,71abe24 (make ci through .ci/run on a clean clone with an empty HOME: passed in 14.6 min)
 2026-12-23,ci-b17627f,ci,,,,,,,,b17627f (make ci through .ci/run on a clean clone with an empty HOME: passed in 12.7 min)
+2026-12-23,compact-integration-6b22c47,signoff,,,,,,,,"6b22c47 compact layout rebuilt byte for byte (GDS cc68b947; views equal to views/compact); make compact-check-abstract compact-clock-report compact-check-model passed (every port within 3.5 ps) for the integration notes"

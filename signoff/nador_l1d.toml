@@ -171,23 +171,23 @@ says = "idle_power: FAIL: idle is"
 needs = ["build/power/full.vcd", "build/power/idle.vcd", "build/power/idle_random.vcd", "build/final/nador_l1d.def",
          "build/final/nador_l1d.v", "build/final/nador_l1d.spef"]
 
-# Committed hand-off views, each equal to the one just rebuilt
+# Release 1.0 views as released, each equal to the one just rebuilt
 [[rebuilt]]
-committed = "views/1.0/nador_l1d.lef"
+committed = "records/1.0/nador_l1d.lef"
 built = "build/final/nador_l1d.lef"
 
 [[rebuilt]]
-committed = "views/1.0/nador_l1d.sdc"
+committed = "records/1.0/nador_l1d.sdc"
 built = "build/final/nador_l1d.sdc"
 
 [[rebuilt]]
-committed = "views/1.0/nador_l1d_slow.lib"
+committed = "records/1.0/nador_l1d_slow.lib"
 built = "build/final/nador_l1d_slow.lib"
 
 [[rebuilt]]
-committed = "views/1.0/nador_l1d_typical.lib"
+committed = "records/1.0/nador_l1d_typical.lib"
 built = "build/final/nador_l1d_typical.lib"
 
 [[rebuilt]]
-committed = "views/1.0/nador_l1d_fast.lib"
+committed = "records/1.0/nador_l1d_fast.lib"
 built = "build/final/nador_l1d_fast.lib"

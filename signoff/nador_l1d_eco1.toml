@@ -63,25 +63,25 @@ workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
-# Committed hand-off views of ECO 1, each equal to the one just rebuilt
+# Release 1.1 views as released, each equal to the one just rebuilt
 [[rebuilt]]
-committed = "views/nador_l1d.lef"
+committed = "records/1.1/nador_l1d.lef"
 built = "build/eco1/final/nador_l1d.lef"
 
 [[rebuilt]]
-committed = "views/nador_l1d.sdc"
+committed = "records/1.1/nador_l1d.sdc"
 built = "build/eco1/final/nador_l1d.sdc"
 
 [[rebuilt]]
-committed = "views/nador_l1d_slow.lib"
+committed = "records/1.1/nador_l1d_slow.lib"
 built = "build/eco1/final/nador_l1d_slow.lib"
 
 [[rebuilt]]
-committed = "views/nador_l1d_typical.lib"
+committed = "records/1.1/nador_l1d_typical.lib"
 built = "build/eco1/final/nador_l1d_typical.lib"
 
 [[rebuilt]]
-committed = "views/nador_l1d_fast.lib"
+committed = "records/1.1/nador_l1d_fast.lib"
 built = "build/eco1/final/nador_l1d_fast.lib"
 
 # Timing models against the block

@@ -8,27 +8,27 @@ eviction buffer (fakeregfile_64x64) are placed flat with about 48,000 standard
 cells in ASAP7, for a 900 MHz clock. `doc/integration.rst` tells you how to
 place the block.
 
-There are three levels. `nador_l1d` is release 1.0. `nador_l1d_eco1` is ECO 1,
-a functional ECO on the routed database of release 1.0, which holds the
-request and fill buses at zero while their valids are low, so that idle
-power also meets its target when a core or L2 leaves those buses toggling.
-ECO 1 is release 1.1 (commit b1d2057). Its hand-off views are in `views/`,
-and those of release 1.0 in `views/1.0/`. `nador_l1d_compact` is the compact
-derivative: release 1.1's RTL with three fixes at the ports, synthesized and
-laid out anew in a die of 213.192 x 167.040 um (35,612 um2, 18.9% less than
-43,902 um2) at 65% of the core, with the same edges, pin groups, clock, modes
-and hit latency. Its views are in `views/compact/`, and the Nador-L1D
-compact floorplan (`doc/compact.rst`) derives its outline. Release 2.0,
-commit f1015ea, is the compact derivative before the fixes (see Releases).
+There are three levels. `nador_l1d_compact`, the compact derivative, is
+the level to integrate, and its hand-off views are in `views/compact/`. It
+is release 1.1's RTL with three fixes at the ports, synthesized and laid
+out anew in a die of 213.192 x 167.040 um (35,612 um2, 18.9% less than
+43,902 um2) at 65% of the core, with the same edges, pin groups, clock,
+modes and hit latency as release 1.1. The Nador-L1D compact floorplan
+(`doc/compact.rst`) derives its outline. The fixes are patches on copies of
+release 1.1's RTL and bench (`compact/nador_l1d_fixes.patch`,
+`compact/nador_l1d_fixes_tb.patch`): a rejected request on port 1 waits for
+an older configuration packet, a store stream can no longer starve a miss
+to its set when few ways are enabled, and a rejected request no longer takes
+its tag copy's unread output as a lookup.
 
-The fixes are patches on copies of release 1.1's RTL and bench
-(`compact/nador_l1d_fixes.patch`, `compact/nador_l1d_fixes_tb.patch`):
-a rejected request on port 1 now waits for an older configuration packet, a
-store stream can no longer starve a miss to its set when few ways are
-enabled, and a rejected request no longer takes its tag copy's unread output
-as a lookup. Releases 1.0, 1.1 and 2.0 keep these three defects, and
-`nador_l1d` and `nador_l1d_eco1` stay as released (see Status). The shift
-mode of all three levels' sign-off now also times `scan_en`.
+`nador_l1d` is release 1.0, and `nador_l1d_eco1` is ECO 1, a functional ECO
+on the routed database of release 1.0 that holds the request and fill buses
+at zero while their valids are low. ECO 1 is release 1.1 (commit b1d2057).
+Both stay buildable as the record of their releases, release 1.0 also as the
+frozen base that ECO 1 rebuilds, and their views are kept in `records/1.0/`
+and `records/1.1/` only as that record. The recorded releases 1.0, 1.1 and
+2.0 (commit f1015ea, the compact derivative before the fixes) keep the three
+defects, so none of them is offered for integration.
 
 ![Compact layout by unit](runs/2026-12-23-compact-units.png)
 
@@ -45,53 +45,6 @@ of release 2.0 are `runs/2026-12-22-compact-*.png`, and those of release
 
 ## Targets
 
-The RTL of release 1.0 is frozen at commit 8cf05ee, and ECO 1 changes it only
-by the patch `eco/nador_l1d_eco1.patch`. The v1.0 column comes from run
-`signoff-bf05dbd`, in which `make signoff SIGNOFF_ARGS=--record` rebuilt the
-design from a clean clone of commit bf05dbd. The ECO 1 column comes from run
-`signoff-eco1-c926cd2`, `signoff run signoff/nador_l1d_eco1.toml --record` on
-the ECO 1 layout built at commit 51efc89, and from `make idle-power-eco1` and
-`make eco1-checks` on the same layout (runs 2026-12-21-eco1-layout and
-2026-12-21-eco1-own-checks). The release run of commit b1d2057 (runs
-`release-b1d2057` and `release-eco1-b1d2057`, `runs/2026-12-22-release-1.1.rst`)
-rebuilt both layouts byte for byte and gave the same figures in both
-columns, and so did the release 2.0 run of commit f1015ea (runs
-`release-f1015ea`, `release-eco1-f1015ea` and `release-compact-f1015ea`,
-`runs/2026-12-22-release-2.0.rst`) in all three columns. RAM timing and
-power rest on typical-only views and are estimates.
-
-| Target (specification) | Limit | v1.0 (run `signoff-bf05dbd`) | ECO 1 (run `signoff-eco1-c926cd2`) | Compact with the fixes (run `signoff-compact-71abe24`) |
-|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 (ECO 1 and compact: +30 ps) | +58.8 ps (TT +204.0 ps, FF +278.2 ps) | +53.7 ps (TT +199.2 ps, FF +277.8 ps) | +55.6 ps (TT +190.6 ps, FF +266.0 ps) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (ECO 1 and compact: +10 ps) | +15.3 ps SS, +16.3 ps TT, +12.0 ps FF, in both modes | +23.2 ps SS, +16.3 ps TT, +11.0 ps FF, in both modes | +21.6 ps SS, +17.5 ps TT, +12.3 ps FF, in both modes |
-| Scan shift at 100 MHz | slack >= 0 | setup +6.44 ns at SS with `scan_en` timed (run `signoff-v10-f51eeb7`), hold as above | setup +6.39 ns at SS with `scan_en` timed (run `signoff-eco1-f51eeb7`), hold as above | setup +6.45 ns at SS with `scan_en` timed, hold as above |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 48.0 ps at SS | 48.0 ps at SS | 33.3 ps at SS |
-| Load hit latency, every bank | at most 5, all equal (compact: 4) | 4 on all 16 banks | 4 on all 16 banks | 4 on all 16 banks |
-| Hits per cycle, ports in different halves | 2 (100%) | 100% | 100% | 100% |
-| 64-byte fill | 4 cycles | 4 (dirty victims: 4) | 4 (dirty victims: 4) | 4 (dirty victims: 4) |
-| Idle standard-cell power, request and fill buses held | at most 15% of full load | 3.3% at TT (0.36 of 10.82 mW) | 3.4% at TT (0.36 of 10.44 mW) | 3.5% at TT (0.352 of 10.17 mW) |
-| Idle standard-cell power, random buses, valids low | at most 15% of full load (judged from ECO 1) | 19.6% (2.12 mW), not judged in v1.0 | 4.8% (0.50 mW) | 7.8% (0.795 mW) |
-| Full-load standard-cell power | ECO 1: at most 2% above v1.0; compact: beside release 1.1 | 10.82 mW (idle-power check, TT) | 10.44 mW, 3.5% below v1.0 | 10.17 mW, 2.6% below ECO 1 |
-| Hold buffers | ECO 1: only what the change needs; compact: fewer than 2,575 | 2,575 | 2,575, none added (run 2026-12-21-eco1-own-checks) | 1,760 (run compact-checks-71abe24, by class) |
-| ECO 1 frozen database | ports, pins, pin order, outline, clock tree, placement of v1.0 | | unchanged; 400 cells added, none moved or removed | not applicable (a new layout) |
-| SLVT share of cells | at most 32% | 1.5% of the routed cells | 1.4% of the routed cells | 1.5% of the routed cells |
-| Static IR drop per rail | at most 3% | 1.60% on VDD, 1.65% on VSS | 1.65% on the worst rail | 0.92% on the worst rail |
-| Utilization at RTL freeze | 53% (compact: 65% at the floorplan) | 52.7% at the floorplan, 54.7% routed | 54.8% routed | 65.40% at the floorplan (`make compact-outline`), 67.6% routed |
-| Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 (compact: 35,800 um2) | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same | 213.192 x 167.040 um, aspect 1.276, 35,611.6 um2 |
-| Size | about 48,000 cells, at most 96,000 | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout | 48,744 logic cells (48,831 after synthesis) |
-| Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top | routing passed, M7 on top |
-| DRC, LVS | clean | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws | both pass; DRC on 75 of 374 windows in the run's one draw |
-| Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed | electrical passed |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) | 98.9% of lines, 98.4% of branches (RTL with the fixes) |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) | 27 of 30, 17 of 20 (RTL with the fixes, run `signoff-compact-bench-eb84263`) |
-
-The idle-power rows of v1.0 and ECO 1 come from `make idle-power` and `make
-idle-power-eco1` on the builds of run 2026-12-21-eco1-layout; the v1.0
-figures equal those of run `signoff-bf05dbd`. Limits marked ECO 1 are the
-targets of release 1.1 beside the specification's, and those marked compact
-the derivative's (the specification's locked limits of `nador_l1d_compact`,
-and the guard of release 1.1).
-
 The compact column comes from run `signoff-compact-71abe24`, `signoff run
 signoff/nador_l1d_compact.toml -j 4 --record` at commit 71abe24 on the
 layout of the RTL with the fixes (GDS `cc68b947...`) that `make
@@ -107,6 +60,53 @@ and +12.2 ps, idle power 3.3% and 8.5%, 1,764 hold buffers and 282 of 374
 windows checked by DRC (run `signoff-compact-e7b5a1f`,
 `runs/2026-12-22-compact-signoff.rst`).
 
+The v1.0 and ECO 1 columns are the records of releases 1.0 and 1.1. The RTL of release 1.0 is frozen at commit 8cf05ee, and ECO 1 changes it only
+by the patch `eco/nador_l1d_eco1.patch`. The v1.0 column comes from run
+`signoff-bf05dbd`, in which `make signoff SIGNOFF_ARGS=--record` rebuilt the
+design from a clean clone of commit bf05dbd. The ECO 1 column comes from run
+`signoff-eco1-c926cd2`, `signoff run signoff/nador_l1d_eco1.toml --record` on
+the ECO 1 layout built at commit 51efc89, and from `make idle-power-eco1` and
+`make eco1-checks` on the same layout (runs 2026-12-21-eco1-layout and
+2026-12-21-eco1-own-checks). The release run of commit b1d2057 (runs
+`release-b1d2057` and `release-eco1-b1d2057`, `runs/2026-12-22-release-1.1.rst`)
+rebuilt both layouts byte for byte and gave the same figures in both
+columns, and so did the release 2.0 run of commit f1015ea (runs
+`release-f1015ea`, `release-eco1-f1015ea` and `release-compact-f1015ea`,
+`runs/2026-12-22-release-2.0.rst`) in all three columns. RAM timing and
+power rest on typical-only views and are estimates.
+
+| Target (specification) | Limit | Compact with the fixes (run `signoff-compact-71abe24`) | Release 1.0, record (run `signoff-bf05dbd`) | Release 1.1, ECO 1, record (run `signoff-eco1-c926cd2`) |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 (ECO 1 and compact: +30 ps) | +55.6 ps (TT +190.6 ps, FF +266.0 ps) | +58.8 ps (TT +204.0 ps, FF +278.2 ps) | +53.7 ps (TT +199.2 ps, FF +277.8 ps) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (ECO 1 and compact: +10 ps) | +21.6 ps SS, +17.5 ps TT, +12.3 ps FF, in both modes | +15.3 ps SS, +16.3 ps TT, +12.0 ps FF, in both modes | +23.2 ps SS, +16.3 ps TT, +11.0 ps FF, in both modes |
+| Scan shift at 100 MHz | slack >= 0 | setup +6.45 ns at SS with `scan_en` timed, hold as above | setup +6.44 ns at SS with `scan_en` timed (run `signoff-v10-f51eeb7`), hold as above | setup +6.39 ns at SS with `scan_en` timed (run `signoff-eco1-f51eeb7`), hold as above |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 33.3 ps at SS | 48.0 ps at SS | 48.0 ps at SS |
+| Load hit latency, every bank | at most 5, all equal (compact: 4) | 4 on all 16 banks | 4 on all 16 banks | 4 on all 16 banks |
+| Hits per cycle, ports in different halves | 2 (100%) | 100% | 100% | 100% |
+| 64-byte fill | 4 cycles | 4 (dirty victims: 4) | 4 (dirty victims: 4) | 4 (dirty victims: 4) |
+| Idle standard-cell power, request and fill buses held | at most 15% of full load | 3.5% at TT (0.352 of 10.17 mW) | 3.3% at TT (0.36 of 10.82 mW) | 3.4% at TT (0.36 of 10.44 mW) |
+| Idle standard-cell power, random buses, valids low | at most 15% of full load (judged from ECO 1) | 7.8% (0.795 mW) | 19.6% (2.12 mW), not judged in v1.0 | 4.8% (0.50 mW) |
+| Full-load standard-cell power | ECO 1: at most 2% above v1.0; compact: beside release 1.1 | 10.17 mW, 2.6% below ECO 1 | 10.82 mW (idle-power check, TT) | 10.44 mW, 3.5% below v1.0 |
+| Hold buffers | ECO 1: only what the change needs; compact: fewer than 2,575 | 1,760 (run compact-checks-71abe24, by class) | 2,575 | 2,575, none added (run 2026-12-21-eco1-own-checks) |
+| ECO 1 frozen database | ports, pins, pin order, outline, clock tree, placement of v1.0 | not applicable (a new layout) | | unchanged; 400 cells added, none moved or removed |
+| SLVT share of cells | at most 32% | 1.5% of the routed cells | 1.5% of the routed cells | 1.4% of the routed cells |
+| Static IR drop per rail | at most 3% | 0.92% on the worst rail | 1.60% on VDD, 1.65% on VSS | 1.65% on the worst rail |
+| Utilization at RTL freeze | 53% (compact: 65% at the floorplan) | 65.40% at the floorplan (`make compact-outline`), 67.6% routed | 52.7% at the floorplan, 54.7% routed | 54.8% routed |
+| Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 (compact: 35,800 um2) | 213.192 x 167.040 um, aspect 1.276, 35,611.6 um2 | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same |
+| Size | about 48,000 cells, at most 96,000 | 48,744 logic cells (48,831 after synthesis) | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout |
+| Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top | routing passed, M7 on top |
+| DRC, LVS | clean | both pass; DRC on 75 of 374 windows in the run's one draw | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed | electrical passed |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches (RTL with the fixes) | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 (RTL with the fixes, run `signoff-compact-bench-eb84263`) | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) |
+
+The idle-power rows of v1.0 and ECO 1 come from `make idle-power` and `make
+idle-power-eco1` on the builds of run 2026-12-21-eco1-layout; the v1.0
+figures equal those of run `signoff-bf05dbd`. Limits marked ECO 1 are the
+targets of release 1.1 beside the specification's, and those marked compact
+the derivative's (the specification's locked limits of `nador_l1d_compact`,
+and the guard of release 1.1).
+
 ## Releases
 
 Release 1.0 is commit b4005f3. From a clean clone of it, with
@@ -119,8 +119,8 @@ with the checksums of the GDS, netlists and parasitics, is
 release 1.0 GDS with the checksum of that record
 (`0f21ed3d...`), and the DEF, netlists and parasitics too. After the release,
 the committed views were written again without the view writer's own
-generated-by line (commit 65a5ba3), and they moved to `views/1.0/` when ECO 1
-took `views/`. Below their first line they are the same as in v1.0.
+generated-by line (commit 65a5ba3). They are kept in `records/1.0/`, and
+below their first line they are the same as in v1.0.
 
 Release 1.1, release 1.0 with ECO 1, is commit b1d2057.
 From a clean clone of it, with an empty build folder and an empty home
@@ -161,10 +161,10 @@ it: three sign-offs side by side ran the machine out of memory
 (`runs/2026-12-22-release-2.0-attempt.rst`). No commit has been tagged:
 releases are named by commit.
 
-What stays open in release 1.1 is listed under Status: DRC windows without
-a draw, the lower core-request setup margin of ECO 1, the rtl check's
-compare points on random cycles, release 1.0's models, and the weak points
-that release 1.0 already had.
+Release 1.1's own open points are listed under Status: DRC windows
+without a draw, the lower core-request setup margin of ECO 1, the rtl
+check's compare points on random cycles, release 1.0's models, and the weak
+points that release 1.0 already had.
 
 ## Status
 
@@ -196,8 +196,7 @@ release 2.0's edges and groups, but 588 of the 757 moved within their group
 (up to 26.8 um), because the pin placer follows the netlist, so take its
 abstract and models from `views/compact/` anew.
 
-Releases 1.0, 1.1 and 2.0 stay as released (see Releases) and keep three
-defects that the fixes mend:
+The three defects of the recorded releases, as seen at the ports:
 
 - A rejected request on port 1 can be answered before an older
   configuration packet on port 0, against the Nador-L1D interface, section
@@ -205,12 +204,11 @@ defects that the fixes mend:
 - With one to four enabled ways, stores that keep hitting those ways can
   starve a miss to another line of the set for as long as they go on.
 - A rejected request takes its tag copy's unread output as its lookup and
-  can ask for a needless parity repair. The four-state reset check now sends
-  a reject on each port before its first lookup, and on the routed netlists
-  of releases 1.0 and 1.1 every ready, valid and response output is then
-  unknown from cycle 108 on (rows `reset-unknown` and `eco1-reset-unknown`
-  of `signoff/pending`; release 2.0's synthesized netlist fails the same
-  way).
+  can ask for a needless parity repair. With a reject on each port before
+  its first lookup, the four-state reset check finds every ready, valid and
+  response output of the routed netlists of releases 1.0 and 1.1 unknown
+  from cycle 108 on (rows `reset-unknown` and `eco1-reset-unknown` of
+  `signoff/pending`; release 2.0's synthesized netlist fails the same way).
 
 The levels `nador_l1d` and `nador_l1d_eco1` keep the layouts, GDS and views
 of releases 1.0 and 1.1 (checksums `0f21ed3d...` and `2e75ed8b...`; only
@@ -266,7 +264,7 @@ Open, in short:
   against 4.8% in release 1.1: the idle bus still toggles its input buffer
   and the wire to its gate, which stands with the logic rather than beside
   the pin. Within the 15% limit.
-- Release 1.0's timing models, kept as released in `views/1.0/`, were
+- Release 1.0's timing models, kept as released in `records/1.0/`, were
   written with the layout tool's default, which times inputs of a gate that
   carry one signal as switching together, and fail the model check on two
   inputs (see Status). ECO 1's and the compact models are written without
@@ -367,7 +365,8 @@ part of this repository. The model checker Rumur is needed only for
 | `eco/` | ECO 1: the RTL patch, its file list, the edit of the v1.0 routed design, its final views and its own checks |
 | `compact/` | the compact derivative: the patches of its fixes and their tests, its design file, floorplan script, stage settings, make rules and own checks |
 | `scripts/` | the project's own checks and reports |
-| `views/` | the committed hand-off views of release 1.1 (abstract, constraints and timing models), those of release 1.0 in `views/1.0/` and those of the compact derivative in `views/compact/` |
+| `views/` | the hand-off views of the compact derivative in `views/compact/` (abstract, constraints and timing models) |
+| `records/` | the views of releases 1.0 and 1.1 as released, in `records/1.0/` and `records/1.1/`, which sign-off holds equal to their rebuilt views; not for integration |
 | `tests/cases/` | the planted faults that sign-off shows each own check failing on |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configurations of v1.0, ECO 1 and the compact derivative, the specification's locked limits, and the open items |
