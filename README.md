@@ -95,7 +95,7 @@ power rest on typical-only views and are estimates.
 | Outline | aspect 1:1 to 1.3:1, die at most 43,902 um2 (compact: 35,800 um2) | 213.192 x 167.040 um, aspect 1.276, 35,611.6 um2 | 225 x 195.12 um from the origin, aspect 1.15, 43,902 um2 | the same |
 | Size | about 48,000 cells, at most 96,000 | 48,744 logic cells (48,831 after synthesis) | 47,802 (47,879 after synthesis) | 47,802 logic cells in the patched synthesis (47,879 with buffers), 400 more in the layout |
 | Signal layers | M1 to M7 | routing passed, M7 on top | routing passed, M7 on top | routing passed, M7 on top |
-| DRC, LVS | clean | both pass; DRC on 75 of 374 windows in the run's one draw | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws |
+| DRC, LVS | clean | both pass; DRC on 75 of 374 windows a draw, 259 windows checked clean in 26 draws | both pass; DRC on 92 of 460 windows a draw, 315 windows checked clean in 24 draws | both pass; DRC on 92 of 460 windows a draw, 295 windows checked clean in 18 draws |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical passed | electrical passed | electrical passed |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches (RTL with the fixes) | 98.9% of lines, 98.4% of branches | 98.9% of lines, 98.4% of branches (patched RTL) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 (RTL with the fixes, run `signoff-compact-bench-eb84263`) | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (patched RTL) |
@@ -242,10 +242,10 @@ Open, in short:
   signoff-eco1-c926cd2, and release 1.1's run of the same two took 174
   minutes in all. Why they were faster here was not examined, so a release
   run may take longer on another day or machine.
-- DRC on the compact layout with the fixes: only the sign-off run's own
-  draw, 75 of 374 windows, clean; no further seeds were run. Release 2.0's
-  layout had 282 of its 374 windows checked in 40 draws
-  (`runs/2026-12-22-compact-drc-windows.txt`).
+- DRC on the compact layout with the fixes: the sign-off run's draw and
+  seeds 2 to 26, all clean, checked 259 of its 374 windows. 96 of the 115
+  unchecked windows hold no logic cell, and the other 19 hold 175 cells, at
+  most 81 in one window (`runs/2026-12-23-compact-fixes-drc-windows.txt`).
 - The victim choice bound is stated by its argument, not as a number of
   cycles, and the bench's bounds (200 and 360 cycles to the marked miss's
   request, 5,040 cycles to every response of the set) are about twice the
