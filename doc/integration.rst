@@ -35,7 +35,7 @@ gates of ECO 1 are in the netlist from synthesis on, so the request and fill
 buses may toggle while their valids are low.
 
 What differs: the outline, every pin position, the supply straps, the
-timing models, the chain length and the power. A level above that was
+timing models, the chain length and polarity, and the power. A level above that was
 built for release 1.1 must take the abstract, the constraints and the
 models anew.
 
@@ -323,8 +323,8 @@ Connect the sixteen chains from ``scan_in[k]`` to ``scan_out[k]``. Each
 chain has 642 flops (``make compact-scan-shift``, run
 compact-checks-71abe24). Every flop inverts, because the SDFH scan flop has
 only a QN output, and each chain also holds an even number of inverters
-(0 to 22), so each chain holds an even number of inversions. The value at ``scan_out[k]`` is
-therefore the bit shifted in at ``scan_in[k]`` 642 cycles before.
+(0 to 22). The value at ``scan_out[k]`` is therefore the bit shifted in at
+``scan_in[k]`` 642 cycles before, not its complement as in release 1.1.
 
 What the views leave out
 ------------------------

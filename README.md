@@ -60,8 +60,9 @@ and +12.2 ps, idle power 3.3% and 8.5%, 1,764 hold buffers and 282 of 374
 windows checked by DRC (run `signoff-compact-e7b5a1f`,
 `runs/2026-12-22-compact-signoff.rst`).
 
-The v1.0 and ECO 1 columns are the records of releases 1.0 and 1.1. The RTL of release 1.0 is frozen at commit 8cf05ee, and ECO 1 changes it only
-by the patch `eco/nador_l1d_eco1.patch`. The v1.0 column comes from run
+The v1.0 and ECO 1 columns are the records of releases 1.0 and 1.1. The
+RTL of release 1.0 is frozen at commit 8cf05ee, and ECO 1 changes it only by
+the patch `eco/nador_l1d_eco1.patch`. The v1.0 column comes from run
 `signoff-bf05dbd`, in which `make signoff SIGNOFF_ARGS=--record` rebuilt the
 design from a clean clone of commit bf05dbd. The ECO 1 column comes from run
 `signoff-eco1-c926cd2`, `signoff run signoff/nador_l1d_eco1.toml --record` on
