@@ -89,3 +89,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 2026-12-23,ci-07581dd,ci,,,,,,,,07581dd (make ci through .ci/run on a clean clone with an empty HOME: passed in 18.0 min beside two DRC draws)
 2026-12-23,compact-drc-seeds-1ba8bec,drc,,,,,0 judged (259/374 windows in 26 draws),,,"1ba8bec compact layout with the fixes (GDS cc68b947): signoff run --only drc --seed 2 to 26, all passed; windows in runs/2026-12-23-compact-fixes-drc-windows.txt"
 2026-12-23,ci-e1c4c3b,ci,,,,,,,,e1c4c3b (make ci through .ci/run on a clean clone with an empty HOME: passed in 14.7 min)
+2026-12-23,ci-d13546a,ci,,,,,,,,d13546a (make ci through .ci/run on a clean clone with an empty HOME: passed in 15 min)
